@@ -397,3 +397,21 @@ own-lint: $(OWN_BUILD)/power.f $(OWN_BUILD)/reset.f $(OWN_BUILD)/scan.f $(OWN_BU
 	  list=$${entry%%:*}; ! grep -m 5 "%Error" $(OWN_BUILD)/lint_$$list.log || status=1; \
 	done; \
 	exit $$status
+
+# revision 1: a copy of the release's sources in the build folder with the patches of eco/ applied,
+# and the bench cases of the patched reference model; eco/design.json names the copy
+ECO_BUILD = build/eco1
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 $(ECO_SRC)/tests/cases/gen_cases.py
+	touch $@
