@@ -39,14 +39,14 @@ def connection_bits(pin, net):
 
 
 class Netlist:
-    def __init__(self, path, models):
+    def __init__(self, path, models, directions=None):
         text = Path(path).read_text()
         header = MODULE_PORTS.search(text)
         if not header:
             raise ValueError(f"{path} holds no module")
         self.top = header.group(1)
         body = text[header.end():text.rfind("endmodule")]
-        self.directions = read_directions(models)
+        self.directions = read_directions(models) if directions is None else directions
 
         self.ports = {}
         for way, high, low, name in PORT.findall(body):
