@@ -158,6 +158,16 @@ $(BUILD)/6_final.gds: $(BUILD)/final_timing.txt scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(BUILD)/6_final.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '^fakeram'
 
+# cells coloured by unit, memories and pin sides, from any placed or routed DEF
+PICTURE_DEF ?= $(BUILD)/6_final.def
+PICTURE ?= $(BUILD)/units.png
+
+.PHONY: unit-picture
+unit-picture: $(PICTURE)
+
+$(PICTURE): $(PICTURE_DEF) scripts/unit_picture.py
+	python3 scripts/unit_picture.py $(PICTURE_DEF) $@ --lef $(GDS_LEFS)
+
 # the tree by branch and the port registers in every mode, then the same report refusing a moved register
 clock-report: $(BUILD)/final_timing.txt flow/clock_report.tcl scripts/clock_faults.tcl
 	for mode in $(MODES); do \

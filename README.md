@@ -10,7 +10,7 @@ multiply-accumulate cells. A byte-wide register ring configures it, and an
 IEEE 1149.1 port reaches scan and memory test. It holds 12 SRAM macros and
 about 52,000 placed cells, and is placed twelve times on the chip.
 
-![routed design, run14](runs/routed.png)
+![run14, standard cells by unit (make unit-picture)](runs/units.png)
 
 Release 1.0 is signed off: `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of e72a061 rebuilt the run14 layout byte for byte and ended in
