@@ -29,3 +29,7 @@ CONSTRAINT_WARNINGS = grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)
 SYNTH_UNITS = in_stage clock_ctrl reset_sync pfb fft32 rotator corner_turn crossbar cmac dump_packer \
 	ring_node tap_ctrl mbist sram_256x64 sram_256x128 sram_64x256
 SYNTHESIZE_BY_UNIT = env SYNTH_UNITS="$(SYNTH_UNITS)" $(SYNTHESIZE)
+
+# the ECO stage: the release's final layout in BUILD, the revision's layout out in ECO_BUILD
+ECO_LAYOUT = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(ECO_BUILD) FLOW_RELEASE=$(BUILD) FLOW_THREADS=$(LAYOUT_THREADS) \
+	$(LAYPNR) -exit
