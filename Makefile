@@ -240,11 +240,43 @@ chain-tails: $(BUILD)/3_place.odb scripts/chain_tails.py
 power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(BUILD)/3_place.def $(SIGNOFF_CONFIG)
 
-# from a clean checkout to the GDS, then every check
+# from a clean checkout to the GDS of the release and of revision 1, then for each its sign-off
+# configuration and the project's own checks; only SIGNOFF PASS of both and passing own checks pass
 # SIGNOFF_FLAGS=--release adds the release bars
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D design_file=$(DESIGN) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
+signoff_passed = tail -n 1 $(1) | grep -qx "SIGNOFF PASS.*" || { echo "$(1): not signed off"; exit 1; }
+
+.PHONY: signoff signoff-release signoff-eco own-signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-release: $(BUILD)/6_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D design_file=$(DESIGN) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+	  | tee $(BUILD)/signoff.out; \
+	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
+
+signoff-eco: eco eco-views
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) | tee $(ECO_BUILD)/signoff.out; \
+	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
+	$(ECO_MAKE) own-signoff SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) || status=1; \
+	exit $$status
+
+# every own check of one layout, each run even when one before it failed
+OWN_SIGNOFF = own-power own-slvt own-reset own-floorplan scan-sim netlist-sim self-tests
+own-signoff:
+	status=0; \
+	for check in $(OWN_SIGNOFF); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # the project's own sign-off checks, on the final layout of BUILD where there is one, else on its placement
 include tools/own.mk
@@ -267,7 +299,8 @@ POWER_RUNS = workload idle partial
 
 # a bench log must end on its pass line
 bench_passed = tail -n 1 $(1) | grep -qx "BENCH PASS" || { tail -20 $(1); exit 1; }
-netlist_files = python3 scripts/netlist_files.py --netlist $(1) --cells $(OWN_BUILD)/cells.sv --output $(2)
+netlist_files = python3 scripts/netlist_files.py --design $(DESIGN) --config $(SIGNOFF_CONFIG) --netlist $(1) \
+	--cells $(OWN_BUILD)/cells.sv --output $(2)
 
 .PHONY: own-checks own-power power-breakdown own-slvt own-reset own-floorplan scan-sim netlist-sim self-tests own-lint
 
@@ -425,3 +458,39 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	python3 $(ECO_SRC)/tests/cases/gen_cases.py
 	touch $@
+
+# revision 1 on the release's routed layout: the patched RTL synthesized, the cones of its new and changed
+# registers taken into the layout by the ECO stage, then fill, parasitics, timing and the GDS as for the
+# release, in ECO_BUILD
+ECO_SYNTH = $(ECO_BUILD)/synth/1_synth.v
+ECO_SYNTH_DONE = $(ECO_BUILD)/synth.done
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=eco/design.json \
+	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def -o $(ECO_BUILD)/5_2_route.odb
+
+.PHONY: eco eco-views eco-views-commit eco-chain-tails
+eco: $(ECO_BUILD)/5_2_route.odb
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
+
+# the synthesis of the release's recipe in a folder of its own; a stamp stands for it here, because the
+# netlist's path is the release recipe's target in that call
+$(ECO_SYNTH_DONE): $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
+	$(MAKE) --no-print-directory synth DESIGN=eco/design.json BUILD=$(ECO_BUILD)/synth
+	touch $@
+
+$(ECO_BUILD)/eco_patch.tcl: $(BUILD)/1_synth.v $(ECO_SYNTH_DONE) scripts/eco_patch.py scripts/netlist_reader.py
+	python3 scripts/eco_patch.py $(BUILD)/1_synth.v $(ECO_SYNTH) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --output $@
+
+$(ECO_BUILD)/5_2_route.odb: $(BUILD)/final_timing.txt $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
+	$(ECO_LAYOUT) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	! $(CONSTRAINT_WARNINGS) $(ECO_BUILD)/eco.log
+	cat $(ECO_BUILD)/eco_summary.txt $(ECO_BUILD)/route_summary.txt $(ECO_BUILD)/eco_grt_timing.txt
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-views-commit: eco-views
+	mkdir -p views/eco1
+	cp $(ECO_BUILD)/views/* views/eco1/
+
+eco-chain-tails: eco
+	python3 scripts/chain_tails.py $(ECO_BUILD)/scan_chains.txt $(SIGNOFF_ECO_CONFIG)

@@ -318,3 +318,78 @@ with the memories' abstracts at hand.
      - Corrected, with the buffer area (61 um2).
      - plan text
 
+
+Review of revision 1
+--------------------
+
+The plan of revision 1 (the clip count CLIPPED at ring address 0x04, the
+IDCODE version 1, and their insertion as an ECO on the routed release) was
+reviewed with the requirements and the plan of the change alone, before the
+RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fresh count was to be fetched by writing FLAGS with the value read
+       back. With a node that kept its own FLAGS, a ring reset would return
+       the reset value, and the write would clear the flags of 8 antennas.
+     - medium
+     - None needed in the design: FLAGS reads the core's register through a
+       synchronizer and the node keeps no copy. The plan now fetches a fresh
+       count with a weight read, a transfer that changes nothing in the core.
+     - ``+test=clip_resets`` (ring reset alone, then a transfer)
+   * - 2
+     - Only a core reset clears the count: at full clipping it saturates in
+       62 us, and a weight change can then no longer be judged.
+     - medium
+     - None: the count is specified from the core's reset and saturating.
+       The host compares successive reads, and resets the core between
+       trials once the count is near 0xFFFF.
+     - ``+test=clip`` (saturation and hold at 0xFFFF)
+   * - 3
+     - A newly cleared antenna was thought to be filtered from history that
+       was never written while it was flagged, so clips of stale samples
+       would count.
+     - low
+     - None needed: the input stage writes every path whatever the flags,
+       so the history is whole. The plan states that a cleared antenna
+       counts from the frame in which the input stage latched it live, while
+       the array still zeros its products for that frame.
+     - ``+test=flags`` and the model's count
+   * - 4
+     - Logic copied from synthesis has no hold or setup repair, and the
+       counter to return register and return register to node copy paths
+       are short and cross branches of the clock tree.
+     - medium
+     - The ECO stage sizes and buffers the new cells for setup and hold with
+       every cell of the release held, and the layout is timed in every mode
+       at both corners with its own parasitics.
+     - sign-off timing of the ECO configuration
+   * - 5
+     - The last clip of a window could be held in the flag flop while the
+       front branch is stopped, so a read after idle would miss it.
+     - low
+     - None needed: the rotator's output stage is 56 cycles after the
+       filter's last read and the count takes two more edges, within the 64
+       cycles that the branch stays open.
+     - ``+test=clip`` (count read after the input stops)
+   * - 6
+     - The cases table gave the node's copy after a refusal for a core reset
+       as kept, while it is cleared in every ring cycle in which the node
+       sees the core reset.
+     - low
+     - The table was corrected: the clear wins over a load.
+     - ``+test=clip_resets``
+   * - 7
+     - The plan gave about 20 um from the counter to the return register,
+       which is 25 um Manhattan.
+     - low
+     - Corrected. No timing effect.
+     - the ECO layout's timing

@@ -181,14 +181,41 @@ Address      Name    Access Content
 0x02         STATUS  R      [0] transfer pending, [1] last transfer refused,
                             [2] core in reset
 0x03         SKIPPED R      blocks skipped since the core's reset, saturating
+0x04         CLIPPED R      requantized samples clipped since the core's
+                            reset, saturating (revision 1 only)
 0x10..0x17   WDATA   R      weight word of the last weight read,
                             0x10 = bits [127:112]
 ============ ======= ====== ===============================================
 
 A write to FLAGS and every weight operation are transfers to the core. FLAGS
-reads the core's flag register through a synchronizer. The node's copy of
-SKIPPED is loaded with each completed transfer and reads zero while the node
-sees a core reset. STATUS bit 1 is set when an accepted transfer ends refused
+reads the core's flag register through a synchronizer. The node's copies of
+SKIPPED and CLIPPED are loaded with each completed transfer, done or refused
+by the core, from the values that the core had when it took the transfer.
+They are cleared by a ring reset and in every ring cycle in which the node
+sees a core reset, and stay zero until the next completed transfer. A host
+that wants a fresh count issues a weight read, which changes nothing in the
+core, and reads the register once STATUS shows the transfer done.
+
+CLIPPED counts every requantized sample whose real or imaginary part was
+clipped to -7..+7 (the rotator's ``clip7``), once per sample. Only samples of
+live paths are requantized, so a flagged antenna's paths count nothing; an
+antenna counts from the first frame in which the input stage latched it live,
+although the array still sends zeros for its products in that frame. The
+count stops at 0xFFFF, and only a core reset clears it. A ring reset, a
+realignment, a FLAGS write, memory test and a TAP reset leave it alone. After
+a scan the count is undefined until a core reset.
+
+The slice exists in two revisions, which differ only in CLIPPED and in the
+IDCODE version field:
+
+======== =========== =========================================================
+Revision IDCODE      Read of ring address 0x04
+======== =========== =========================================================
+1.0      0x0DA55001  status 0x03 (unknown address), data bytes unchanged
+1        0x1DA55001  CLIPPED, status 0x01
+======== =========== =========================================================
+
+The ID register reads 0xDA55 in both. STATUS bit 1 is set when an accepted transfer ends refused
 (core reset, or memory test running when the core takes it) and is cleared
 when the next transfer is accepted. A transfer packet is refused if a
 transfer was pending at any of its bytes from the address on.
@@ -228,7 +255,8 @@ Capture-IR loads 0b0001. The TAP launches ``tdo`` on the rising edge of
 ============ ====== ===========================================================
 Instruction  Code   Data register
 ============ ====== ===========================================================
-IDCODE       0001   32 bits, 0x0DA55001; selected after Test-Logic-Reset
+IDCODE       0001   32 bits, 0x1DA55001 (revision 1.0: 0x0DA55001); selected
+                    after Test-Logic-Reset
 SCAN         0010   all 8 scan chains in series, chain 0 first
 CHAIN        0011   the one scan chain that TESTCTRL selects
 TESTCTRL     0100   4 bits: [2:0] chain select, [3] two capture pulses
@@ -283,7 +311,7 @@ Reset      Effect
 ========== =====================================================================
 core       clears the input stage (unaligned), the pipeline, the frame timing
            and rotations, the array and the packer (``out_valid`` low), the flag
-           register and latch, and the memory test. Memories keep their
+           register and latch, the memory test and the clip count. Memories keep their
            contents. A ring transfer pending or arriving meanwhile is refused.
 ring       clears the ring node's packet state, registers and status. A packet
            in flight is lost. The core keeps its flag register and finishes any

@@ -186,7 +186,12 @@ address ``{path[4:0], cg[2:0]}``. Lane j of the word serves output position
     out.re = clip7((pr + 2**21) >> 22);   out.im = clip7((pi + 2**21) >> 22)
 
 A weight of 2**14 (1.0) therefore maps a transform output of 256 to one
-output step. The output stream keeps the tag and start-of-path marker, with
+output step. In revision 1 the rotator also counts the samples that
+``clip7`` clips in either part: a flag flop registers the compare of each
+valid sample, and a 16-bit counter, saturating at 0xFFFF and cleared only by
+the core reset, adds it one cycle later. Flag and counter are on the front
+branch beside the requantizer. The ring node reads the count as CLIPPED
+(see Revision 1). The output stream keeps the tag and start-of-path marker, with
 ``ROT_LAT`` = 8 cycles from input marker to output marker.
 
 While samples stream, the rotator reads the weight memory once every fourth

@@ -2,18 +2,27 @@
 """Cells and connections that a functional change needs on the release layout, from two syntheses."""
 
 import argparse
+import random
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from liberty_models import attribute, groups, read_text, strip_comments, top_level, translate  # noqa: E402
 from netlist_reader import Netlist  # noqa: E402
+
+# random patterns for each cone input; an endpoint whose patterns differ between the two syntheses changed.
+# Each pattern position takes one mode for every bus at once, so that compares of several small fields
+# with constants are met: uniform bits, all zeros, all ones, or random low bits over zeros or ones.
+PATTERN_BITS = 16384
+MASK = (1 << PATTERN_BITS) - 1
+LOW_BITS = 3
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
 
 FLOP = re.compile(r"^(S?DFF\w*|SDF\w*)_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7")
 MACRO = re.compile(r"^fakeram")
-FUNCTION = re.compile(r"^(.*?)x(p?\d+)_ASAP7_75t_[A-Z]+$")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 CLOCK_PINS = {"CLK"}
 
@@ -47,21 +56,51 @@ def register(name):
     return SUFFIX.sub("", name)
 
 
-def function(cell):
-    match = FUNCTION.match(cell)
-    return match.group(1) if match else cell
+def liberty_functions(paths, cells):
+    """Each output pin's function of the given cells, as Python over the input pins' patterns."""
+    functions = {}
+    for path in paths:
+        text = strip_comments(read_text(path))
+        for name, body in groups(text, "cell"):
+            if name not in cells or name in functions:
+                continue
+            outputs = {}
+            for pin, pin_body in groups(body, "pin"):
+                own = top_level(pin_body)
+                if attribute(own, "direction") == "output" and attribute(own, "function"):
+                    names = {}
+                    expression = translate(attribute(own, "function"), names)
+                    expression = expression.replace("1'b0", "ZERO").replace("1'b1", "MASK")
+                    expression = re.sub(r"\b(?!MASK\b|ZERO\b)([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
+                    outputs[pin] = eval(f"lambda v: ({expression}) & MASK", {"MASK": MASK, "ZERO": 0})
+            functions[name] = outputs
+    return functions
 
 
 class Cones:
-    """Structural signatures of input cones, as ids shared between netlists, with buffers left out."""
+    """Random-pattern values of nets, with the same patterns on equally named cone inputs of both netlists."""
 
-    def __init__(self):
-        self.ids = {}
+    def __init__(self, functions):
+        self.functions = functions
+        modes = random.Random("modes")
+        self.masks = {mode: 0 for mode in ("uniform", "zeros", "ones", "low", "high")}
+        for position in range(PATTERN_BITS):
+            self.masks[modes.choice(list(self.masks))] |= 1 << position
 
-    def intern(self, key):
-        return self.ids.setdefault(key, len(self.ids))
+    def pattern(self, key):
+        name = key[-1] if key[0] in ("port", "instance") else key[1]
+        match = BUS_BIT.match(name)
+        bit = int(match.group(2)) if match else 0
+        bits = random.Random(repr(key)).getrandbits(PATTERN_BITS)
+        masks = self.masks
+        value = (bits & masks["uniform"]) | masks["ones"]
+        if bit < LOW_BITS:
+            value |= bits & (masks["low"] | masks["high"])
+        else:
+            value |= masks["high"]
+        return value
 
-    def signature(self, netlist, net, memo):
+    def value(self, netlist, net, memo):
         stack = [net]
         while stack:
             current = stack[-1]
@@ -70,19 +109,49 @@ class Cones:
                 continue
             key, inputs = self.leaf_or_gate(netlist, current)
             if inputs is None:
-                memo[current] = self.intern(key)
+                if key[0] == "tie" or key[0] == "constant":
+                    memo[current] = MASK if key[1] in ("HI", "1'b1") else 0
+                else:
+                    memo[current] = self.pattern(key)
                 stack.pop()
                 continue
             missing = [each for _, each in inputs if each not in memo]
             if missing:
                 stack.extend(missing)
                 continue
-            memo[current] = self.intern(key + tuple((pin, memo[each]) for pin, each in inputs))
+            name, pin = netlist.drivers[current]
+            cell = netlist.cells[name]
+            values = {each_pin: memo[each] for each_pin, each in inputs}
+            if cell == "assign":
+                memo[current] = values["A"]
+            else:
+                memo[current] = self.functions[cell][pin](values)
+            stack.pop()
+        return memo[net]
+
+    def reads(self, netlist, net, leaves, memo):
+        """Whether the net's cone reads any of the given leaf keys."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key, inputs = self.leaf_or_gate(netlist, current)
+            if inputs is None:
+                memo[current] = key in leaves
+                stack.pop()
+                continue
+            missing = [each for _, each in inputs if each not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = any(memo[each] for _, each in inputs)
             stack.pop()
         return memo[net]
 
     def leaf_or_gate(self, netlist, net):
-        """The net's leaf key and None, or a gate's key and its inputs as (pin, net)."""
+        """The net's leaf key and None, or the driving gate's key and its inputs as (pin, net)."""
         if "'" in net:
             return ("constant", net), None
         driver = netlist.drivers.get(net)
@@ -100,9 +169,7 @@ class Cones:
             return ("tie", TIE.match(cell).group(1)), None
         inputs = sorted((each, other) for each, other in netlist.pins[name].items()
                         if each != pin and netlist.directions.get(cell, {}).get(each) == "input" and other)
-        if netlist.is_buffer(name):
-            return ("buffer",), inputs
-        return (function(cell), pin), inputs
+        return (cell, pin), inputs
 
 
 def endpoints(netlist):
@@ -141,6 +208,7 @@ def main():
     parser.add_argument("release", help="synthesis of the released RTL")
     parser.add_argument("patched", help="synthesis of the patched RTL")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEFs, for pin directions")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty, for the cells' functions")
     parser.add_argument("--output", required=True, help="Tcl lists for the layout's ECO stage")
     parser.add_argument("--prefix", default="eco1_", help="name prefix of new cells and nets")
     args = parser.parse_args()
@@ -159,10 +227,13 @@ def main():
     added = sorted(set(patched_registers) - set(release_registers))
 
     # endpoints whose cone changed, and those of the new registers
-    cones = Cones()
+    used = set(release.cells.values()) | set(patched.cells.values())
+    cones = Cones(liberty_functions(args.liberty, used))
     release_memo, patched_memo = {}, {}
     release_ends = endpoints(release)
     patched_ends = endpoints(patched)
+    new_outputs = {("register", base, "QN") for base in added}
+    reads_memo = {}
     changed = []
     for key, net in sorted(patched_ends.items()):
         if key[0] == "register" and key[1] in added:
@@ -170,7 +241,9 @@ def main():
             continue
         if key not in release_ends:
             sys.exit(f"endpoint {' '.join(key)} of the patched synthesis is not in the release")
-        if cones.signature(patched, net, patched_memo) != cones.signature(release, release_ends[key], release_memo):
+        if cones.reads(patched, net, new_outputs, reads_memo):
+            changed.append(key)
+        elif cones.value(patched, net, patched_memo) != cones.value(release, release_ends[key], release_memo):
             changed.append(key)
 
     # the gates of those cones, back to registers, ports, memories, clock gates and ties

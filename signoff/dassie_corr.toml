@@ -50,8 +50,8 @@ timescale = "1ps/1ps"
 
 # hand-off views, written by make views from the final layout
 [[rebuilt]]
-committed = "views/*"
-built = "$build/views/*"
+committed = "views/dassie_corr*"
+built = "$build/views/dassie_corr*"
 
 [[inserted]]
 hold = { "SDFH*/SE" = 0 }
