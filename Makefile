@@ -2,6 +2,8 @@
 
 DESIGN ?= design.json
 BUILD ?= build/flow
+# revision 1, whose configuration names this folder
+ECO_BUILD = build/eco1
 THREADS ?= 4
 LAYOUT_THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/dassie_corr.toml
@@ -138,9 +140,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/mode_repair.
 	cat $(BUILD)/grt_congestion.txt
 	for mode in func $(REPAIR_MODES); do echo "$$mode"; cat $(BUILD)/grt_$${mode}_timing.txt; done
 
+# the ECO stage routes revision 1 in its own folder
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 	$(call layout_step,flow/route.tcl,route)
 	cat $(BUILD)/route_summary.txt
+endif
 
 # fill, checks, the final DEF and parasitics, then the timing of every mode, whose summary comes last
 $(BUILD)/final_timing.txt: $(BUILD)/5_2_route.odb flow/finish.tcl flow/final_timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
@@ -443,7 +448,6 @@ own-lint: $(OWN_BUILD)/power.f $(OWN_BUILD)/reset.f $(OWN_BUILD)/scan.f $(OWN_BU
 
 # revision 1: a copy of the release's sources in the build folder with the patches of eco/ applied,
 # and the bench cases of the patched reference model; eco/design.json names the copy
-ECO_BUILD = build/eco1
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
@@ -465,9 +469,11 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model
 ECO_SYNTH = $(ECO_BUILD)/synth/1_synth.v
 ECO_SYNTH_DONE = $(ECO_BUILD)/synth.done
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=eco/design.json \
-	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def -o $(ECO_BUILD)/5_2_route.odb
+	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def
 
-.PHONY: eco eco-views eco-views-commit eco-chain-tails
+# in the calls on ECO_BUILD itself, the release's recipes make its files
+ifneq ($(BUILD),$(ECO_BUILD))
+.PHONY: eco eco-views eco-views-commit eco-chain-tails eco-except
 eco: $(ECO_BUILD)/5_2_route.odb
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
 
@@ -494,3 +500,7 @@ eco-views-commit: eco-views
 
 eco-chain-tails: eco
 	python3 scripts/chain_tails.py $(ECO_BUILD)/scan_chains.txt $(SIGNOFF_ECO_CONFIG)
+
+eco-except: eco
+	python3 scripts/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(SIGNOFF_ECO_CONFIG)
+endif

@@ -564,3 +564,59 @@ Frame store lead               90 cycles at 17 cells (reference model)
 
 The register ring, the test access port, the ports and the effect of each
 reset are given in the dassie-corr interface.
+
+Revision 1
+----------
+
+Revision 1 adds the clip count CLIPPED (ring address 0x04) and sets the
+IDCODE version field to 1. The interface document gives what the host sees.
+It is made as a functional ECO on the routed layout of release 1.0, whose RTL
+and scripts stay as they are, so that the release can still be rebuilt.
+
+============== ==============================================================
+Unit           Change
+============== ==============================================================
+rotator        clip flag and 16-bit saturating counter on the front branch,
+               beside the requantizer (17 flops)
+ring node      ``return_clipped`` in the return register, loaded with
+               ``return_skipped`` under ``u_return_gate``, and
+               ``clipped_copy`` on the ring clock, loaded and cleared with
+               ``skipped_copy`` (32 flops); address 0x04 readable
+TAP            IDCODE 0x1DA55001
+============== ==============================================================
+
+``return_clipped`` crosses to the ring clock under the same handshake as
+``return_skipped``: it is written when the core takes a request, before the
+core toggles ``ack``, and read by the ring only after its synchronized copy
+of ``ack`` has held for two more ring cycles.
+
+The RTL change is a patch (``eco/rtl.patch``) that make applies to a copy of
+the release's RTL in the build folder; the bench and model changes are
+patches beside it. The ECO stage (``flow/eco.tcl``, ``make eco``) then works
+on the release's final database:
+
+#. The patched RTL is synthesized with the release's script.
+   ``scripts/eco_patch.py`` cuts both syntheses at their registers, which
+   keep their names, and builds a miter with one output for each register,
+   memory and clock gate input and each output port of both. ABC's
+   functional reduction proves which outputs are constant zero, and every
+   other endpoint is taken as changed. It lists the new registers and the
+   input cones of the changed endpoints (``u_ring.read_word``,
+   ``u_ring.ring_out_data`` and ``u_tap.dr_shift[28]``).
+#. The cones are built in the database from the patched synthesis. Their
+   inputs are found by register, port and instance name. The old cones that
+   nothing reads any more are removed.
+#. Each new cell starts at the mean position of the cells it connects to, and
+   is legalised with every cell of the release locked. New registers take
+   the clock leaf and scan enable of the nearest scan register on the same
+   clock net, and join the scan chain right after it, so every chain keeps
+   its tail.
+#. The new cells are sized and buffered for setup and hold with every cell
+   and net of the release held. Fill cells give way where the new cells
+   stand and are put back elsewhere as they were.
+#. Only the new nets and the nets whose pins changed are routed again, by
+   incremental global and detailed routing. Fill, parasitics, timing of
+   every mode and the GDS then follow the release's recipes.
+
+Sign-off's equivalence check then proves the ECO netlist against the
+synthesis of the patched RTL and against the patched RTL itself.

@@ -2,22 +2,16 @@
 """Cells and connections that a functional change needs on the release layout, from two syntheses."""
 
 import argparse
-import random
+import itertools
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_models import attribute, groups, read_text, strip_comments, top_level, translate  # noqa: E402
 from netlist_reader import Netlist  # noqa: E402
-
-# random patterns for each cone input; an endpoint whose patterns differ between the two syntheses changed.
-# Each pattern position takes one mode for every bus at once, so that compares of several small fields
-# with constants are met: uniform bits, all zeros, all ones, or random low bits over zeros or ones.
-PATTERN_BITS = 16384
-MASK = (1 << PATTERN_BITS) - 1
-LOW_BITS = 3
-BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
 
 FLOP = re.compile(r"^(S?DFF\w*|SDF\w*)_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
@@ -72,83 +66,13 @@ def liberty_functions(paths, cells):
                     expression = translate(attribute(own, "function"), names)
                     expression = expression.replace("1'b0", "ZERO").replace("1'b1", "MASK")
                     expression = re.sub(r"\b(?!MASK\b|ZERO\b)([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
-                    outputs[pin] = eval(f"lambda v: ({expression}) & MASK", {"MASK": MASK, "ZERO": 0})
+                    outputs[pin] = eval(f"lambda v: ({expression}) & MASK", {"MASK": 1, "ZERO": 0})
             functions[name] = outputs
     return functions
 
 
 class Cones:
-    """Random-pattern values of nets, with the same patterns on equally named cone inputs of both netlists."""
-
-    def __init__(self, functions):
-        self.functions = functions
-        modes = random.Random("modes")
-        self.masks = {mode: 0 for mode in ("uniform", "zeros", "ones", "low", "high")}
-        for position in range(PATTERN_BITS):
-            self.masks[modes.choice(list(self.masks))] |= 1 << position
-
-    def pattern(self, key):
-        name = key[-1] if key[0] in ("port", "instance") else key[1]
-        match = BUS_BIT.match(name)
-        bit = int(match.group(2)) if match else 0
-        bits = random.Random(repr(key)).getrandbits(PATTERN_BITS)
-        masks = self.masks
-        value = (bits & masks["uniform"]) | masks["ones"]
-        if bit < LOW_BITS:
-            value |= bits & (masks["low"] | masks["high"])
-        else:
-            value |= masks["high"]
-        return value
-
-    def value(self, netlist, net, memo):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in memo:
-                stack.pop()
-                continue
-            key, inputs = self.leaf_or_gate(netlist, current)
-            if inputs is None:
-                if key[0] == "tie" or key[0] == "constant":
-                    memo[current] = MASK if key[1] in ("HI", "1'b1") else 0
-                else:
-                    memo[current] = self.pattern(key)
-                stack.pop()
-                continue
-            missing = [each for _, each in inputs if each not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            name, pin = netlist.drivers[current]
-            cell = netlist.cells[name]
-            values = {each_pin: memo[each] for each_pin, each in inputs}
-            if cell == "assign":
-                memo[current] = values["A"]
-            else:
-                memo[current] = self.functions[cell][pin](values)
-            stack.pop()
-        return memo[net]
-
-    def reads(self, netlist, net, leaves, memo):
-        """Whether the net's cone reads any of the given leaf keys."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in memo:
-                stack.pop()
-                continue
-            key, inputs = self.leaf_or_gate(netlist, current)
-            if inputs is None:
-                memo[current] = key in leaves
-                stack.pop()
-                continue
-            missing = [each for _, each in inputs if each not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            memo[current] = any(memo[each] for _, each in inputs)
-            stack.pop()
-        return memo[net]
+    """Leaves and gates of input cones, in the terms that both netlists share."""
 
     def leaf_or_gate(self, netlist, net):
         """The net's leaf key and None, or the driving gate's key and its inputs as (pin, net)."""
@@ -170,6 +94,72 @@ class Cones:
         inputs = sorted((each, other) for each, other in netlist.pins[name].items()
                         if each != pin and netlist.directions.get(cell, {}).get(each) == "input" and other)
         return (cell, pin), inputs
+
+
+def truth_table(function, inputs):
+    """The on-set rows of a gate for a BLIF .names block."""
+    rows = []
+    for values in itertools.product((0, 1), repeat=len(inputs)):
+        if function(dict(zip(inputs, values))):
+            rows.append("".join(map(str, values)) + " 1")
+    return rows
+
+
+def leaf_name(key):
+    return "in:" + ":".join(str(part) for part in key)
+
+
+def write_miter(path, cones, functions, release, patched, release_ends, patched_ends, common):
+    """One combinational BLIF of both netlists, registers cut, with an output per shared endpoint that is
+    the exclusive or of the two."""
+    inputs = set()
+    body = []
+    for side, netlist in (("r", release), ("p", patched)):
+        for net in sorted(set(netlist.drivers) | set(netlist.loads)):
+            key, gate_inputs = cones.leaf_or_gate(netlist, net)
+            name = f"{side}:{net}"
+            if gate_inputs is None:
+                if key[0] in ("tie", "constant"):
+                    body.append(f".names {name}" + ("\n1" if key[1] in ("HI", "1'b1") else ""))
+                elif key[0] == "undriven":
+                    body.append(f".names {name}")
+                else:
+                    inputs.add(leaf_name(key))
+                    body.append(f".names {leaf_name(key)} {name}\n1 1")
+                continue
+            driver, pin = netlist.drivers[net]
+            cell = netlist.cells[driver]
+            sources = " ".join(f"{side}:{other}" for _, other in gate_inputs)
+            if cell == "assign":
+                body.append(f".names {sources} {name}\n1 1")
+                continue
+            rows = truth_table(functions[cell][pin], [each for each, _ in gate_inputs])
+            body.append(f".names {sources} {name}" + "".join("\n" + row for row in rows))
+    outputs = []
+    for index, key in enumerate(common):
+        output = f"out{index}"
+        outputs.append(output)
+        body.append(f".names r:{release_ends[key]} p:{patched_ends[key]} {output}\n10 1\n01 1")
+    text = [".model miter", ".inputs " + " ".join(sorted(inputs)), ".outputs " + " ".join(outputs)]
+    Path(path).write_text("\n".join(text + body + [".end"]) + "\n")
+    return outputs
+
+
+def differing_outputs(miter, reduced, abc):
+    """Outputs of the miter that are not proved constant zero after functional reduction."""
+    result = subprocess.run([abc, "-c", f"read_blif {miter}; strash; fraig -C 100000; write_blif {reduced}"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not Path(reduced).exists():
+        sys.exit(f"the miter could not be reduced:\n{result.stdout}\n{result.stderr}")
+    zero = set()
+    lines = Path(reduced).read_text().replace("\\\n", " ").splitlines()
+    for at, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 2 and words[0] == ".names":
+            following = lines[at + 1].strip() if at + 1 < len(lines) else ""
+            if following in ("", "0") or following.startswith("."):
+                zero.add(words[1])
+    return zero
 
 
 def endpoints(netlist):
@@ -209,6 +199,7 @@ def main():
     parser.add_argument("patched", help="synthesis of the patched RTL")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEFs, for pin directions")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty, for the cells' functions")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves the unchanged endpoints")
     parser.add_argument("--output", required=True, help="Tcl lists for the layout's ECO stage")
     parser.add_argument("--prefix", default="eco1_", help="name prefix of new cells and nets")
     args = parser.parse_args()
@@ -226,25 +217,27 @@ def main():
         sys.exit(f"registers of the release missing from the patched synthesis: {', '.join(removed[:10])}")
     added = sorted(set(patched_registers) - set(release_registers))
 
-    # endpoints whose cone changed, and those of the new registers
+    # endpoints of the new registers, and those whose function the miter of the two syntheses does not
+    # prove unchanged
     used = set(release.cells.values()) | set(patched.cells.values())
-    cones = Cones(liberty_functions(args.liberty, used))
-    release_memo, patched_memo = {}, {}
+    functions = liberty_functions(args.liberty, used)
+    cones = Cones()
     release_ends = endpoints(release)
     patched_ends = endpoints(patched)
-    new_outputs = {("register", base, "QN") for base in added}
-    reads_memo = {}
     changed = []
-    for key, net in sorted(patched_ends.items()):
+    common = []
+    for key in sorted(patched_ends):
         if key[0] == "register" and key[1] in added:
             changed.append(key)
-            continue
-        if key not in release_ends:
+        elif key not in release_ends:
             sys.exit(f"endpoint {' '.join(key)} of the patched synthesis is not in the release")
-        if cones.reads(patched, net, new_outputs, reads_memo):
-            changed.append(key)
-        elif cones.value(patched, net, patched_memo) != cones.value(release, release_ends[key], release_memo):
-            changed.append(key)
+        else:
+            common.append(key)
+    with tempfile.TemporaryDirectory() as scratch:
+        miter = Path(scratch) / "miter.blif"
+        outputs = write_miter(miter, cones, functions, release, patched, release_ends, patched_ends, common)
+        zero = differing_outputs(miter, Path(scratch) / "reduced.blif", args.abc)
+    changed += [key for key, output in zip(common, outputs) if output not in zero]
 
     # the gates of those cones, back to registers, ports, memories, clock gates and ties
     gates = {}
