@@ -230,9 +230,13 @@ back-branch:
 	tests/bench/run_back_branch.sh
 	tests/bench/run_back_branch.sh --errors
 
+# cycles from the last sample of each frame to its first output word, on five of the bench's runs
+latency:
+	tests/bench/run_latency.sh
+
 # the twelve slices on the chip's bump grid, then the check seen failing on broken placements and abstracts
 LEF ?= views/dassie_corr.lef
-.PHONY: twelve bench-proofs back-branch
+.PHONY: twelve bench-proofs back-branch latency
 twelve:
 	python3 scripts/place_twelve.py $(LEF) tests/cases/placement_reference.txt
 	python3 scripts/test_place_twelve.py --lef $(LEF) --scratch $(BUILD)/twelve

@@ -107,11 +107,45 @@ Bits            Content
 
 ``out_valid`` marks each word; there is no backpressure. The packer sends at
 most one word a cycle. Output words of a frame
-leave in the order above; the first word of frame F comes about
-2,100 cycles after the last sample of its spectrum 15 (``FILL_DELAY`` plus one
-window plus the array's latency). A frame whose input stops part way is held
+leave in the order above. A frame whose input stops part way is held
 until its input completes, and a frame discarded by a realignment or a reset
 never appears.
+
+Latency
+~~~~~~~
+
+The latency of frame F is counted in ``core_clk`` cycles from the rising edge
+that takes the last sample of its spectrum 15 (path 31, time 31 of that
+block) to the first rising edge at which ``out_valid`` is high with word 0 of
+channel 0 of frame F. Both are edges at which the port is sampled, and the
+word itself is launched by the edge before.
+
+With 17 cells and every antenna live the latency is 3,160 cycles, measured on
+every frame of the testbench's workload run by ``tests/bench/run_latency.sh``
+(``make latency``). It is made up of 1,028 cycles from the sample to
+``win_end`` of spectrum 15, ``FILL_DELAY`` (60), window 0 of the readout
+(2,048), and 24 cycles for the array's first batch and the packer. Gaps in
+the input before the last sample do not change it, because the readout is
+timed from ``win_end``. With fewer cells the window grows (see the
+dassie-corr specification, section Reduced array), and the latency with it.
+
+The array flags of frame F move the first word by a few cycles. When antenna 0
+is flagged, word 0 holds only zero products and the packer sends it without
+waiting for the array, though never ahead of the last words of the previous
+frame. The same script gave the following on the bench's runs.
+
+=========================== ==================== =======
+Run and frames              Array flags          Latency
+=========================== ==================== =======
+workload, frames 0 to 8     none                 3,160
+idle, frames 0 and 1        none                 3,160
+partial, frames 0 to 7      antennas 0 to 7      3,141
+align, frame 0              antennas 8 and 9     3,167
+align, frame 1              antennas 0, 8, 9, 15 3,141
+flags, frames 0 and 1       all                  3,141
+flags, frame 2              none                 3,160
+flags, frame 3              antennas 0 to 7, 9   3,153
+=========================== ==================== =======
 
 Register ring
 -------------

@@ -146,8 +146,10 @@ layout: the idle and partial-load power ratios, the SLVT share, the
 four-state reset run, utilization and bump feed points, the scan shift and
 capture through every chain, the bench's memory test and TAP runs on the
 netlist, and a run of each of these on a broken input. `make clock-report`
-gives insertion delay by branch and the port registers' skew, and `make
-power-breakdown` the cell power by unit.
+gives insertion delay by branch and the port registers' skew, `make
+power-breakdown` the cell power by unit, and `make latency` the output
+latency of every frame of five of the bench's runs, as doc/interface.rst
+defines it.
 
 Required tools: the sign-off command `signoff` (every check of the design is
 its own; only SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD,
