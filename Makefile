@@ -275,7 +275,7 @@ signoff-eco: eco eco-views
 	status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) | tee $(ECO_BUILD)/signoff.out; \
 	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
-	$(ECO_MAKE) own-signoff SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
 	exit $$status
 
 # every own check of one layout, each run even when one before it failed
@@ -477,7 +477,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=eco/design.jso
 
 # in the calls on ECO_BUILD itself, the release's recipes make its files
 ifneq ($(BUILD),$(ECO_BUILD))
-.PHONY: eco eco-views eco-views-commit eco-chain-tails eco-except
+.PHONY: eco eco-views eco-own eco-views-commit eco-chain-tails eco-except
 eco: $(ECO_BUILD)/5_2_route.odb
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
 
@@ -497,6 +497,10 @@ $(ECO_BUILD)/5_2_route.odb: $(BUILD)/final_timing.txt $(ECO_BUILD)/eco_patch.tcl
 
 eco-views: eco
 	$(ECO_MAKE) views
+
+# the project's own checks on the layout of revision 1
+eco-own: eco
+	$(ECO_MAKE) own-signoff SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG)
 
 eco-views-commit: eco-views
 	mkdir -p views/eco1
