@@ -22,7 +22,7 @@ PLACE_SCRIPTS := $(addprefix flow/,setup.tcl libraries.tcl rc.tcl place.tcl scan
 .PHONY: synth floorplan place constraints ir picture check-floorplan early equivalence ci-flow clean \
 	model unit bench ci
 
-synth: $(BUILD)/1_synth.v
+synth: $(BUILD)/1_synth.v $(BUILD)/synth_reports/units.txt
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 ir: $(BUILD)/ir_drop.txt
@@ -35,8 +35,11 @@ $(BUILD)/files.txt: $(DESIGN)
 
 $(BUILD)/1_synth.v: $(BUILD)/files.txt $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	$(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+
+# the cell count by unit, from a second synthesis that the floorplan does not wait for
+$(BUILD)/synth_reports/units.txt: $(BUILD)/1_synth.v scripts/unit_cells.py
 	$(SYNTHESIZE_BY_UNIT) > $(BUILD)/synth_units.log 2>&1 || (tail -20 $(BUILD)/synth_units.log; exit 1)
-	python3 scripts/unit_cells.py $(BUILD)/synth_reports/cells_by_unit.txt $@ | tee $(BUILD)/synth_reports/units.txt
+	python3 scripts/unit_cells.py $(BUILD)/synth_reports/cells_by_unit.txt $< | tee $@
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOOR_SCRIPTS) $(CONSTRAINTS)
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
@@ -73,13 +76,19 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(LAYOUT) scripts/flow_faults.tcl > $(BUILD)/flow_faults.log 2>&1 || (tail -20 $(BUILD)/flow_faults.log; exit 1)
 	grep -E "^ok|passed" $(BUILD)/flow_faults.log
 
+# Sign-off sizes its pool of sessions by -j, so the early run needs 12 (4 modes at 3 corners). With
+# fewer, the audits of capture and mbist wait until those of func and shift have ended.
+EARLY_THREADS ?= 12
+
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -D design_file=$(DESIGN) -D build=$(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -D design_file=$(DESIGN) -D build=$(BUILD) \
+		-j $(EARLY_THREADS)
 
 equivalence: $(BUILD)/3_place.odb
 	$(EQUIVALENCE) $(BUILD) $(TOP) $(BUILD)/3_place.v $(PLATFORM_DIR)
 
-ci-flow: synth floorplan place constraints check-floorplan early equivalence
+# the early run is the longest check on the placement, so it goes first
+ci-flow: synth floorplan place early equivalence constraints check-floorplan
 
 clean:
 	rm -rf $(BUILD)
@@ -88,17 +97,26 @@ clean:
 model:
 	python3 -m model.check
 
-# unit testbenches
+# unit testbenches, each in a folder of its own
 UNIT_TESTS = fft32 front corner_turn array infra
+UNIT_RUNS = $(addprefix unit-,$(UNIT_TESTS))
 
-unit:
-	for test in $(UNIT_TESTS); do tests/unit/run_$$test.sh || exit 1; done
+.PHONY: $(UNIT_RUNS)
+unit: $(UNIT_RUNS)
 
-# the top-level bench as sign-off runs it, with its coverage and mutants
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+$(UNIT_RUNS): unit-%:
+	tests/unit/run_$*.sh
 
-ci: model unit bench-proofs bench ci-flow
+# the top-level bench as sign-off runs it, with its coverage and mutants, on revision 1, which ships
+BENCH_CONFIG ?= $(SIGNOFF_ECO_CONFIG)
+BENCH_THREADS ?= 10
+
+bench: eco-sources
+	signoff run $(BENCH_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS)
+
+# With make -j, the bench starts first and the flow beside it, and the short checks fill the
+# remaining slots. .ci/run gives the job count.
+ci: bench ci-flow model unit bench-proofs
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl

@@ -134,8 +134,13 @@ Misses that stand, each within its bar:
 `make ci` is the test command: the reference model, the unit tests, the
 slot-compare proof, the sign-off bench with coverage and mutants, and the
 flow through placement with its checks (`make ci-flow`: synthesis,
-floorplan, placement, every mode's constraints, the floorplan check, the
-early sign-off run and equivalence). `.ci/run` calls it.
+floorplan, placement, the early sign-off run, equivalence, every mode's
+constraints and the floorplan check). `.ci/run` calls it as `make -j 5
+--output-sync=target ci`, so the bench runs beside the flow and each step's
+log is printed whole when the step ends. The bench's sign-off run takes 10
+cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
+bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
+(`signoff/dassie_corr_eco1.toml`).
 
 `make signoff` builds the layout from a clean checkout to the GDS and the
 views (about 10 minutes with 8 layout threads on this machine) and runs
