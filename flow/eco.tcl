@@ -286,8 +286,9 @@ proc legalise_new {} {
 legalise_new
 
 
-# each new register joins the scan chain right after the nearest register on its clock net, and takes
-# that register's clock leaf and scan enable
+# each new register takes the clock leaf and scan enable of the nearest scan register on its clock net,
+# and joins the scan chain right after the nearest scan register of a shortest chain, so that the chains
+# stay within one flop of each other and keep their tails; test mode shifts every chain with tck
 proc chain_next {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
@@ -297,20 +298,94 @@ proc chain_next {net} {
   return NULL
 }
 
-set stitched 0
-foreach entry $new_registers {
-  lassign $entry inst same_clock
+# repair put buffers and inverter pairs into some links of the release's chains
+proc chain_follow {net} {
+  set next [chain_next $net]
+  if {$next ne "NULL"} {
+    return $next
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set found [chain_follow [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+proc chain_reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {[chain_reaches [[$inst findITerm Y] getNet] $target]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc chain_flops {k} {
+  global block
+  set head [$block findInst [escaped "u_tap.g_scan\[$k\].u_scan_in"]]
+  set tail [$block findInst [escaped "u_tap.g_scan\[$k\].u_scan_out"]]
+  if {$head eq "NULL" || $tail eq "NULL"} {
+    error "eco: the TAP's buffers of chain $k are not in the layout"
+  }
+  set net [[$head findITerm Y] getNet]
+  set flops {}
+  while {[set next [chain_follow $net]] ne "NULL"} {
+    set flop [$next getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {[llength $flops] > 10000} {
+      error "eco: chain $k does not end"
+    }
+  }
+  if {![chain_reaches $net [[$tail findITerm A] getNet]]} {
+    error "eco: chain $k does not end on its TAP buffer"
+  }
+  return $flops
+}
+
+set chain_count 8
+set chain_of {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set flops [chain_flops $k]
+  dict set chain_length $k [llength $flops]
+  foreach flop $flops {
+    dict set chain_of [$flop getName] $k
+  }
+}
+set chained [lmap name [dict keys $chain_of] {
+  regsub {\$_[A-Z0-9_]+_$} [plain $name] "" base
+  set base
+}]
+
+proc nearest {inst candidates room} {
+  global registers chain_of chain_length
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 0
-  foreach name $same_clock {
+  foreach name $candidates {
     set other [dict get $registers $name]
     if {![string match SDF* [[$other getMaster] getName]]} {
       continue
     }
-    set output [[$other findITerm QN] getNet]
-    if {$output eq "NULL" || [chain_next $output] eq "NULL"} {
-      continue
+    if {$room} {
+      set output [[$other findITerm QN] getNet]
+      if {$output eq "NULL" || [chain_next $output] eq "NULL" || ![dict exists $chain_of [$other getName]]} {
+        continue
+      }
+      if {[dict get $chain_length [dict get $chain_of [$other getName]]] > [tcl::mathfunc::min {*}[dict values $chain_length]]} {
+        continue
+      }
     }
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
@@ -320,23 +395,34 @@ foreach entry $new_registers {
     }
   }
   if {$best eq "NULL"} {
-    error "eco: no scan register on the clock of [$inst getName]"
+    error "eco: no scan register on the clock of [$inst getName] to take it"
   }
+  return $best
+}
+
+set stitched 0
+foreach entry $new_registers {
+  lassign $entry inst same_clock
+  set beside [nearest $inst $same_clock 0]
   foreach pin {CLK SE} {
-    set net [[$best findITerm $pin] getNet]
+    set net [[$beside findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] $net
   }
-  set link [[$best findITerm QN] getNet]
+  set ahead [nearest $inst $chained 1]
+  set k [dict get $chain_of [$ahead getName]]
+  set link [[$ahead findITerm QN] getNet]
   set next [chain_next $link]
   set output [[$inst findITerm QN] getNet]
   $next disconnect
   $next connect $output
   [$inst findITerm SI] connect $link
   dict set touched [$link getName] $link
+  dict set touched [$output getName] $output
+  dict set chain_length $k [expr {[dict get $chain_length $k] + 1}]
   incr stitched
 }
-puts "eco: $stitched new registers stitched into the scan chains"
+puts "eco: $stitched new registers stitched into the scan chains, [join [dict values $chain_length] /] flops"
 
 # The copied cones keep the sizes that synthesis gave them. They are sized and buffered for setup and
 # hold here, with every cell and net of the release held as it is.
@@ -360,6 +446,38 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -skip_pin_swap
 repair_timing -hold -hold_margin 10
+
+# Hold of the new scan links, in shift and then capture conditions. The mode registers' case analysis is
+# set over the functional one, and the TAP's flops have only QN, so 0 stands for high.
+set test_mode_pin [get_pins {u_tap.test_mode_q$*/QN}]
+set scan_en_pin [get_pins {u_tap.scan_en_q$*/QN}]
+foreach {test_mode scan_en} {0 0 0 1} {
+  set_case_analysis $test_mode $test_mode_pin
+  set_case_analysis $scan_en $scan_en_pin
+  repair_timing -hold -hold_margin 10
+}
+
+# Where a new register takes its scan input straight from a register of the release, that net is held,
+# so a buffer beside the new register delays the link for hold in shift conditions.
+set_case_analysis 0 $test_mode_pin
+set_case_analysis 0 $scan_en_pin
+set delayed 0
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  set pin [get_pins "[plain [$inst getName]]/SI"]
+  if {[get_property $pin slack_min] < 15} {
+    lassign [$inst getLocation] x y
+    set link [[$inst findITerm SI] getNet]
+    $link setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name ${prefix}scan_hold \
+      -net_name ${prefix}scan_hold -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    $link setDoNotTouch 1
+    incr delayed
+  }
+}
+puts "eco: $delayed scan links delayed for hold"
+set_case_analysis 1 $test_mode_pin
+set_case_analysis 1 $scan_en_pin
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} {
     $inst setDoNotTouch [dict exists $was_kept [$inst getName]]
@@ -435,61 +553,11 @@ set summary [open $build/route_summary.txt w]
 puts $summary "router markers left: [count_markers $build/eco_route_drc.rpt]"
 close $summary
 
-# the chains as stitched now, head to tail from the TAP's chain buffers, through the buffers and inverter
-# pairs that repair put into them
-proc chain_follow {net} {
-  set next [chain_next $net]
-  if {$next ne "NULL"} {
-    return $next
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set found [chain_follow [[$inst findITerm Y] getNet]]
-      if {$found ne "NULL"} {
-        return $found
-      }
-    }
-  }
-  return NULL
-}
-
-proc chain_reaches {net target} {
-  if {$net eq $target} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      if {[chain_reaches [[$inst findITerm Y] getNet] $target]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
+# the chains as stitched now
 set chains [open $build/scan_chains.txt w]
-for {set k 0} {$k < 8} {incr k} {
-  set head [$block findInst [escaped "u_tap.g_scan\[$k\].u_scan_in"]]
-  set tail [$block findInst [escaped "u_tap.g_scan\[$k\].u_scan_out"]]
-  if {$head eq "NULL" || $tail eq "NULL"} {
-    error "eco: the TAP's buffers of chain $k are not in the layout"
-  }
-  set net [[$head findITerm Y] getNet]
-  set flops {}
-  while {[set next [chain_follow $net]] ne "NULL"} {
-    set flop [$next getInst]
-    lappend flops [$flop getName]
-    set net [[$flop findITerm QN] getNet]
-    if {[llength $flops] > 10000} {
-      error "eco: chain $k does not end"
-    }
-  }
-  if {![chain_reaches $net [[$tail findITerm A] getNet]]} {
-    error "eco: chain $k does not end on its TAP buffer"
-  }
-  puts $chains "chain $k length [llength $flops] head [lindex $flops 0] tail [lindex $flops end]"
+for {set k 0} {$k < $chain_count} {incr k} {
+  set flops [chain_flops $k]
+  puts $chains "chain $k length [llength $flops] head [[lindex $flops 0] getName] tail [[lindex $flops end] getName]"
 }
 close $chains
 
