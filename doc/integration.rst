@@ -7,6 +7,35 @@ port, clocks and resets. The slices are joined only by the register ring and,
 where the chip chains them, by the TAP. Figures name the run that made them.
 Those that rest on the memories' typical-only views are estimates.
 
+Revision
+--------
+
+The chip takes revision 1 of the slice. It differs from release 1.0 only by
+the clip count CLIPPED at ring address 0x04 and by the IDCODE version field
+(0x1DA55001), and was made as an ECO on the release's routed layout (the
+dassie-corr specification, section Revision 1). Its views stand in
+``views/eco1/``; those of release 1.0 stay in ``views/``.
+
+================= ============================================================
+Item              Change from release 1.0
+================= ============================================================
+ports, pins       none: the abstract and the constraints of every mode are
+                  the same files
+outline, grid     none
+register ring     address 0x04 readable (CLIPPED); the ID register still
+                  reads 0xDA55
+TAP               IDCODE 0x1DA55001; scan chains 9,053 flops, 1,131 or 1,132
+                  a chain (eco1)
+port timing       ``ring_out_*`` clock to output up to 4.4 ps later at SS and
+                  2.2 ps at FF, ``ring_in_*`` hold up to 2.5 ps shorter,
+                  since the node's new copy registers share the ring clock
+                  leaves; every other port arc within 1 ps
+power             full load 48.46 mW at TT, 0.05 mW more
+================= ============================================================
+
+A host can tell the revisions apart on the ring: a read of 0x04 returns
+status 0x03 on release 1.0 and status 0x01 with the count on revision 1.
+
 Placement
 ---------
 
@@ -140,7 +169,9 @@ models rather than by adding the budgets. Hold is the tighter side. In the
 run14 model at FF, ``ring_out_*`` changes no earlier than 164.7 ps after the
 ``ring_clk`` edge at the slice's pin and ``ring_in_*`` needs up to 57.1 ps of
 hold, so the ``ring_clk`` arrivals at two neighbours must stay within about
-107 ps of each other, less the wire's delay.
+107 ps of each other, less the wire's delay. In the revision 1 model (eco1)
+``ring_out_*`` changes about 2 ps later and the hold of ``ring_in_*`` is
+within 1 ps of run14's, so the window is about 2 ps wider.
 
 The ring pins lie within 0.8 um of mid-height, ``ring_in_*`` with ``ring_clk``
 and ``ring_rst_n`` on the west edge and ``ring_out_*`` on the east edge, in
@@ -165,23 +196,23 @@ are that pattern twelve times, least significant bit first.
 ============ ========================= =============================
 Instruction  Data register per slice   Chain of twelve
 ============ ========================= =============================
-IDCODE       32 bits, 0x0DA55001       384 bits
+IDCODE       32 bits, 0x1DA55001       384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits
-SCAN         9,004 bits (run14)        108,048 bits (run14)
-CHAIN        1,125 or 1,126 (run14)    by TESTCTRL of each slice
+SCAN         9,053 bits (eco1)         108,636 bits (eco1)
+CHAIN        1,131 or 1,132 (eco1)     by TESTCTRL of each slice
 ============ ========================= =============================
 
 To reach one slice the others are put in BYPASS, which adds one bit each to
-its data register. The scan lengths are those of run14 and change with each
-layout.
+its data register. The scan lengths are those of the revision 1 layout
+(eco1); release 1.0 (run14) has 9,004 bits in chains of 1,125 or 1,126.
 
 ``tdo`` leaves the slice from a register that loads on the rising edge of
 ``tck``, half a cycle ahead of the falling edge on which IEEE 1149.1 changes
 TDO, so the chip's TAP pin must retime it onto the falling edge. Inside the
 chain each link from ``tdo`` to the next ``tdi`` is timed from rising edge to
-rising edge. In the run14 model at FF, ``tdo`` changes no earlier than 248.0 ps
+rising edge. In the run14 and eco1 models at FF, ``tdo`` changes no earlier than 248.0 ps
 after the ``tck`` edge and ``tdi`` needs up to 132.3 ps of hold, so the
 ``tck`` arrivals at two slices joined in the chain must stay within about
 115 ps of each other, less the wire's delay.
