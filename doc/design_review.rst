@@ -344,7 +344,7 @@ RTL patch was written.
      - None needed in the design: FLAGS reads the core's register through a
        synchronizer and the node keeps no copy. The plan now fetches a fresh
        count with a weight read, a transfer that changes nothing in the core.
-     - ``+test=clip_resets`` (ring reset alone, then a transfer)
+     - ``+test=clipped`` (ring reset alone, then a transfer)
    * - 2
      - Only a core reset clears the count: at full clipping it saturates in
        62 us, and a weight change can then no longer be judged.
@@ -352,7 +352,7 @@ RTL patch was written.
      - None: the count is specified from the core's reset and saturating.
        The host compares successive reads, and resets the core between
        trials once the count is near 0xFFFF.
-     - ``+test=clip`` (saturation and hold at 0xFFFF)
+     - ``+test=clip_limit`` (saturation and hold at 0xFFFF)
    * - 3
      - A newly cleared antenna was thought to be filtered from history that
        was never written while it was flagged, so clips of stale samples
@@ -379,14 +379,14 @@ RTL patch was written.
      - None needed: the rotator's output stage is 56 cycles after the
        filter's last read and the count takes two more edges, within the 64
        cycles that the branch stays open.
-     - ``+test=clip`` (count read after the input stops)
+     - ``+test=clipped`` and ``+test=idle`` (count read once the input has stopped)
    * - 6
      - The cases table gave the node's copy after a refusal for a core reset
        as kept, while it is cleared in every ring cycle in which the node
        sees the core reset.
      - low
      - The table was corrected: the clear wins over a load.
-     - ``+test=clip_resets``
+     - ``+test=clipped``
    * - 7
      - The plan gave about 20 um from the counter to the return register,
        which is 25 um Manhattan.

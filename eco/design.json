@@ -86,7 +86,9 @@
       "+test=flags +cases=build/eco1/src/tests/cases",
       "+test=tap +cases=build/eco1/src/tests/cases",
       "+test=mbist +cases=build/eco1/src/tests/cases",
-      "+test=saturation +cases=build/eco1/src/tests/cases"
+      "+test=saturation +cases=build/eco1/src/tests/cases",
+      "+test=clipped +cases=build/eco1/src/tests/cases",
+      "+test=clip_limit +cases=build/eco1/src/tests/cases"
     ],
     "timescale": "1ps/1ps"
   },
