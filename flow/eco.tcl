@@ -530,6 +530,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+file delete $build/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 puts "eco: [dict size $touched] nets routed again"
 
@@ -539,6 +540,7 @@ puts $report "cells removed: [llength $removed]"
 puts $report "registers added: [llength $new_registers]"
 puts $report "registers stitched: $stitched"
 puts $report "nets routed again: [dict size $touched]"
+puts $report "global route overflow markers: [count_markers $build/eco_congestion.rpt]"
 puts $report "fill cells taken out: [expr {[llength $fillers] - $restored}]"
 close $report
 set listing [open $build/eco_removed.txt w]

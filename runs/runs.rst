@@ -30,6 +30,8 @@ run13a   adc5708 global rte  +26.6     0     +8.2     2        n/a   21,579     
 run14    adc5708 routed      +55.5     0     +7.5     0        0     21,622     closure.rst
 full6    f67c3e1 sign-off    +65.6     0     +7.3     0        0     21,622     closure.rst
 release1 e72a061 release     +65.6     0     +7.3     0        0     21,622     closure.rst
+eco1     27e9c59 ECO, routed +42.6     0     +7.5     0        0     21,666     eco1.rst
+full7    0289d87 sign-off    +65.4     0     +7.3     0        0     21,666     eco1.rst
 ======== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -59,3 +61,8 @@ checkout of e72a061 with an empty build folder: it rebuilt run14 byte for
 byte, found the committed views equal to the build and the figures within 2%
 of the record, and ended in SIGNOFF PASS with the release bars.
 
+eco1 is revision 1, the ECO stage of ``make eco`` on the run14 database
+(runs/eco1.rst); its WNS and hold are the flow's final timing, its overflow
+that of the incremental global route. full7 is sign-off's whole run on the
+eco1 layout with the revision 1 configuration, which also recorded its
+figures in runs/signoff.csv.

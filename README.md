@@ -10,64 +10,67 @@ multiply-accumulate cells. A byte-wide register ring configures it, and an
 IEEE 1149.1 port reaches scan and memory test. It holds 12 SRAM macros and
 about 52,000 placed cells, and is placed twelve times on the chip.
 
-![run14, standard cells by unit (make unit-picture)](runs/units.png)
+![eco1, standard cells by unit, with the memories and the pin sides (make unit-picture)](runs/units.png)
 
-Release 1.0 is signed off: `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of e72a061 rebuilt the run14 layout byte for byte and ended in
-SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable
-(release1). The project's own checks pass on the same layout.
+The chip takes revision 1, which adds the clip count CLIPPED at ring address
+0x04 and the IDCODE 0x1DA55001 to release 1.0 as an ECO on its routed layout
+(doc/plan.rst, section Revision 1; runs/eco1.rst). RELEASE_LINE
+
+The table gives revision 1's figures. Sign-off's figures come from full7,
+its whole sign-off run on the eco1 layout at commit COMMIT_FULL7; the own checks
+ran on the same layout.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 | sign-off bench, run14 | f67c3e1 |
-| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at 941 ps | +65.6 ps, every mode (sign-off) | run14 | f67c3e1 |
-| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (sign-off) | run14 | f67c3e1 |
-| Port registers' clock arrival | within 5% of the period of the mean | 7.9 ps of 47.1 ps (core_clk, sign-off) | run14 | f67c3e1 |
-| Utilization at first placement | 54% | 54.02% floorplan, 56.06% routed | run14 | f67c3e1 |
-| Placed cells | about 52,000 | 46,965 cells and 5,570 taps placed; 51,964 cells routed | run14 | f67c3e1 |
-| SLVT share | at most 35% | 5.8% of 51,964 cells | own check on run14 | f67c3e1 |
-| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23%; estimate | run14 | f67c3e1 |
-| Idle cell power | at most 15% of full load | 6.1%; estimate | own check on run14 | f67c3e1 |
-| Partial-load cell power | at most 50% of full load | 46.9%; estimate | own check on run14 | f67c3e1 |
-| Power at full load | (figure) | 79.7 mW at TT, 53.1 mW of it sign-off's memory model; cells 31.4 mW by the own check; estimate | run14 | f67c3e1 |
-| Global routing | no overflow | 0 gcells over | run14 | f67c3e1 |
-| Equivalence, final netlist to synthesis and to RTL | pass | pass; 598 of 28,964 RTL points rest on random runs | run14 | f67c3e1 |
-| Bench, on RTL and on both netlists | all runs pass | 15 of 15 bench items with the back-branch bench, gatesim 20 of 20 | run14 | f67c3e1 |
-| Coverage | 90% of lines and branches | 99.3% lines, 96.5% branches | run14 | f67c3e1 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; the survivor is proved unreachable | run14 | f67c3e1 |
-| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts | run14 | f67c3e1 |
-| Memory test and TAP on the final netlist | pass | pass | own check on run14 | f67c3e1 |
+| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 | sign-off bench, full7 | COMMIT_FULL7 |
+| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at 941 ps | +65.4 ps, every mode (sign-off) | full7 | COMMIT_FULL7 |
+| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (sign-off) | full7 | COMMIT_FULL7 |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (core_clk, sign-off) | full7 | COMMIT_FULL7 |
+| Utilization at first placement | 54% | 54.02% floorplan (run14), 56.17% after the ECO | eco1 | COMMIT_FULL7 |
+| Placed cells | about 52,000 | 52,335 cells and 5,570 taps routed | eco1 | COMMIT_FULL7 |
+| SLVT share | at most 35% | 5.7% of 52,335 cells | own check on eco1 | COMMIT_FULL7 |
+| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23%; estimate | full7 | COMMIT_FULL7 |
+| Idle cell power | at most 15% of full load | 6.1%; estimate | own check on eco1 | COMMIT_FULL7 |
+| Partial-load cell power | at most 50% of full load | 46.9%; estimate | own check on eco1 | COMMIT_FULL7 |
+| Power at full load | (figure) | 79.8 mW at TT, 53.1 mW of it sign-off's memory model; cells 31.5 mW by the own check; estimate | full7 | COMMIT_FULL7 |
+| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 cells added, 243 removed, 1,239 nets routed again | full7 | COMMIT_FULL7 |
+| Equivalence, final netlist to the patched synthesis and RTL | pass | pass; RTL_POINTS | full7 | COMMIT_FULL7 |
+| Bench, on RTL and on both netlists | all runs pass | BENCH_LINE | full7 | COMMIT_FULL7 |
+| Coverage | 90% of lines and branches | COVERAGE_LINE | full7 | COMMIT_FULL7 |
+| Mutants | 85% and 70% caught | MUTANTS_LINE | full7 | COMMIT_FULL7 |
+| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts | full7 | COMMIT_FULL7 |
+| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132; pass | own check on eco1 | COMMIT_FULL7 |
 
 The drop and every power figure rest on the memories' typical-only views and
 their stated loads, so they are estimates; so are the timing paths through
-the memories. runs/runs.rst lists every run and runs/closure.rst records how
-these figures were reached. runs/drop_vss.png and runs/drop_vdd.png map the
-drop (scripts/drop_map.py, from the drop check's voltage files), and
-runs/power_breakdown.rst splits the cell power by unit and group.
+the memories. runs/runs.rst lists every run, runs/closure.rst records how
+release 1.0's figures were reached and runs/eco1.rst the ECO. The picture
+above is drawn by `make unit-picture` from the eco1 layout; runs/drop_vss.png
+and runs/drop_vdd.png map release 1.0's drop, and runs/power_breakdown.rst
+splits its cell power by unit and group.
 
 ## Closed and open
 
-Closed with margin since the first full pass (run7): the partial-load ratio
-from 49.7% to 46.9%, the VSS drop from 2.30% to 1.86% and the VDD drop from
-1.78% to 1.23%, global-route overflow from 62 gcells to none, setup from
-+41.9 to +65.6 ps, and the surviving mutants 19 and 98, which the back-branch
-bench now catches. Mutant 2 survives; tests/bench/slot_compare.py enumerates
-every reachable state of the crossbar's fill and shows that none tells it
-apart (tb/README.rst). The slice drops 1.86% of the 2.4% at full load with
-ideal bumps, so at 1.25 times full load it takes 2.33% of the 3% and leaves
-0.67% for the chip's bumps, package and grid (doc/integration.rst).
+Revision 1 moved no cell of release 1.0: sign-off's frozen check finds the
+ports, pins, pin order, outline and every start cell in place, with only the
+243 cells of the replaced cones removed. Setup, hold, drop and the power
+ratios stand within 0.2 ps and 0.1 points of release 1.0's. The output
+latency is measured now, 3,160 cycles from the last sample of a frame to its
+first word (doc/interface.rst, section Latency), and CI runs in about 7
+minutes on this machine, with the bench, coverage and mutants beside the flow.
 
 Open and thin:
 
-- Hold is +7.3 ps at FF, from the filter's sum to the transpose store.
-- The rtl check proves 28,366 of 28,964 points; 598, in the transform's
-  multipliers, rest on 20,000 random cycles.
-- At a release only the design's own bench counts for mutants and coverage:
-  93.3% and 95.0% of the mutants (19 and 98 survive there), against 85% and
-  70%.
+- Hold is +7.3 ps at FF, from the filter's sum to the transpose store, as in
+  release 1.0.
+- RTL_OPEN_LINE
+- MUTANT_OPEN_LINE
 - On a netlist the tap run measures one chain under CHAIN, and the own scan
   simulation shifts every chain and checks 75 captures; the capture pulses
   are not counted on a netlist.
+- The ECO's cones come from a synthesis of the whole patched RTL, of which
+  only the cones of the changed and new registers are used, not from a
+  synthesis of the changed logic alone.
 - Every power, drop and memory timing figure is an estimate, since the
   memories have typical-only views.
 
@@ -76,30 +79,35 @@ Open and thin:
 `make views` writes, from the final layout of `BUILD`, the timing model at
 SS and at FF and the constraints of each mode, each in a session of its own,
 the abstract with the bump pads as supply pins, and the full-load power at
-TT. `make views-commit` copies them into views/, where sign-off compares them
-with every build:
+TT. `make eco-views` does the same for revision 1. Revision 1's views stand in
+views/eco1/, release 1.0's in views/, and sign-off compares each set with
+its build:
 
-| View | File |
-|---|---|
-| Abstract | views/dassie_corr.lef |
-| Timing model, SS and FF (no driving cell in the arcs) | views/dassie_corr_SS.lib, views/dassie_corr_FF.lib |
-| Constraints, readable without the sign-off's helpers | views/dassie_corr_func.sdc, _shift, _capture, _mbist |
-| Full-load power at TT by group | views/dassie_corr_power.txt |
-| GDS, final netlist, parasitics | build outputs: 6_final.gds, 6_final.v, 6_final.spef |
+| View | Revision 1 (the chip's) | Release 1.0 |
+|---|---|---|
+| Abstract | views/eco1/dassie_corr.lef | views/dassie_corr.lef |
+| Timing model, SS and FF (no driving cell in the arcs) | views/eco1/dassie_corr_SS.lib, _FF.lib | views/dassie_corr_SS.lib, _FF.lib |
+| Constraints, readable without the sign-off's helpers | views/eco1/dassie_corr_func.sdc, _shift, _capture, _mbist | views/dassie_corr_func.sdc and the others |
+| Full-load power at TT by group | views/eco1/dassie_corr_power.txt | views/dassie_corr_power.txt |
+| GDS, final netlist, parasitics | build/eco1/6_final.gds, .v, .spef | build/flow/6_final.gds, .v, .spef |
 
 The kit's extraction rules have one corner, so one SPEF serves SS and FF.
-doc/integration.rst tells the chip team where twelve slices may stand, how
-the ring, the TAPs, clocks and resets join, the port budgets, insertion
-delay, power and supply share; `make twelve` places the abstract twelve
-times and checks pads, ring ports and overlap.
+The abstract and the constraints of revision 1 equal release 1.0's.
+doc/integration.rst tells the chip team which revision to take and what
+changed, where twelve slices may stand, how the ring, the TAPs, clocks and
+resets join, the port budgets, insertion delay, power and supply share;
+`make twelve LEF=views/eco1/dassie_corr.lef` places the abstract twelve times
+and checks pads, ring ports and overlap.
 
 ## RTL freeze and outline
 
-The RTL was frozen at 800ff6c and changed once since, at 5a90b88, where
-runs/power_breakdown.rst called for clock gates on six register groups that
-load far less often than they are clocked. From here an RTL change needs a
-reason from a report, a review or a failing test. The outline is fixed and
-stands in the limits as a goal:
+The RTL was frozen at 800ff6c and changed once before release 1.0, at
+5a90b88, where runs/power_breakdown.rst called for clock gates on six
+register groups. Release 1.0's RTL and bench are now locked, and revision 1
+changes them only through the patches of eco/ (eco/rtl.patch, eco/tb.patch,
+eco/model.patch), which `make eco-sources` applies to a copy in the build
+folder; eco/design.json names that copy. The outline is fixed and stands in
+the limits as a goal:
 
 | Die | Width | Height | Area |
 |---|---|---|---|
@@ -111,7 +119,7 @@ The core equals the die. 12 memories take 13,645.8 um2 of it.
 
 | Item | Value |
 |---|---|
-| Commit | e72a061 (later commits change documents only) |
+| Commit | e72a061 (later commits rebuild the same layout, byte for byte) |
 | Run | release1: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a clean checkout with an empty build folder, 52 minutes |
 | Verdict | SIGNOFF PASS, release bars: 30 passed; frozen, antenna, levels and faults not applicable |
 | Layout | byte for byte the DEF, netlist and synthesis of run14; views equal the committed ones |
@@ -142,16 +150,19 @@ cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
 (`signoff/dassie_corr_eco1.toml`).
 
-`make signoff` builds the layout from a clean checkout to the GDS and the
-views (about 10 minutes with 8 layout threads on this machine) and runs
-every check of the sign-off (about 35 minutes with 8 cores, up to 36 GB);
-`SIGNOFF_FLAGS=--release` adds the release bars. `make own-checks scan-sim
-netlist-sim self-tests` then runs the project's own checks on the final
-layout: the idle and partial-load power ratios, the SLVT share, the
-four-state reset run, utilization and bump feed points, the scan shift and
-capture through every chain, the bench's memory test and TAP runs on the
-netlist, and a run of each of these on a broken input. `make clock-report`
-gives insertion delay by branch and the port registers' skew, `make
+`make signoff` builds, from a clean checkout, release 1.0's layout to the GDS
+and its views (about 10 minutes with 8 layout threads on this machine), then
+revision 1 by `make eco` (about 2 minutes) and its views. For each it runs
+the sign-off command with its configuration (signoff/dassie_corr.toml and
+signoff/dassie_corr_eco1.toml, about 35 minutes each with 8 cores and up to
+36 GB) and the project's own checks on its layout (`make own-signoff`, and
+`make eco-own` for revision 1): the idle and partial-load power ratios, the
+SLVT share, the four-state reset run, utilization and bump feed points, the
+scan shift and capture through every chain, the bench's memory test and TAP
+runs on the netlist, and a run of each of these on a broken input. It fails
+unless both sign-off runs end in SIGNOFF PASS and every own check passes.
+`SIGNOFF_FLAGS=--release` adds the release bars. `make clock-report` gives
+insertion delay by branch and the port registers' skew, `make
 power-breakdown` the cell power by unit, and `make latency` the output
 latency of every frame of five of the bench's runs, as doc/interface.rst
 defines it.
@@ -172,7 +183,8 @@ runs. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | the layout scripts |
 | tools/ | everything that names the team's tools |
-| signoff/ | the sign-off configuration and its locked limits |
+| signoff/ | the sign-off configurations of release 1.0 and revision 1 and their locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and run records |
-| views/ | the hand-off views of the signed-off layout, written by make views |
+| views/ | the hand-off views of release 1.0, and of revision 1 in views/eco1/ |
+| eco/ | revision 1's RTL, bench and model patches and the design file of the patched copy |
