@@ -308,6 +308,10 @@ own-signoff:
 # the project's own sign-off checks, on the final layout of BUILD where there is one, else on its placement
 include tools/own.mk
 
+# a netlist run with the plusargs that every bench run of the design takes (revision 1: its cases)
+OWN_PLUSARGS ?=
+OWN_SIM = $(call NETLIST_SIM,$(1),$(2)) $(OWN_PLUSARGS)
+
 OWN_STAGE ?= $(if $(wildcard $(BUILD)/6_final.def),6_final,3_place)
 OWN_NETLIST ?= $(BUILD)/$(OWN_STAGE).v
 OWN_DEF ?= $(BUILD)/$(OWN_STAGE).def
@@ -350,11 +354,11 @@ $(OWN_BUILD)/power.f: $(OWN_BUILD)/cells.sv $(DESIGN) $(BENCH_SOURCES) tests/net
 
 $(OWN_BUILD)/power/%.window: $(OWN_BUILD)/power.f
 	mkdir -p $(@D)
-	$(call NETLIST_SIM,$<,tb_power) +test=$* > $(@D)/$*_window.log 2>&1 || { tail -20 $(@D)/$*_window.log; exit 1; }
+	$(call OWN_SIM,$<,tb_power) +test=$* > $(@D)/$*_window.log 2>&1 || { tail -20 $(@D)/$*_window.log; exit 1; }
 	grep "^POWER_WINDOW" $(@D)/$*_window.log > $@
 
 $(OWN_BUILD)/power/%.saif: $(OWN_BUILD)/power/%.window
-	$(call NETLIST_SIM,$(OWN_BUILD)/power.f,tb_power) +test=$* \
+	$(call OWN_SIM,$(OWN_BUILD)/power.f,tb_power) +test=$* \
 		$(call SIM_ACTIVITY,$@,tb_power.bench.dut,$$(sed -n 's/.*from_ps=\([0-9]*\).*/\1/p' $<)) \
 		> $(@D)/$*_activity.log 2>&1 || { tail -20 $(@D)/$*_activity.log; exit 1; }
 	grep "^POWER_WINDOW" $(@D)/$*_activity.log | cmp -s - $< || { echo "the window of run $* moved"; exit 1; }
@@ -393,7 +397,7 @@ $(OWN_BUILD)/reset.f: $(OWN_BUILD)/reset_probes.sv $(BENCH_SOURCES) tests/netlis
 		--extra $(OWN_BUILD)/reset_probes.sv tests/netlist/tb_reset_x.sv
 
 own-reset: $(OWN_BUILD)/reset.f
-	$(call NETLIST_SIM,$<,tb_reset_x) > $(OWN_BUILD)/reset.log 2>&1 || { tail -20 $(OWN_BUILD)/reset.log; exit 1; }
+	$(call OWN_SIM,$<,tb_reset_x) > $(OWN_BUILD)/reset.log 2>&1 || { tail -20 $(OWN_BUILD)/reset.log; exit 1; }
 	$(call bench_passed,$(OWN_BUILD)/reset.log)
 	tail -n 2 $(OWN_BUILD)/reset.log | head -n 1
 
@@ -411,7 +415,7 @@ $(OWN_BUILD)/scan.f: $(OWN_BUILD)/cells.sv $(BENCH_SOURCES) tests/netlist/tb_sca
 	$(call netlist_files,$(OWN_NETLIST),$@) --bench tb_tap_host.sv --extra tests/netlist/tb_scan.sv
 
 scan-sim: $(OWN_BUILD)/scan.f $(OWN_BUILD)/scan/chains.txt
-	$(call NETLIST_SIM,$<,tb_scan) +chains=$(OWN_BUILD)/scan/chains > $(OWN_BUILD)/scan.log 2>&1 || \
+	$(call OWN_SIM,$<,tb_scan) +chains=$(OWN_BUILD)/scan/chains > $(OWN_BUILD)/scan.log 2>&1 || \
 		{ tail -20 $(OWN_BUILD)/scan.log; exit 1; }
 	$(call bench_passed,$(OWN_BUILD)/scan.log)
 	tail -n 2 $(OWN_BUILD)/scan.log | head -n 1
@@ -424,7 +428,7 @@ $(OWN_BUILD)/bench.f: $(OWN_BUILD)/cells.sv $(DESIGN) $(BENCH_SOURCES) scripts/n
 
 netlist-sim: $(OWN_BUILD)/bench.f
 	for run in $(NETLIST_RUNS); do \
-	  $(call NETLIST_SIM,$<,tb_dassie_corr) +test=$$run > $(OWN_BUILD)/bench_$$run.log 2>&1 || \
+	  $(call OWN_SIM,$<,tb_dassie_corr) +test=$$run > $(OWN_BUILD)/bench_$$run.log 2>&1 || \
 	    { tail -20 $(OWN_BUILD)/bench_$$run.log; exit 1; }; \
 	  $(call bench_passed,$(OWN_BUILD)/bench_$$run.log); \
 	  tail -n 2 $(OWN_BUILD)/bench_$$run.log | head -n 1; \
@@ -439,16 +443,16 @@ self-tests: $(OWN_BUILD)/cells.sv $(OWN_BUILD)/scan/chains.txt $(OWN_BUILD)/benc
 		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --scratch $(SELF_TEST)
 	$(call netlist_files,$(SELF_TEST)/scan_enable_tied.v,$(SELF_TEST)/scan.f) --bench tb_tap_host.sv \
 		--extra tests/netlist/tb_scan.sv
-	$(call expect_failure,$(call NETLIST_SIM,$(SELF_TEST)/scan.f,tb_scan) +chains=$(OWN_BUILD)/scan/chains,\
+	$(call expect_failure,$(call OWN_SIM,$(SELF_TEST)/scan.f,tb_scan) +chains=$(OWN_BUILD)/scan/chains,\
 		$(SELF_TEST)/scan.log,bits wrong after)
 	python3 scripts/reset_probes.py $(SELF_TEST)/reset_open.v tests/netlist/control_registers.txt \
 		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --output $(SELF_TEST)/reset_probes.sv
 	$(call netlist_files,$(SELF_TEST)/reset_open.v,$(SELF_TEST)/reset.f) \
 		--bench tb_sample_source.sv tb_ring_host.sv tb_tap_host.sv --extra $(SELF_TEST)/reset_probes.sv tests/netlist/tb_reset_x.sv
-	$(call expect_failure,$(call NETLIST_SIM,$(SELF_TEST)/reset.f,tb_reset_x),$(SELF_TEST)/reset.log,unknown after reset)
-	$(call expect_failure,$(call NETLIST_SIM,$(OWN_BUILD)/bench.f,tb_dassie_corr) +test=tap +break,\
+	$(call expect_failure,$(call OWN_SIM,$(SELF_TEST)/reset.f,tb_reset_x),$(SELF_TEST)/reset.log,unknown after reset)
+	$(call expect_failure,$(call OWN_SIM,$(OWN_BUILD)/bench.f,tb_dassie_corr) +test=tap +break,\
 		$(SELF_TEST)/bench_tap.log,BENCH FAIL)
-	$(call expect_failure,$(call NETLIST_SIM,$(OWN_BUILD)/power.f,tb_power) +test=tap,\
+	$(call expect_failure,$(call OWN_SIM,$(OWN_BUILD)/power.f,tb_power) +test=tap,\
 		$(SELF_TEST)/power_window.log,no power window)
 	@echo "self-tests: the four simulations failed as they should"
 
@@ -491,7 +495,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model
 ECO_SYNTH = $(ECO_BUILD)/synth/1_synth.v
 ECO_SYNTH_DONE = $(ECO_BUILD)/synth.done
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=eco/design.json \
-	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def
+	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(ECO_SRC)/tests/cases
 
 # in the calls on ECO_BUILD itself, the release's recipes make its files
 ifneq ($(BUILD),$(ECO_BUILD))
