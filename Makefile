@@ -271,27 +271,41 @@ power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 # configuration and the project's own checks; only SIGNOFF PASS of both and passing own checks pass
 # SIGNOFF_FLAGS=--release adds the release bars
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
-signoff_passed = tail -n 1 $(1) | grep -qx "SIGNOFF PASS.*" || { echo "$(1): not signed off"; exit 1; }
+signoff_passed = tail -n 1 $(1) | grep -qx "SIGNOFF PASS.*" || { echo "$(1): not signed off"; false; }
+sign_off_release = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D design_file=$(DESIGN) -D build=$(BUILD) \
+	$(SIGNOFF_FLAGS) | tee $(BUILD)/signoff.out
+sign_off_eco = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
+	| tee $(ECO_BUILD)/signoff.out
+own_passed = tail -n 40 $(1)/own_signoff.out; [ "`cat $(1)/own_signoff.status`" = 0 ] || { echo "own checks on $(1) failed"; false; }
 
 .PHONY: signoff signoff-release signoff-eco own-signoff
-signoff:
+# the own checks of both layouts run beside the two sign-off runs, which take turns for memory
+signoff: $(BUILD)/6_final.gds views eco eco-views
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	{ $(MAKE) --no-print-directory own-signoff > $(BUILD)/own_signoff.out 2>&1; echo $$? > $(BUILD)/own_signoff.status; \
+	  $(MAKE) --no-print-directory eco-own > $(ECO_BUILD)/own_signoff.out 2>&1; echo $$? > $(ECO_BUILD)/own_signoff.status; } & \
+	own=$$!; \
+	$(sign_off_release); \
+	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
+	$(sign_off_eco); \
+	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
+	wait $$own; \
+	$(call own_passed,$(BUILD)) || status=1; \
+	$(call own_passed,$(ECO_BUILD)) || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D design_file=$(DESIGN) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
-	  | tee $(BUILD)/signoff.out; \
+	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
 signoff-eco: eco eco-views
 	status=0; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) | tee $(ECO_BUILD)/signoff.out; \
+	$(sign_off_eco); \
 	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	exit $$status

@@ -13,3 +13,17 @@ dassie_corr,setup_slack_ns,0.06561
 dassie_corr,synth_cells,44168
 dassie_corr,timed_endpoints,79606
 dassie_corr,wire_length_um,336508
+dassie_corr_eco1,bench_dumps_per_kcycle,1062.5
+dassie_corr_eco1,cell_area_um2,7857.93
+dassie_corr_eco1,core_area_um2,38569.6
+dassie_corr_eco1,die_area_um2,38569.6
+dassie_corr_eco1,excepted_endpoints,2566
+dassie_corr_eco1,exceptions,26
+dassie_corr_eco1,hold_slack_ns,0.00726
+dassie_corr_eco1,max_delays_ns,40.941
+dassie_corr_eco1,period_ns,0.941
+dassie_corr_eco1,power_mw,79.7535
+dassie_corr_eco1,setup_slack_ns,0.065367
+dassie_corr_eco1,synth_cells,44318
+dassie_corr_eco1,timed_endpoints,79998
+dassie_corr_eco1,wire_length_um,344422
