@@ -17,29 +17,29 @@ The chip takes revision 1, which adds the clip count CLIPPED at ring address
 (doc/plan.rst, section Revision 1; runs/eco1.rst). RELEASE_LINE
 
 The table gives revision 1's figures. Sign-off's figures come from full7,
-its whole sign-off run on the eco1 layout at commit COMMIT_FULL7; the own checks
+its whole sign-off run on the eco1 layout at commit 0289d87; the own checks
 ran on the same layout.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 | sign-off bench, full7 | COMMIT_FULL7 |
-| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at 941 ps | +65.4 ps, every mode (sign-off) | full7 | COMMIT_FULL7 |
-| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (sign-off) | full7 | COMMIT_FULL7 |
-| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (core_clk, sign-off) | full7 | COMMIT_FULL7 |
-| Utilization at first placement | 54% | 54.02% floorplan (run14), 56.17% after the ECO | eco1 | COMMIT_FULL7 |
-| Placed cells | about 52,000 | 52,335 cells and 5,570 taps routed | eco1 | COMMIT_FULL7 |
-| SLVT share | at most 35% | 5.7% of 52,335 cells | own check on eco1 | COMMIT_FULL7 |
-| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23%; estimate | full7 | COMMIT_FULL7 |
-| Idle cell power | at most 15% of full load | 6.1%; estimate | own check on eco1 | COMMIT_FULL7 |
-| Partial-load cell power | at most 50% of full load | 46.9%; estimate | own check on eco1 | COMMIT_FULL7 |
-| Power at full load | (figure) | 79.8 mW at TT, 53.1 mW of it sign-off's memory model; cells 31.5 mW by the own check; estimate | full7 | COMMIT_FULL7 |
-| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 cells added, 243 removed, 1,239 nets routed again | full7 | COMMIT_FULL7 |
-| Equivalence, final netlist to the patched synthesis and RTL | pass | pass; RTL_POINTS | full7 | COMMIT_FULL7 |
-| Bench, on RTL and on both netlists | all runs pass | BENCH_LINE | full7 | COMMIT_FULL7 |
-| Coverage | 90% of lines and branches | COVERAGE_LINE | full7 | COMMIT_FULL7 |
-| Mutants | 85% and 70% caught | MUTANTS_LINE | full7 | COMMIT_FULL7 |
-| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts | full7 | COMMIT_FULL7 |
-| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132; pass | own check on eco1 | COMMIT_FULL7 |
+| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 | sign-off bench, full7 | 0289d87 |
+| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at 941 ps | +65.4 ps, every mode (sign-off) | full7 | 0289d87 |
+| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (sign-off) | full7 | 0289d87 |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (core_clk, sign-off) | full7 | 0289d87 |
+| Utilization at first placement | 54% | 54.02% floorplan (run14), 56.17% after the ECO | eco1 | 0289d87 |
+| Placed cells | about 52,000 | 52,335 cells and 5,570 taps routed | eco1 | 0289d87 |
+| SLVT share | at most 35% | 5.7% of 52,335 cells | own check on eco1 | 0289d87 |
+| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23%; estimate | full7 | 0289d87 |
+| Idle cell power | at most 15% of full load | 6.1%; estimate | own check on eco1 | 0289d87 |
+| Partial-load cell power | at most 50% of full load | 46.9%; estimate | own check on eco1 | 0289d87 |
+| Power at full load | (figure) | 79.8 mW at TT, 53.1 mW of it sign-off's memory model; cells 31.5 mW by the own check; estimate | full7 | 0289d87 |
+| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 cells added, 243 removed, 1,239 nets routed again | full7 | 0289d87 |
+| Equivalence, final netlist to the patched synthesis and RTL | pass | pass; 595 of 29,111 RTL points rest on random runs | full7 | 0289d87 |
+| Bench, on RTL and on both netlists | all runs pass | 12 runs and the back-branch bench, 17 of 17 bench items; gatesim 24 of 24 | full7 | 0289d87 |
+| Coverage | 90% of lines and branches | 99.4% lines, 96.7% branches | full7 | 0289d87 |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; the survivor is proved unreachable | full7 | 0289d87 |
+| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts | full7 | 0289d87 |
+| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132; pass | own check on eco1 | 0289d87 |
 
 The drop and every power figure rest on the memories' typical-only views and
 their stated loads, so they are estimates; so are the timing paths through
@@ -63,8 +63,11 @@ Open and thin:
 
 - Hold is +7.3 ps at FF, from the filter's sum to the transpose store, as in
   release 1.0.
-- RTL_OPEN_LINE
-- MUTANT_OPEN_LINE
+- The rtl check proves 28,516 of 29,111 points; 595, in the transform's
+  multipliers, rest on 20,000 random cycles.
+- At a release only the design's own bench counts for mutants: 93.3% and
+  95.0% (mutants 19 and 98 survive there, as in release 1.0), against 85%
+  and 70%.
 - On a netlist the tap run measures one chain under CHAIN, and the own scan
   simulation shifts every chain and checks 75 captures; the capture pulses
   are not counted on a netlist.
