@@ -85,3 +85,34 @@ routed cells                     51,964            52,335
 Power, drop and the ratios are estimates, since the memories have
 typical-only views. The ratios come from the own power check on each
 layout.
+
+Sign-off
+--------
+
+full7 is sign-off's whole run on the eco1 layout with the revision 1
+configuration, at 0289d87 with 8 cores (55 minutes, beside other jobs). Its
+last lines::
+
+    PASS  frozen       6 of 6 items passed, 450 s
+            note: placement: frozen.except allows 243 changes
+    PASS  mutants      2 of 2 items passed, 3083 s
+    PASS  rtl          7 of 7 items passed, 3290 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS dassie_corr_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+It recorded revision 1's figures in runs/signoff.csv. While it ran, the ECO
+stage was run once more after a change to its summary lines only; the
+layout it wrote gave views equal to the committed ones, and the clean
+rebuild of the release run is the one that counts.
+
+The own checks on eco1 pass: idle 6.1% and partial load 46.9% of full-load
+cell power (31.46 mW), SLVT 5.7% of 52,335 cells, the four-state reset run,
+utilization 56.17%, 72 + 72 bump feed points, the scan of 9,053 flops
+through every chain with 75 captures, memory test and TAP on the netlist, and
+the self-tests.
+
+Not checked: the count after a scan, which the specification leaves
+undefined, and whether a window under way at a realignment is counted, which
+the specification does not settle. Mutants of the new logic were drawn and
+caught in two draws outside sign-off's own draw; in sign-off's draw the
+survivor is mutant 2 of release 1.0, proved unreachable.
