@@ -114,5 +114,11 @@ the self-tests.
 Not checked: the count after a scan, which the specification leaves
 undefined, and whether a window under way at a realignment is counted, which
 the specification does not settle. Mutants of the new logic were drawn and
-caught in two draws outside sign-off's own draw; in sign-off's draw the
-survivor is mutant 2 of release 1.0, proved unreachable.
+caught in two draws of the rotator and the ring node alone, outside
+sign-off's own draw; in sign-off's draw the survivor is mutant 2 of release
+1.0, proved unreachable. Those two draws left eight survivors in release
+1.0's logic, which the bench does not reach: conditions of the SKIPPED copy
+(SKIPPED is always zero at 17 cells), bit 3 of WDATA, the delays behind the
+acknowledge and request synchronizers, the ``!weight_write`` term of the
+return register's clock enable, the reset value of the acknowledge toggle,
+and ``tag_hold`` in the rotator. They stand as found.

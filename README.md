@@ -71,6 +71,9 @@ Open and thin:
 - On a netlist the tap run measures one chain under CHAIN, and the own scan
   simulation shifts every chain and checks 75 captures; the capture pulses
   are not counted on a netlist.
+- Two draws of mutants in the rotator and ring node alone, outside
+  sign-off's draw, left eight survivors in release 1.0's logic there
+  (runs/eco1.rst); every mutant in revision 1's new logic was caught.
 - The ECO's cones come from a synthesis of the whole patched RTL, of which
   only the cones of the changed and new registers are used, not from a
   synthesis of the changed logic alone.
