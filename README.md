@@ -154,7 +154,10 @@ constraints and the floorplan check). `.ci/run` calls it as `make -j 5
 log is printed whole when the step ends. The bench's sign-off run takes 10
 cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
-(`signoff/dassie_corr_eco1.toml`).
+(`signoff/dassie_corr_eco1.toml`). `bash .ci/run` in a clean clone of
+c2b9a42 with an empty HOME took 12.4 minutes on this machine, beside the
+layout build of a release run; it had taken 28.6 minutes at release 1.0,
+with the steps one after another.
 
 `make signoff` builds, from a clean checkout, release 1.0's layout to the GDS
 and its views (about 10 minutes with 8 layout threads on this machine), then
