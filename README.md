@@ -14,7 +14,10 @@ about 52,000 placed cells, and is placed twelve times on the chip.
 
 The chip takes revision 1, which adds the clip count CLIPPED at ring address
 0x04 and the IDCODE 0x1DA55001 to release 1.0 as an ECO on its routed layout
-(doc/plan.rst, section Revision 1; runs/eco1.rst). RELEASE_LINE
+(doc/plan.rst, section Revision 1; runs/eco1.rst). Release 1.1 is signed off: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of f22bd17 ended in SIGNOFF
+PASS for release 1.0's configuration and for revision 1's, and the own checks
+passed on both layouts (release11).
 
 The table gives revision 1's figures. Sign-off's figures come from full7,
 its whole sign-off run on the eco1 layout at commit 0289d87; the own checks
@@ -120,6 +123,21 @@ the limits as a goal:
 | dassie_corr | 215.136 um | 179.280 um | 38,569.6 um2 |
 
 The core equals the die. 12 memories take 13,645.8 um2 of it.
+
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Commit | f22bd17 (later commits change documents only) |
+| Run | release11: `make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty build folder, 89 minutes |
+| Verdict, release 1.0 configuration | SIGNOFF PASS with the release bars: 30 passed; frozen, antenna, levels and faults not applicable; figures within 2% of the record |
+| Verdict, revision 1 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; figures within 2% of the record |
+| Layout | release 1.0 byte for byte the DEF and netlist of run14; revision 1 byte for byte the DEF of eco1; views equal the committed ones |
+| Own checks | pass on both layouts, run beside the sign-off: power ratios, SLVT, four-state reset, utilization, bump feed points, scan through every chain, memory test and TAP on the netlist, self-tests |
+
+The chip takes revision 1. Misses that stand, each within its bar, are those
+of release 1.0 below, with 595 of 29,111 rtl points on random cycles in
+revision 1.
 
 ## Release 1.0
 
