@@ -122,3 +122,19 @@ sign-off's own draw; in sign-off's draw the survivor is mutant 2 of release
 acknowledge and request synchronizers, the ``!weight_write`` term of the
 return register's clock enable, the reset value of the acknowledge toggle,
 and ``tag_hold`` in the rotator. They stand as found.
+
+Release 1.1
+-----------
+
+release11 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of f22bd17 with an empty build folder (89 minutes). It
+rebuilt run14 and eco1 byte for byte. The last lines of its two sign-off
+runs::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dassie_corr: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dassie_corr_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The own checks of both layouts ran beside them and passed.
