@@ -1,10 +1,9 @@
-# setup uncertainty is 3% of each period, hold uncertainty 8 ps
-set core_period 941
+# setup uncertainty is 3% of each period, hold uncertainty 8 ps; the core clock is the speed grade's
 set ring_period 8000
 set tck_period 40000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 240 [get_clocks ring_clk]

@@ -1,2 +1,3 @@
 set sdc_mode func
+source constraints/grade_1062.sdc
 source constraints/modes.sdc

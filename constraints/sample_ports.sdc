@@ -9,8 +9,8 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $sample_outputs
 } else {
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 375 $sample_inputs
+  set_input_delay {*}$outside -max $sample_input_delay $sample_inputs
   set_input_delay {*}$outside -min 0 $sample_inputs
-  set_output_delay {*}$outside -max 515 $sample_outputs
+  set_output_delay {*}$outside -max $sample_output_delay $sample_outputs
   set_output_delay {*}$outside -min 0 $sample_outputs
 }

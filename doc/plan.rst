@@ -620,3 +620,97 @@ on the release's final database:
 
 Sign-off's equivalence check then proves the ECO netlist against the
 synthesis of the patched RTL and against the patched RTL itself.
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 is revision 1 run at 1.2 GHz, for a 37.5 MHz coarse band:
+32 paths at 37.5 MS/s are one sample per cycle. It stands in the same place
+on the chip as release 1.0 and revision 1, so the chip can take either grade
+without a new floorplan, bump map or ring routing. The function, the ports,
+the registers and every figure given in cycles are those of revision 1.
+
+The grade is a layout of its own, not an ECO. It is synthesized from the RTL
+of revision 1 (release 1.0's RTL with ``eco/rtl.patch`` applied) at 833 ps
+and laid out by the release's flow in a build folder of its own
+(``make grade``). The floorplan scripts place the outline, the pins, the
+bump pads and their M8 and M9 rails exactly as for release 1.0. The grid
+below the bump rails, the memory positions and the placement may change
+where a report calls for it.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+======== =========== ========= =================== ============================
+Clock    Port        Period    Setup uncertainty   Clocks
+======== =========== ========= =================== ============================
+core_clk core_clk    833 ps    25 ps               pipeline, macros, BIST
+ring_clk ring_clk    8 ns      240 ps              ring node
+tck      tck         40 ns     1.2 ns              TAP, all scan flops in shift
+======== =========== ========= =================== ============================
+
+Hold uncertainty stays at 8 ps, and the four modes are those of release 1.0.
+The sample ports keep their shares of the period:
+
+============== ============ ============= ==================================
+Ports          Input delay  Output delay  Clock
+============== ============ ============= ==================================
+``in_*``       333 ps                     core_clk (tck in shift, 40%)
+``out_*``                   458 ps        core_clk (tck in shift, 55%)
+``ring_in_*``  3.6 ns                     ring_clk (45% of the mode's clock
+                                          in shift and capture)
+``ring_out_*``              3.6 ns        ring_clk, as ``ring_in_*``
+TAP ports      20 ns        20 ns         tck
+============== ============ ============= ==================================
+
+The figures of each grade stand in one constraint file each
+(``constraints/grade_1062.sdc`` and ``constraints/grade_1200.sdc``). The mode
+files of the grade (``constraints/1200``) source the same shared files as
+the release's, so the two sets cannot drift apart. The bounds on the clock
+crossings and the raw resets follow the core period, 833 ps.
+
+Budgets
+~~~~~~~
+
+============================== ==============================================
+Item                           Figure
+============================== ==============================================
+Logic per core stage (SS,      833 - 25 (uncertainty) - 40 (5% derate) - 26
+0.63 V, 100 C)                 (clock OCV beyond the shared root) - 90 (scan
+                               flop) = about 650 ps
+Memory clock to output         240 ps with the derate, as for release 1.0;
+                               every memory output is registered
+``in_*`` ports                 333 ps outside leaves about 475 ps, and each
+                               input goes straight to a flop
+``out_*`` ports                458 ps outside leaves about 350 ps, and each
+                               output comes straight from a flop
+Port registers                 within 5% of the period (42 ps) of the mean
+                               clock arrival
+Clock gate enables             the enable flops stand beside their gates
+                               near the root, so an enable has the period
+                               less the root's insertion, about 500 ps
+SLVT cells                     at most 35%
+Idle and partial-load cell     at most 15% and 50% of full load, each at
+power                          1.2 GHz
+Static IR drop                 at most 2.4% per rail, with each macro's load
+                               scaled to 1.2 GHz: 1.13, 1.81 and 2.26 mW
+                               per 256x64, 256x128 and 64x256 memory
+Array throughput               17 dumps every 16 cycles, 1,062.5 per 1,000
+                               cycles, 1,275 million dumps a second
+============================== ==============================================
+
+Power scales with the clock, so full-load power and the drop rise by about
+13% over revision 1 at the same activity per cycle. The ratios of idle and
+partial load to full load do not depend on the clock to first order.
+
+Closing the period
+~~~~~~~~~~~~~~~~~~
+
+The paths are closed by class, each at its cause, in this order: the Vt of
+the critical cones within the SLVT budget, sizing, the distance between a
+memory and its logic, and only then a change of the RTL. A change of the RTL
+for timing is a patch of its own, applied after revision 1's, with the
+report lines that call for it; a change of latency is then stated in the
+interface document. Hold at FF is closed at its cause (skew between clock
+branches, short paths between neighbouring registers) rather than by delay
+cells everywhere.

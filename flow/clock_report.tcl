@@ -22,7 +22,7 @@ if {[file extension $design] eq ".def"} {
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 
 # extracted parasitics where given, else estimates from the placement
 if {[info exists ::env(FLOW_SPEF)]} {

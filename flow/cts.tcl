@@ -5,7 +5,7 @@ source flow/stage.tcl
 read_db $build/3_place.odb
 source flow/corners.tcl
 source flow/rc.tcl
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Ports must stand clear of the supply straps on their layer. The pins are placed before the grid, and a
@@ -147,7 +147,7 @@ clock_tree_synthesis
 
 # port delays now count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 report_stage_timing $build/cts_before_repair.txt
 

@@ -5,7 +5,7 @@ read_db $::env(FLOW_RELEASE)/6_final.odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 source $build/eco_patch.tcl
 
 set db [ord::get_db]

@@ -7,7 +7,7 @@ read_db $build/6_final.odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }

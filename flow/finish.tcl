@@ -6,7 +6,7 @@ read_db $build/5_2_route.odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 # fill every gap in the rows, decap first; each threshold flavour needs its own fillers beside its cells
 set fill_masters {}

@@ -13,7 +13,7 @@ source flow/rc.tcl
 # netlist, then scan flops ahead of sizing
 read_verilog $::env(FLOW_NETLIST)
 link_design dassie_corr
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 source flow/kept_cells.tcl
 source flow/scan_swap.tcl

@@ -5,7 +5,7 @@ read_db $build/4_cts.odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 # the platform's derating of every routing layer
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_db $build/3_place.odb
 source flow/libraries.tcl
 source flow/rc.tcl
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 source flow/bumps.tcl
 
 set supply 0.7

@@ -4,7 +4,7 @@ source flow/checks.tcl
 read_db $build/3_place.odb
 source flow/libraries.tcl
 source flow/rc.tcl
-read_sdc constraints/$::env(FLOW_MODE).sdc
+read_sdc $sdc_dir/$::env(FLOW_MODE).sdc
 
 check_constrained
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ read_db $build/$::env(FLOW_IN).odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Setup is repaired only where this mode misses it. With slack to spare the repair also trades speed

@@ -4,7 +4,7 @@ source flow/checks.tcl
 read_db $build/2_floorplan.odb
 source flow/libraries.tcl
 source flow/rc.tcl
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

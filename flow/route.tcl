@@ -5,7 +5,7 @@ read_db $build/5_1_grt.odb
 source flow/corners.tcl
 source flow/rc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # detailed routing starts only with timing nearly met on the global routes: setup within 2% of the period,

@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_db $build/3_place.odb
 source flow/libraries.tcl
 source flow/rc.tcl
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 
 # worst setup slack at the registers and memories of each unit

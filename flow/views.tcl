@@ -26,14 +26,14 @@ set ::clock_tree_built 1
 
 if {$view eq "sdc"} {
   set mode $::env(FLOW_MODE)
-  read_sdc constraints/$mode.sdc
+  read_sdc $sdc_dir/$mode.sdc
   read_spef $build/6_final.spef
   write_sdc -no_timestamp $raw/dassie_corr_$mode.sdc
   puts "views: wrote $raw/dassie_corr_$mode.sdc"
 } else {
   # the model's arcs start at the ports, so the ports get no driving cell here
   set ::sdc_timing_view 1
-  read_sdc constraints/func.sdc
+  read_sdc $sdc_dir/func.sdc
   read_spef $build/6_final.spef
 
   write_timing_model -library_name dassie_corr_$corner $raw/dassie_corr_$corner.lib

@@ -3,7 +3,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 read_db $build/3_place.odb
 source flow/libraries.tcl
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set block [ord::get_db_block]
 set caught 0
 

@@ -11,7 +11,7 @@ source flow/libraries.tcl
 source flow/rc.tcl
 
 read_def $::env(POWER_DEF)
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 # placement estimate until the routed design has its own parasitics
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {

@@ -11,7 +11,7 @@ source flow/libraries.tcl
 source flow/rc.tcl
 
 read_def $::env(POWER_DEF)
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 read_spef $::env(POWER_SPEF)
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
