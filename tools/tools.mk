@@ -6,8 +6,9 @@ LAYPNR ?= laypnr
 # the ORFS platform, read in place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# synthesis: tools/synth.tcl, reading a file list, the constraints and the slow corner
-SYNTHESIZE = env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES=$(BUILD)/files.txt SYNTH_INCLUDES=$(BUILD)/includes.txt \
+# synthesis: tools/synth.tcl, reading a file list, the constraints and the slow corner; DESIGN_DIR lets a
+# grade's constraints source the shared files
+SYNTHESIZE = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(CURDIR)/constraints SYNTH_TOP=$(TOP) SYNTH_FILES=$(BUILD)/files.txt SYNTH_INCLUDES=$(BUILD)/includes.txt \
 	SYNTH_SDC=$(MAIN_SDC) SYNTH_OUT=$(BUILD)/1_synth.v SYNTH_REPORTS=$(BUILD)/synth_reports \
 	SYNTH_STAGES=$(BUILD)/synth_stages SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
