@@ -119,7 +119,7 @@ bench: eco-sources
 
 # With make -j, the bench starts first and the flow beside it, and the short checks fill the
 # remaining slots. .ci/run gives the job count.
-ci: bench ci-flow model unit bench-proofs
+ci: bench ci-flow model unit bench-proofs grade-ci-flow
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl
@@ -272,9 +272,9 @@ chain-tails: $(BUILD)/3_place.odb scripts/chain_tails.py
 power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(BUILD)/3_place.def $(SIGNOFF_CONFIG)
 
-# from a clean checkout to the GDS of the release and of revision 1, then for each its sign-off
-# configuration and the project's own checks; only SIGNOFF PASS of both and passing own checks pass
-# SIGNOFF_FLAGS=--release adds the release bars
+# from a clean checkout to the GDS of the release, of revision 1 and of speed grade 1200, then for each its
+# sign-off configuration and the project's own checks; only SIGNOFF PASS of all three and passing own
+# checks pass. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
@@ -283,22 +283,30 @@ sign_off_release = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D design
 	$(SIGNOFF_FLAGS) | tee $(BUILD)/signoff.out
 sign_off_eco = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
 	| tee $(ECO_BUILD)/signoff.out
+sign_off_grade = signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
+	| tee $(GRADE_BUILD)/signoff.out
 own_passed = tail -n 40 $(1)/own_signoff.out; [ "`cat $(1)/own_signoff.status`" = 0 ] || { echo "own checks on $(1) failed"; false; }
+# one layout's own checks into its folder, with their status
+own_into = $(MAKE) --no-print-directory $(1) > $(2)/own_signoff.out 2>&1; echo $$? > $(2)/own_signoff.status
 
-.PHONY: signoff signoff-release signoff-eco own-signoff
-# the own checks of both layouts run beside the two sign-off runs, which take turns for memory
-signoff: $(BUILD)/6_final.gds views eco eco-views
+.PHONY: signoff signoff-release signoff-eco signoff-grade own-signoff
+# the own checks of the three layouts run one after another beside the sign-off runs, which take
+# turns for memory
+signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views
 	status=0; \
-	{ $(MAKE) --no-print-directory own-signoff > $(BUILD)/own_signoff.out 2>&1; echo $$? > $(BUILD)/own_signoff.status; \
-	  $(MAKE) --no-print-directory eco-own > $(ECO_BUILD)/own_signoff.out 2>&1; echo $$? > $(ECO_BUILD)/own_signoff.status; } & \
+	{ $(call own_into,own-signoff,$(BUILD)); $(call own_into,eco-own,$(ECO_BUILD)); \
+	  $(call own_into,grade-own,$(GRADE_BUILD)); } & \
 	own=$$!; \
 	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
 	$(sign_off_eco); \
 	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
+	$(sign_off_grade); \
+	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
 	wait $$own; \
 	$(call own_passed,$(BUILD)) || status=1; \
 	$(call own_passed,$(ECO_BUILD)) || status=1; \
+	$(call own_passed,$(GRADE_BUILD)) || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD)/6_final.gds views
@@ -313,6 +321,13 @@ signoff-eco: eco eco-views
 	$(sign_off_eco); \
 	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
+	exit $$status
+
+signoff-grade: grade grade-views
+	status=0; \
+	$(sign_off_grade); \
+	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory grade-own || status=1; \
 	exit $$status
 
 # every own check of one layout, each run even when one before it failed
@@ -352,7 +367,8 @@ bench_passed = tail -n 1 $(1) | grep -qx "BENCH PASS" || { tail -20 $(1); exit 1
 netlist_files = python3 scripts/netlist_files.py --design $(DESIGN) --config $(SIGNOFF_CONFIG) --netlist $(1) \
 	--cells $(OWN_BUILD)/cells.sv --output $(2)
 
-.PHONY: own-checks own-power power-breakdown own-slvt own-reset own-floorplan scan-sim netlist-sim self-tests own-lint
+.PHONY: own-checks own-power power-breakdown own-slvt own-reset own-floorplan scan-sim netlist-sim self-tests own-lint \
+	bump-rails
 
 own-checks:
 	status=0; \
@@ -424,6 +440,15 @@ own-floorplan:
 	python3 scripts/utilization.py $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF)
 	python3 scripts/utilization.py $(OWN_DEF) --first $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF)
 	python3 scripts/bump_sources.py $(OWN_DEF) --sources $(SIGNOFF_CONFIG)
+
+# the bump pads, their M8 and M9 rails and the abstract's supply pins as release 1.0's, and the check
+# seen failing on altered copies
+RAILS_REFERENCE ?= build/flow
+bump-rails:
+	python3 scripts/bump_rails.py $(OWN_DEF) --reference $(RAILS_REFERENCE)/6_final.def \
+		--lef $(BUILD)/views/dassie_corr.lef --reference-lef views/dassie_corr.lef
+	python3 scripts/test_bump_rails.py $(OWN_DEF) --lef $(BUILD)/views/dassie_corr.lef --scratch $(OWN_BUILD)/rails_test
+	rm -rf $(OWN_BUILD)/rails_test
 
 # scan shift and capture through the TAP
 $(OWN_BUILD)/scan/chains.txt: $(OWN_BUILD)/cells.sv scripts/scan_chains.py
@@ -563,7 +588,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=grade1200/
 	OWN_PLUSARGS="+cases=$(ECO_SRC)/tests/cases +period_ns=0.833"
 
 ifeq ($(filter $(BUILD),$(ECO_BUILD) $(GRADE_BUILD)),)
-.PHONY: grade grade-place grade-views grade-own grade-views-commit grade-chain-tails grade-picture
+.PHONY: grade grade-place grade-ci-flow grade-views grade-own grade-views-commit grade-chain-tails grade-picture
 grade: eco-sources
 	$(GRADE_MAKE) $(GRADE_BUILD)/6_final.gds
 
@@ -571,11 +596,16 @@ grade: eco-sources
 grade-place: eco-sources
 	$(GRADE_MAKE) unit-slack
 
+# the grade's flow through placement with the checks that ci-flow makes on the release, but the early run
+grade-ci-flow: eco-sources
+	$(GRADE_MAKE) synth floorplan place equivalence constraints check-floorplan
+
 grade-views: grade
 	$(GRADE_MAKE) views
 
+# the grade's own checks add its rails against release 1.0's
 grade-own: grade
-	$(GRADE_MAKE) own-signoff
+	$(GRADE_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails" RAILS_REFERENCE=$(BUILD)
 
 grade-views-commit: grade-views
 	mkdir -p views/1200

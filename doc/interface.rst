@@ -36,6 +36,32 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. In test modes a functional port keeps its share of the clock that times
 it.
 
+Speed grades
+~~~~~~~~~~~~
+
+The slice is built in two speed grades with the same ports, pins and
+function. The table above gives grade 1062 (release 1.0 and revision 1).
+Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz coarse band, and
+differs only in the timing of the core clock and its ports:
+
+==================== ===================== ==================
+Item                 Grade 1062            Grade 1200
+==================== ===================== ==================
+core_clk period      941 ps (1.0625 GHz)   833 ps (1.2 GHz)
+Sample rate a path   33.2 MS/s             37.5 MS/s
+``in_*`` delay       375 ps                333 ps
+``out_*`` delay      515 ps                458 ps
+Dumps a second       1,129 million         1,275 million
+Latency              2.97 us               2.63 us
+IDCODE               0x1DA55001            0x1DA55001
+==================== ===================== ==================
+
+Every figure given in cycles holds in both grades: the input's four-sample
+buffer, the throughput of 17 dumps every 16 cycles, the latency of 3,160
+cycles (section Latency) and the transfer handshake, which counts ring and
+core cycles. ring_clk and tck are the same in both. The two grades read the
+same IDCODE, so a host tells them apart by the clock that it supplies.
+
 Sample input
 ------------
 

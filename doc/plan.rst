@@ -680,15 +680,23 @@ Logic per core stage (SS,      833 - 25 (uncertainty) - 40 (5% derate) - 26
                                flop) = about 650 ps
 Memory clock to output         240 ps with the derate, as for release 1.0;
                                every memory output is registered
-``in_*`` ports                 333 ps outside leaves about 475 ps, and each
-                               input goes straight to a flop
-``out_*`` ports                458 ps outside leaves about 350 ps, and each
-                               output comes straight from a flop
+``in_*`` ports                 833 - 333 outside - 25 - 40 leaves 435 ps for
+                               the input wire and the capture flop's setup
+                               less its clock insertion, so each input goes
+                               straight to a flop
+``out_*`` ports                833 - 458 outside - 25 - 40 leaves 310 ps for
+                               the clock insertion of the port flops, their
+                               clock to output and the 10 fF load, 43 ps
+                               less than in release 1.0 with the same tree,
+                               so each output comes straight from a flop
+                               and the tree must reach the east edge in
+                               about 250 ps at SS
 Port registers                 within 5% of the period (42 ps) of the mean
                                clock arrival
-Clock gate enables             the enable flops stand beside their gates
-                               near the root, so an enable has the period
-                               less the root's insertion, about 500 ps
+Clock gate enables             833 - 25 - 40 - 26 - 90 less the insertion
+                               delay at the gate, about 320 ps with a 333 ps
+                               insertion, so every enable is registered
+                               beside its gate
 SLVT cells                     at most 35%
 Idle and partial-load cell     at most 15% and 50% of full load, each at
 power                          1.2 GHz
@@ -703,6 +711,13 @@ Power scales with the clock, so full-load power and the drop rise by about
 13% over revision 1 at the same activity per cycle. The ratios of idle and
 partial load to full load do not depend on the clock to first order.
 
+The grade's sign-off configuration holds the ports, the pin shapes, the pin
+order and the outline to release 1.0's final layout in a frozen table, and
+an own check (``scripts/bump_rails.py``) holds its M8 and M9 rails, their
+vias and the abstract's bump pads to release 1.0's. The bench of revision 1
+runs unchanged, with the clock at 833 ps, and its activity gives the power
+at 1.2 GHz. The run record gives the grade's utilization.
+
 Closing the period
 ~~~~~~~~~~~~~~~~~~
 
@@ -710,7 +725,11 @@ The paths are closed by class, each at its cause, in this order: the Vt of
 the critical cones within the SLVT budget, sizing, the distance between a
 memory and its logic, and only then a change of the RTL. A change of the RTL
 for timing is a patch of its own, applied after revision 1's, with the
-report lines that call for it; a change of latency is then stated in the
-interface document. Hold at FF is closed at its cause (skew between clock
+report lines that call for it. A stage added ahead of the corner turn moves
+the last frame-store write of a frame towards the start of its read, and
+the filter's start towards its limit (section Timing margin), and one behind the
+array changes the latency of 3,160 cycles that the bench checks, so such a
+patch must update those constants with it, and its latency is then stated in
+the interface document. Hold at FF is closed at its cause (skew between clock
 branches, short paths between neighbouring registers) rather than by delay
 cells everywhere.
