@@ -393,3 +393,84 @@ RTL patch was written.
      - low
      - Corrected. No timing effect.
      - the ECO layout's timing
+
+Review of speed grade 1200
+--------------------------
+
+The plan of speed grade 1200 (revision 1 at 833 ps in release 1.0's
+outline, pins and bump grid) was reviewed with the requirements, the grade's
+specification and the plan alone, before the grade's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan gave about 350 ps behind ``out_*`` and 475 ps ahead of
+       ``in_*``. With its own deductions the figures are 833 - 458 - 25 - 40
+       = 310 ps and 435 ps. If the tree's insertion (260 to 333 ps) were
+       taken from the 310 ps, the outputs would arrive up to 73 ps late.
+     - high
+     - The figures are corrected. The port delays count from the mean clock
+       arrival at the core registers (the constraints' ``at_mean_arrival``),
+       so the insertion is not taken from them, and the plan says so. The
+       port registers' own spread stays within 5% of the period.
+     - sign-off's port budgets and port skew in every mode (g1full); the
+       grade1200 layout's worst ``out_*`` slack at SS
+   * - 2
+     - The clock gate enable budget of about 500 ps ignored the derate,
+       the clock OCV and the flop, and is about 320 ps with a 333 ps
+       insertion.
+     - medium
+     - The budget is restated. Every enable is registered beside its gate.
+     - setup at SS in func and capture (g1full)
+   * - 3
+     - An RTL patch for timing would add stages, which moves the last
+       frame-store write towards the start of its read, the filter's start
+       towards its limit, and the latency that the locked bench checks.
+     - medium
+     - The plan states that such a patch must update those constants and
+       state its latency. No RTL patch was needed: the grade is revision 1's
+       RTL unchanged.
+     - the bench's runs on the grade's RTL, and ``make latency``
+   * - 4
+     - If the bench kept the 941 ps clock, the activity and with it the
+       full-load power and drop would read about 11% low at 1.2 GHz.
+     - medium
+     - The bench takes the grade's period (``+period_ns=0.833``) in
+       sign-off and in the own power runs, so toggles count at 1.2 GHz.
+     - own power runs on grade1200 (full-load cell power against revision
+       1's); sign-off's drop with the grade's memory loads (g1full)
+   * - 5
+     - At 1.2 GHz the slice's drop rises by about 13%, which leaves the chip
+       less of the 3% at 1.25 times full load than release 1.0 did.
+     - medium
+     - None in the slice: the grade's limit is the specification's 2.4% per
+       rail with the scaled memory loads. The integration notes give each
+       grade's drop, so the chip's share can be set for the grade it takes.
+     - sign-off's static IR on both rails (g1full)
+   * - 6
+     - Nothing held the M8 and M9 rails under the bumps to release 1.0's:
+       the frozen table covers ports, pins, pin order and outline only.
+     - medium
+     - An own check, ``scripts/bump_rails.py``, compares every M8 and M9
+       shape of VDD and VSS, the vias to and between them, the die area and
+       the abstract's supply pins with release 1.0's, shape for shape. It is
+       seen failing on a moved strap, a missing via, a wider strap and a
+       moved pad.
+     - ``make grade-own`` (bump-rails)
+   * - 7
+     - The interface document gave only 375 and 515 ps, did not mention the
+       grade, did not say that both grades read the same IDCODE, and gave
+       the latency in cycles only. The plan left out the utilization, the
+       frozen table and the unchanged bench.
+     - low
+     - The interface document has a section Speed grades with the port
+       delays, the rates, the latency in time and the IDCODE; the plan
+       names the frozen table, the rail check and the unchanged bench.
+     - reading of both documents

@@ -36,6 +36,96 @@ power             full load 48.46 mW at TT, 0.05 mW more
 A host can tell the revisions apart on the ring: a read of 0x04 returns
 status 0x03 on release 1.0 and status 0x01 with the count on revision 1.
 
+Speed grades
+------------
+
+The chip takes revision 1 in one of two speed grades, by the width of its
+coarse band. Both stand in the same place with the same abstract, bump pads
+and rails, so the chip's floorplan, bump map and ring routing serve either.
+
+=============== ================= ================= =========================
+Coarse band     Grade             Core clock        Views
+=============== ================= ================= =========================
+33.2 MHz        1062 (eco1)       1.0625 GHz        ``views/eco1/``
+37.5 MHz        1200 (grade1)     1.2 GHz           ``views/1200/``
+=============== ================= ================= =========================
+
+Grade 1200 is a layout of its own, synthesized and placed at 833 ps, so its
+cells and timing arcs differ from revision 1's, while its function, its
+registers, its scan lengths (9,053 flops in chains of 1,131 or 1,132) and
+its IDCODE do not. The abstract's pins equal revision 1's, and an own check
+(``scripts/bump_rails.py``) finds its M8 and M9 rails, their vias and its
+supply pins equal to release 1.0's, shape for shape.
+
+At the ports the grade differs as follows. The port budgets shrink with the
+period (``in_*`` 333 ps, ``out_*`` 458 ps). The worst arcs of the two timing
+models (grade 1200 against revision 1, the largest entry of each table):
+
+================================ ================== ==================
+Arc                              SS                 FF
+================================ ================== ==================
+``in_valid`` setup to core_clk   -46.9 ps           -26.3 ps
+``in_valid`` hold                +44.0 ps (244.8)   +23.2 ps (141.2)
+``in_start`` hold                +16.4 ps           +11.2 ps
+``in_data`` setup, hold          -5.7 to +9.9 ps    -5.5 to +7.1 ps
+``out_*`` clock to output        -18.2 to +17.4 ps  -8.5 to +10.1 ps
+ring ports                       -19.0 to +19.4 ps  -10.6 to +10.8 ps
+``tdi`` to core_clk (capture)    +68.7 ps setup     +34.6 ps setup
+``tdo`` clock to output          -14.1 ps           -3.3 ps
+core_clk insertion (max)         +7.4 ps            -2.0 ps
+================================ ================== ==================
+
+``in_valid`` and ``in_start`` reach their flops sooner in the grade, so they
+need up to 44 ps more hold at SS and 23 ps more at FF after the clock at the
+slice's pin (absolute values in parentheses). The chip's input stage must
+hold them that long, or its own hold repair must see the grade's model.
+
+The grade's tree, from ``make clock-report`` on grade1 in func mode:
+
+======== ====== ========= ====== ====== ====== ========= ==========
+Clock    Corner Registers First  Mean   Last   Port      Worst from
+                          (ps)   (ps)   (ps)   registers mean (ps)
+======== ====== ========= ====== ====== ====== ========= ==========
+core_clk SS     8,643     291.9  303.3  319.5  91        9.4
+core_clk FF     8,643     164.9  175.2  182.9  91        5.0
+ring_clk SS     423       166.0  171.1  173.6  18        3.0
+ring_clk FF     423       97.2   101.6  103.9  18        4.4
+tck      SS     80        329.4  331.9  332.7  22        0.8
+tck      FF     80        192.0  193.6  194.5  22        0.8
+======== ====== ========= ====== ====== ====== ========= ==========
+
+Its mean insertion is within 6 ps of release 1.0's (run14, section Clock
+tree) at both corners.
+
+Power per slice at 1.2 GHz, at TT with grade1's parasitics and the bench's
+activity at 833 ps, with the memories at the grade's loads (1.13, 1.81 and
+2.26 mW per memory, 19.22 mW in all); estimates:
+
+============ ============= ============= ============= ==============
+Load         Cells (mW)    Memories (mW) Slice (mW)    Twelve (mW)
+============ ============= ============= ============= ==============
+full         37.17         19.22         56.4          677
+partial      17.60         19.22         36.8          442
+idle         2.31          19.22         21.5          258
+============ ============= ============= ============= ==============
+
+The sign-off power check of grade1 reads 91.0 mW at full load with its model
+of the memories (g1full), 11.3 mW more than revision 1's 79.8 mW; twelve
+slices draw 1,092 mW by that figure. Its drop check, at the 144 feed points
+with the memories at the grade's loads:
+
+====== ================== ==================== ============ ==================
+Rail   Full load (grade1) 1.25 x full load     Allowed      Left for the chip
+====== ================== ==================== ============ ==================
+VSS    1.75% (12.2 mV)    2.18% (15.3 mV)      3% (21 mV)   0.82% (5.7 mV)
+VDD    1.15% (8.0 mV)     1.43% (10.0 mV)      3% (21 mV)   1.57% (11.0 mV)
+====== ================== ==================== ============ ==================
+
+The chip's supply and its share of the drop must be sized for the grade it
+takes: grade 1200 draws about 14% more than revision 1 at full load, and
+leaves the chip slightly more of the drop, since its own worst point is
+lower.
+
 Placement
 ---------
 

@@ -681,18 +681,17 @@ Logic per core stage (SS,      833 - 25 (uncertainty) - 40 (5% derate) - 26
 Memory clock to output         240 ps with the derate, as for release 1.0;
                                every memory output is registered
 ``in_*`` ports                 833 - 333 outside - 25 - 40 leaves 435 ps for
-                               the input wire and the capture flop's setup
-                               less its clock insertion, so each input goes
-                               straight to a flop
+                               the input wire and the capture flop's setup,
+                               so each input goes straight to a flop
 ``out_*`` ports                833 - 458 outside - 25 - 40 leaves 310 ps for
-                               the clock insertion of the port flops, their
-                               clock to output and the 10 fF load, 43 ps
-                               less than in release 1.0 with the same tree,
-                               so each output comes straight from a flop
-                               and the tree must reach the east edge in
-                               about 250 ps at SS
+                               the port flop's clock to output, the wire and
+                               the 10 fF load, 43 ps less than in release
+                               1.0, so each output comes straight from a
+                               flop
 Port registers                 within 5% of the period (42 ps) of the mean
-                               clock arrival
+                               clock arrival at the core registers; the
+                               port delays count from that mean, so the
+                               tree's insertion is not taken from them
 Clock gate enables             833 - 25 - 40 - 26 - 90 less the insertion
                                delay at the gate, about 320 ps with a 333 ps
                                insertion, so every enable is registered

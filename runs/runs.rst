@@ -33,6 +33,9 @@ release1  e72a061 release     +65.6     0     +7.3     0        0     21,622    
 eco1      27e9c59 ECO, routed +42.6     0     +7.5     0        0     21,666     eco1.rst
 full7     0289d87 sign-off    +65.4     0     +7.3     0        0     21,666     eco1.rst
 release11 f22bd17 release     +65.4     0     +7.3     0        0     21,666     eco1.rst
+g0        2b69a9a placement   +22.0     0     n/a      n/a      n/a   21,259     grade1200.rst
+grade1    2b69a9a routed      +24.5     0     +8.0     1        0     21,874     grade1200.rst
+g1full    212f8b5 sign-off    +30.7     0     +7.9     1        0     21,874     grade1200.rst
 ========= ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -73,3 +76,11 @@ in a clean checkout of f22bd17 with an empty build folder. It rebuilt run14
 byte for byte and eco1 byte for byte, ran both configurations with the
 release bars and the own checks of both layouts, and ended in SIGNOFF PASS
 for each; its row gives revision 1's figures.
+
+g0 and grade1 are speed grade 1200 at 833 ps (runs/grade1200.rst). g0
+placed revision 1's netlist synthesized at 941 ps with the grade's
+constraints, and its WNS is the worst unit's from ``make unit-slack``;
+grade1 is the grade's layout, synthesized at 833 ps, with its flow's final
+timing. g1full is sign-off's whole run on grade1 with the grade's
+configuration; it passed every check but the record, which g1rec then wrote
+into runs/signoff.csv.

@@ -10,45 +10,54 @@ multiply-accumulate cells. A byte-wide register ring configures it, and an
 IEEE 1149.1 port reaches scan and memory test. It holds 12 SRAM macros and
 about 52,000 placed cells, and is placed twelve times on the chip.
 
-![eco1, standard cells by unit, with the memories and the pin sides (make unit-picture)](runs/units.png)
+![grade1, speed grade 1200's standard cells by unit, with the memories and the pin sides (make grade-picture)](runs/grade1200.png)
 
 The chip takes revision 1, which adds the clip count CLIPPED at ring address
 0x04 and the IDCODE 0x1DA55001 to release 1.0 as an ECO on its routed layout
-(doc/plan.rst, section Revision 1; runs/eco1.rst). Release 1.1 is signed off: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of f22bd17 ended in SIGNOFF
-PASS for release 1.0's configuration and for revision 1's, and the own checks
-passed on both layouts (release11).
+(doc/plan.rst, section Revision 1; runs/eco1.rst), in one of two speed
+grades: grade 1062 at 1.0625 GHz for a 33.2 MHz coarse band, which is the
+ECO layout itself, or speed grade 1200 at 1.2 GHz for a 37.5 MHz band, a
+layout of its own in the same outline, pins and bump rails (doc/plan.rst,
+section Speed grade 1200; runs/grade1200.rst). doc/integration.rst says
+which to take for which band. Release 1.1 (release 1.0 and revision 1) is
+signed off (release11, section Release 1.1). Speed grade 1200 passed every
+check of its own sign-off configuration on grade1 (g1full, with its record
+written by g1rec).
 
-The table gives revision 1's figures. Sign-off's figures come from full7,
-its whole sign-off run on the eco1 layout at commit 0289d87; the own checks
-ran on the same layout.
+The table gives revision 1's figures in both grades. Sign-off's figures come
+from full7, the whole sign-off run on the eco1 layout at commit 0289d87, and
+from g1full, the whole sign-off run on the grade1 layout at commit 212f8b5
+(its record from g1rec); the own checks ran on the same layouts.
 
-| Target | Required | Measured | Run | Commit |
-|---|---|---|---|---|
-| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 | sign-off bench, full7 | 0289d87 |
-| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at 941 ps | +65.4 ps, every mode (sign-off) | full7 | 0289d87 |
-| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (sign-off) | full7 | 0289d87 |
-| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (core_clk, sign-off) | full7 | 0289d87 |
-| Utilization at first placement | 54% | 54.02% floorplan (run14), 56.17% after the ECO | eco1 | 0289d87 |
-| Placed cells | about 52,000 | 52,335 cells and 5,570 taps routed | eco1 | 0289d87 |
-| SLVT share | at most 35% | 5.7% of 52,335 cells | own check on eco1 | 0289d87 |
-| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23%; estimate | full7 | 0289d87 |
-| Idle cell power | at most 15% of full load | 6.1%; estimate | own check on eco1 | 0289d87 |
-| Partial-load cell power | at most 50% of full load | 46.9%; estimate | own check on eco1 | 0289d87 |
-| Power at full load | (figure) | 79.8 mW at TT, 53.1 mW of it sign-off's memory model; cells 31.5 mW by the own check; estimate | full7 | 0289d87 |
-| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 cells added, 243 removed, 1,239 nets routed again | full7 | 0289d87 |
-| Equivalence, final netlist to the patched synthesis and RTL | pass | pass; 595 of 29,111 RTL points rest on random runs | full7 | 0289d87 |
-| Bench, on RTL and on both netlists | all runs pass | 12 runs and the back-branch bench, 17 of 17 bench items; gatesim 24 of 24 | full7 | 0289d87 |
-| Coverage | 90% of lines and branches | 99.4% lines, 96.7% branches | full7 | 0289d87 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; the survivor is proved unreachable | full7 | 0289d87 |
-| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts | full7 | 0289d87 |
-| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132; pass | own check on eco1 | 0289d87 |
+| Target | Required | Revision 1, grade 1062 (eco1) | Speed grade 1200 (grade1) |
+|---|---|---|---|
+| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 (full7) | 1,062.5, 1,275 million a second (g1full) |
+| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +65.4 ps at 941 ps, every mode (full7) | +30.7 ps at 833 ps, every mode (g1full) |
+| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (full7) | +7.9 ps at FF, +22.4 ps at SS, every mode (g1full) |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (full7) | 9.8 ps of 41.7 ps (g1full) |
+| Utilization | 54% at first placement | 54.02% (run14), 56.17% after the ECO | 54.09% at the floorplan, 56.71% routed (own check on grade1) |
+| Placed cells | about 52,000 | 52,335 and 5,570 taps | 54,726 and 5,570 taps (own check on grade1) |
+| SLVT share | at most 35% | 5.7% (own check on eco1) | 8.4% (own check on grade1) |
+| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23% (full7); estimate | VSS 1.75%, VDD 1.15% with the memory loads at 1.2 GHz (g1full); estimate |
+| Idle cell power | at most 15% of full load | 6.1% (own check on eco1); estimate | 6.2% at 1.2 GHz (own check on grade1); estimate |
+| Partial-load cell power | at most 50% of full load | 46.9% (own check on eco1); estimate | 47.3% at 1.2 GHz (own check on grade1); estimate |
+| Power at full load | (figure) | 79.8 mW at TT, sign-off's model (full7); cells 31.5 mW by the own check; estimate | 91.0 mW at TT, sign-off's model (g1full); cells 37.2 mW by the own check; estimate |
+| Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen: 0 changes, no start cell moved (full7) | frozen: 0 changes (g1full); M8 and M9 rails, vias and pads equal (own check) |
+| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 added, 243 removed, 1,239 nets routed again (full7) | (a layout of its own) |
+| Equivalence, final netlist to synthesis and RTL | pass | pass; 595 of 29,111 RTL points on random runs (full7) | pass; 597 of 29,111 RTL points on random runs (g1full) |
+| Bench, on RTL and on both netlists | all runs pass | 12 runs and the back-branch bench; gatesim 24 of 24 (full7) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
+| Coverage | 90% of lines and branches | 99.4%, 96.7% (full7) | 99.4%, 96.7% (g1full) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (full7) | 29 of 30 and 20 of 20 (g1full) |
+| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (full7) | 0 violations, 0 opens or shorts (g1full) |
+| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132 (own check on eco1) | the same chains (own check on grade1) |
 
 The drop and every power figure rest on the memories' typical-only views and
 their stated loads, so they are estimates; so are the timing paths through
 the memories. runs/runs.rst lists every run, runs/closure.rst records how
-release 1.0's figures were reached and runs/eco1.rst the ECO. The picture
-above is drawn by `make unit-picture` from the eco1 layout; runs/drop_vss.png
+release 1.0's figures were reached, runs/eco1.rst the ECO and
+runs/grade1200.rst the speed grade. The picture above is drawn by `make
+grade-picture` from the grade1 layout, and runs/units.png shows eco1 in the
+same way; runs/drop_vss.png
 and runs/drop_vdd.png map release 1.0's drop, and runs/power_breakdown.rst
 splits its cell power by unit and group.
 
@@ -88,25 +97,26 @@ Open and thin:
 `make views` writes, from the final layout of `BUILD`, the timing model at
 SS and at FF and the constraints of each mode, each in a session of its own,
 the abstract with the bump pads as supply pins, and the full-load power at
-TT. `make eco-views` does the same for revision 1. Revision 1's views stand in
-views/eco1/, release 1.0's in views/, and sign-off compares each set with
-its build:
+TT. `make eco-views` and `make grade-views` do the same for revision 1 and
+for speed grade 1200. Each set stands in its folder, and sign-off compares
+each with its build:
 
-| View | Revision 1 (the chip's) | Release 1.0 |
-|---|---|---|
-| Abstract | views/eco1/dassie_corr.lef | views/dassie_corr.lef |
-| Timing model, SS and FF (no driving cell in the arcs) | views/eco1/dassie_corr_SS.lib, _FF.lib | views/dassie_corr_SS.lib, _FF.lib |
-| Constraints, readable without the sign-off's helpers | views/eco1/dassie_corr_func.sdc, _shift, _capture, _mbist | views/dassie_corr_func.sdc and the others |
-| Full-load power at TT by group | views/eco1/dassie_corr_power.txt | views/dassie_corr_power.txt |
-| GDS, final netlist, parasitics | build/eco1/6_final.gds, .v, .spef | build/flow/6_final.gds, .v, .spef |
+| View | Revision 1, grade 1062 | Speed grade 1200 | Release 1.0 |
+|---|---|---|---|
+| Abstract | views/eco1/dassie_corr.lef | views/1200/dassie_corr.lef | views/dassie_corr.lef |
+| Timing model, SS and FF (no driving cell in the arcs) | views/eco1/dassie_corr_SS.lib, _FF.lib | views/1200/dassie_corr_SS.lib, _FF.lib | views/dassie_corr_SS.lib, _FF.lib |
+| Constraints, readable without the sign-off's helpers | views/eco1/dassie_corr_func.sdc, _shift, _capture, _mbist | views/1200/dassie_corr_func.sdc and the others | views/dassie_corr_func.sdc and the others |
+| Full-load power at TT by group | views/eco1/dassie_corr_power.txt | views/1200/dassie_corr_power.txt (1.2 GHz) | views/dassie_corr_power.txt |
+| GDS, final netlist, parasitics | build/eco1/6_final.gds, .v, .spef | build/grade1200/6_final.gds, .v, .spef | build/flow/6_final.gds, .v, .spef |
 
 The kit's extraction rules have one corner, so one SPEF serves SS and FF.
-The abstract and the constraints of revision 1 equal release 1.0's.
-doc/integration.rst tells the chip team which revision to take and what
-changed, where twelve slices may stand, how the ring, the TAPs, clocks and
-resets join, the port budgets, insertion delay, power and supply share;
-`make twelve LEF=views/eco1/dassie_corr.lef` places the abstract twelve times
-and checks pads, ring ports and overlap.
+The abstracts of all three are the same file, byte for byte, and
+revision 1's constraints equal release 1.0's. doc/integration.rst tells the
+chip team which revision and grade to take and what changed, where twelve
+slices may stand, how the ring, the TAPs, clocks and resets join, the port
+budgets, insertion delay, power and supply share; `make twelve
+LEF=views/1200/dassie_corr.lef` places an abstract twelve times and checks
+pads, ring ports and overlap.
 
 ## RTL freeze and outline
 
@@ -115,7 +125,8 @@ The RTL was frozen at 800ff6c and changed once before release 1.0, at
 register groups. Release 1.0's RTL and bench are now locked, and revision 1
 changes them only through the patches of eco/ (eco/rtl.patch, eco/tb.patch,
 eco/model.patch), which `make eco-sources` applies to a copy in the build
-folder; eco/design.json names that copy. The outline is fixed and stands in
+folder; eco/design.json names that copy. Speed grade 1200 is synthesized
+from the same copy (grade1200/design.json), with no RTL change of its own. The outline is fixed and stands in
 the limits as a goal:
 
 | Die | Width | Height | Area |
@@ -207,11 +218,12 @@ runs. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 | tb/ | the top-level bench, memory models and kit cell stand-ins |
 | tests/ | unit benches, model tests and the bench's cases (generated by tests/cases/gen_cases.py) |
 | model/ | the bit-true reference model and the cycle model |
-| constraints/ | SDC by mode, clock and interface |
+| constraints/ | SDC by mode, clock and interface, with each speed grade's figures; grade 1200's mode files in constraints/1200/ |
 | flow/ | the layout scripts |
 | tools/ | everything that names the team's tools |
-| signoff/ | the sign-off configurations of release 1.0 and revision 1 and their locked limits |
+| signoff/ | the sign-off configurations of release 1.0, revision 1 and speed grade 1200, and their locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and run records |
-| views/ | the hand-off views of release 1.0, and of revision 1 in views/eco1/ |
+| views/ | the hand-off views of release 1.0, of revision 1 in views/eco1/ and of speed grade 1200 in views/1200/ |
 | eco/ | revision 1's RTL, bench and model patches and the design file of the patched copy |
+| grade1200/ | speed grade 1200's design file, naming revision 1's copy with the clock at 833 ps |
