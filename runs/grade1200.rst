@@ -154,6 +154,16 @@ power was 31.46 mW at 1.0625 GHz, so the grade draws 18% more. The clock
 accounts for 13%; the rest comes with the layout's 4.6% more cells and its
 larger SLVT share, which were not broken down.
 
+Views
+-----
+
+``make grade-views`` wrote the grade's views into ``views/1200``. Its
+abstract is byte for byte release 1.0's and revision 1's, and ``make twelve
+LEF=views/1200/dassie_corr.lef`` placed it twelve times on the reference
+arrangement and passed, with its check failing on each of the broken
+inputs (11 passed). The differences of the timing models at the ports are
+given in the integration notes, section Speed grades.
+
 Not done
 --------
 

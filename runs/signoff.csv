@@ -13,6 +13,20 @@ dassie_corr,setup_slack_ns,0.06561
 dassie_corr,synth_cells,44168
 dassie_corr,timed_endpoints,79606
 dassie_corr,wire_length_um,336508
+dassie_corr_1200,bench_dumps_per_kcycle,1062.5
+dassie_corr_1200,cell_area_um2,8065.9
+dassie_corr_1200,core_area_um2,38569.6
+dassie_corr_1200,die_area_um2,38569.6
+dassie_corr_1200,excepted_endpoints,2310
+dassie_corr_1200,exceptions,26
+dassie_corr_1200,hold_slack_ns,0.007876
+dassie_corr_1200,max_delays_ns,40.833
+dassie_corr_1200,period_ns,0.833
+dassie_corr_1200,power_mw,91.0352
+dassie_corr_1200,setup_slack_ns,0.030732
+dassie_corr_1200,synth_cells,44347
+dassie_corr_1200,timed_endpoints,79998
+dassie_corr_1200,wire_length_um,337684
 dassie_corr_eco1,bench_dumps_per_kcycle,1062.5
 dassie_corr_eco1,cell_area_um2,7857.93
 dassie_corr_eco1,core_area_um2,38569.6
