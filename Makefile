@@ -71,9 +71,12 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# the placed utilization, in percent: the starting 54% with the placement's repair
+PLACED_UTILIZATION ?= 53 55
+
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --platform $(PLATFORM_DIR) \
-		--avoided $(BUILD)/scan_avoided_ends.txt
+		--avoided $(BUILD)/scan_avoided_ends.txt --utilization $(PLACED_UTILIZATION)
 	python3 scripts/test_check_floorplan.py $(BUILD)/3_place.def --platform $(PLATFORM_DIR) \
 		--avoided $(BUILD)/scan_avoided_ends.txt --scratch $(BUILD)/check_test
 	$(LAYOUT) scripts/flow_faults.tcl > $(BUILD)/flow_faults.log 2>&1 || (tail -20 $(BUILD)/flow_faults.log; exit 1)
@@ -244,9 +247,14 @@ views-commit: views
 	mkdir -p views
 	cp $(VIEWS)/* views/
 
-# the crossbar's slot compare, proved by enumeration
+# mutants that no input can show, proved by enumeration, and the corner bench's cases up to date
 bench-proofs:
 	python3 tests/bench/slot_compare.py
+	python3 tests/bench/skipped_copy.py
+	python3 tests/bench/ack_reset_value.py
+	python3 tests/bench/return_gate.py
+	python3 tests/bench/rotator_tag.py
+	python3 tests/bench/gen_corner_cases.py --check
 
 # the back clock branch check on the RTL, and each planted fault caught
 back-branch:
@@ -580,12 +588,14 @@ eco-except: eco
 endif
 
 # speed grade 1200: revision 1's RTL synthesized at 833 ps and laid out by the release's flow, with the
-# grade's constraints, in release 1.0's outline; the power runs take the grade's clock
+# grade's constraints, in release 1.0's outline; the power runs take the grade's clock. Its placement
+# repairs for the shorter period and adds about a point more than the release's (55.18% at grade1),
+# so the floorplan check allows up to 56%; the starting 54% is held by own-floorplan at the floorplan.
 GRADE_BUILD = build/grade1200
 SIGNOFF_GRADE_CONFIG = signoff/dassie_corr_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=grade1200/design.json SDC_DIR=constraints/1200 \
 	SIGNOFF_CONFIG=$(SIGNOFF_GRADE_CONFIG) POWER_LIMITS=signoff/dassie_corr_1200.limits.toml \
-	OWN_PLUSARGS="+cases=$(ECO_SRC)/tests/cases +period_ns=0.833"
+	OWN_PLUSARGS="+cases=$(ECO_SRC)/tests/cases +period_ns=0.833" PLACED_UTILIZATION="53 56"
 
 ifeq ($(filter $(BUILD),$(ECO_BUILD) $(GRADE_BUILD)),)
 .PHONY: grade grade-place grade-ci-flow grade-views grade-own grade-views-commit grade-chain-tails grade-picture

@@ -85,15 +85,15 @@ def read_def(path):
     return units, die, components, pins, nets, routed
 
 
-def check_utilization(components, sizes, die, failures):
+def check_utilization(components, sizes, die, bounds, failures):
     used = 0.0
     for master, *_ in components.values():
         width, height = sizes[master]
         used += width * height
     utilization = 100.0 * used / ((die[2] - die[0]) * (die[3] - die[1]))
     print("utilization %.2f%%" % utilization)
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        fail("utilization %.2f%% is outside %.0f to %.0f%%" % ((utilization,) + UTILIZATION), failures)
+    if not bounds[0] <= utilization <= bounds[1]:
+        fail("utilization %.2f%% is outside %.0f to %.0f%%" % ((utilization,) + tuple(bounds)), failures)
 
 
 def macro_boxes(components, sizes, blocks):
@@ -263,6 +263,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--avoided", help="registers that a chain may not end on, one a line")
+    parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LOW", "HIGH"),
+                        help="bounds of the placed utilization in percent")
     args = parser.parse_args()
 
     floorplan = open(os.path.join(args.flow, "floorplan.tcl")).read()
@@ -294,7 +296,7 @@ def main():
     if abs(width / height - 1.2) > 0.01:
         fail("the outline is %.3f times as wide as high, not 1.2" % (width / height), failures)
 
-    check_utilization(components, sizes, die, failures)
+    check_utilization(components, sizes, die, args.utilization, failures)
     boxes = macro_boxes(components, sizes, blocks)
     if len(boxes) != 12:
         fail("%d memories, not 12" % len(boxes), failures)
