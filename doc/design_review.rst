@@ -474,3 +474,132 @@ specification and the plan alone, before the grade's first layout.
        delays, the rates, the latency in time and the IDCODE; the plan
        names the frozen table, the rail check and the unchanged bench.
      - reading of both documents
+
+Review of release 1.1
+---------------------
+
+The review of release 1.1 found three faults in its tests and documents.
+The first is split by mutant below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two draws of mutants in the rotator and the ring node left eight
+       survivors in release 1.0's logic, and an older draw three more,
+       which no run caught and no proof covered.
+     - medium
+     - A corner bench (``tests/bench/tb_ring_corners.sv``) runs beside the
+       locked one as an extra bench of revision 1's configuration, and
+       four enumeration proofs stand in ``make bench-proofs``, each seen
+       failing on a changed model. Three survivors stay open (1k to 1m).
+     - the rows below; draws with ``--seed 2`` and the default seed on the
+       rotator and the ring node
+   * - 1a
+     - bit 3 of WDATA inverted when a transfer is accepted
+     - medium
+     - ``+test=wdata``: WDATA keeps the last weight read through FLAGS
+       writes and refused transfers
+     - caught (seed 2)
+   * - 1b
+     - the delay behind the request synchronizer inverted
+     - medium
+     - ``+test=request_race``: a ring reset seen by the core 0, 1 and 12
+       core edges after the request arrives; the write must not happen for
+       0 and 1
+     - caught (seed 2)
+   * - 1c
+     - the delay behind the acknowledge synchronizer bypassed
+     - medium
+     - ``+test=ack_race``: a core reset 1, 2, 3 and 6 ring cycles after the
+       acknowledge; STATUS must read refused for 1 and 2 only
+     - caught (seed 2)
+   * - 1d
+     - the SKIPPED copy loaded on ``pending && new_ack`` inverted
+     - medium
+     - ``+test=power_up``: every register starts at random, and SKIPPED
+       and CLIPPED must read zero after the resets and a transfer
+     - caught (seed 2)
+   * - 1e
+     - the SKIPPED copy loaded on ``pending && core_reset_seen`` always
+     - low
+     - Proof (``tests/bench/skipped_copy.py``): at 17 cells no block is
+       skipped, so SKIPPED is always zero, and the copy reads the same
+       from a start of zeros. No input makes a skipped block at 17 cells.
+     - bench-proofs
+   * - 1f
+     - the reset value of the acknowledge toggle inverted
+     - low
+     - Proof (``tests/bench/ack_reset_value.py``): the toggle's reset and
+       the held core reset change at the same core edge, so the ring takes
+       no acknowledge from either value
+     - bench-proofs
+   * - 1g
+     - the ``!weight_write`` term of the return register's clock enable
+       held at 1
+     - low
+     - Proof (``tests/bench/return_gate.py``): the gate then only adds
+       edges in which nothing loads
+     - bench-proofs
+   * - 1h
+     - ``tag_hold`` loaded in every cycle
+     - low
+     - Proof (``tests/bench/rotator_tag.py``): the transform changes its
+       tag only with a marker that carries a valid sample, so the output
+       tag is the same
+     - bench-proofs
+   * - 1i
+     - bit 2 of the reset hold count stuck at 0
+     - medium
+     - ``+test=reset_hold``: STATUS bit 2 with ``core_clk`` stopped 8 to
+       64 edges after a core reset
+     - caught (default seed)
+   * - 1j
+     - ``tag_hold[12]`` stuck at 0
+     - medium
+     - ``+test=odd_flags``: one frame with antennas 1, 3, 9 and 11 flagged
+       and their even partners live, compared word by word with the
+       reference model
+     - caught (default seed)
+   * - 1k
+     - the reset value of the rotator's ``out_valid`` inverted
+     - low
+     - Open. The corner turn then takes one stray sample around a core
+       reset, which seems to be rewritten before any store or zeroed for a
+       flagged antenna, but no proof covers it and no run shows it.
+     - survives (default seed)
+   * - 1l
+     - found by a draw with ``--seed 1``: ``accept`` inverted as the load
+       condition of the SKIPPED copy
+     - low
+     - Open. A transfer cannot be accepted while another is pending, so
+       the copy is never loaded, the case that the proof of 1e covers for
+       the other condition; no proof covers this one.
+     - survives (seed 1)
+   * - 1m
+     - found by a draw with ``--seed 1``: ``~bist_active`` held at 1 at the
+       input stage's take enable
+     - low
+     - Open. It shows only for input taken after a memory test and before
+       the core reset that the interface requires there, and no run drives
+       input then.
+     - survives (seed 1)
+   * - 2
+     - The README gave the CI time as about 7 minutes in one place and
+       12.4 minutes in another.
+     - low
+     - Stated once, in the section Use, with the run that measured it.
+     - reading of the README
+   * - 3
+     - The README's opening must say which grade and revision the chip
+       takes, also once the speed grade is released.
+     - low
+     - The opening names revision 1 in grade 1062 for a 33.2 MHz band and
+       in speed grade 1200 for a 37.5 MHz band.
+     - reading of the README

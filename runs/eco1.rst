@@ -121,7 +121,9 @@ sign-off's own draw; in sign-off's draw the survivor is mutant 2 of release
 (SKIPPED is always zero at 17 cells), bit 3 of WDATA, the delays behind the
 acknowledge and request synchronizers, the ``!weight_write`` term of the
 return register's clock enable, the reset value of the acknowledge toggle,
-and ``tag_hold`` in the rotator. They stand as found.
+and ``tag_hold`` in the rotator. A later corner bench and four proofs
+answer them, with three that survive (the dassie-corr design review,
+section Review of release 1.1).
 
 Release 1.1
 -----------

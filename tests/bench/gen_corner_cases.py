@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Stimulus tables and expected output words of the corner bench's runs, from the reference model."""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
+
+from gen_cases import BLOCK, HISTORY, SPECTRA, Case, random_weights, tone_table  # noqa: E402
+
+HERE = ROOT / "tests" / "cases" / "ring_corners"
+
+
+def odd_flags(rng):
+    """One frame with antennas 1, 3, 9 and 11 flagged and their even partners live."""
+    flags = 0x0A0A
+    case = Case("odd_flags", 0x0DDF1A65, 1, tone_table(rng, 24, 56), random_weights(rng), (flags, 0, 0))
+    n_blocks = HISTORY + SPECTRA
+    words = case.segment(n_blocks * BLOCK)
+    case.expect(words, n_blocks, [flags])
+    return case
+
+
+CASES = (odd_flags,)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="compare the files instead of writing them")
+    arguments = parser.parse_args()
+
+    HERE.mkdir(exist_ok=True)
+    stale = []
+    for make in CASES:
+        rng = random.Random(make.__name__)
+        for name, text in make(rng).files().items():
+            text = text.replace("tests/cases/gen_cases.py", "tests/bench/gen_corner_cases.py")
+            path = HERE / name
+            if arguments.check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(name)
+            else:
+                path.write_text(text)
+    if stale:
+        print("out of date: " + ", ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,467 @@
+module tb_ring_corners;
+  import tb_dassie_pkg::*;
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        in_valid;
+  logic        in_start;
+  logic [15:0] in_data;
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b1;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+
+  dassie_corr dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .in_valid       (in_valid),
+    .in_start       (in_start),
+    .in_data        (in_data),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo)
+  );
+
+  tb_sample_source source (
+    .core_clk (core_clk),
+    .in_valid (in_valid),
+    .in_start (in_start),
+    .in_data  (in_data)
+  );
+
+  tb_out_check check (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .out_valid  (out_valid),
+    .out_data   (out_data)
+  );
+
+  tb_ring_host ring (
+    .ring_clk       (ring_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  tb_tap_host tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // core_clk runs at 941 ps and can be stopped low, which lets a run place core edges against
+  // ring edges to the picosecond
+  bit     core_hold = 1'b0;
+  longint core_edges = 0;
+
+  initial begin
+    forever begin
+      #471;
+      if (core_hold) begin
+        wait (!core_hold);
+      end
+      core_clk = 1'b1;
+      #470;
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
+  initial begin
+    #3217;
+    forever begin
+      ring_clk = 1'b1;
+      #4000;
+      ring_clk = 1'b0;
+      #4000;
+    end
+  end
+
+  initial begin
+    #11503;
+    forever begin
+      tck = 1'b1;
+      #20000;
+      tck = 1'b0;
+      #20000;
+    end
+  end
+
+  // run control
+  string        test_name;
+  string        cases;
+  logic [127:0] weights [256];
+
+  task automatic watchdog(input int microseconds);
+    for (int i = 0; i < microseconds; i++) begin
+      #1000000;
+    end
+    fail($sformatf("watchdog: run %s still going after %0d us", test_name, microseconds));
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    if (ring.replies() != 0) begin
+      fail($sformatf("%0d ring packets left the slice unasked", ring.replies()));
+    end
+    if (errors == 0) begin
+      $display("run %s: %0d output words, %0d checks", test_name, check.words_seen, checks);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // The resets fall just after time zero. A level that starts low gives the asynchronous reset
+  // flops no edge, and a run from a random start would leave them random until a clock edge.
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+  end
+
+  task automatic power_up();
+    logic [15:0] status;
+    fork
+      begin
+        repeat (5) @(negedge ring_clk);
+        #1300;
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (40) @(negedge core_clk);
+        #100;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge tck);
+        #3000;
+        trst_n = 1'b1;
+      end
+    join
+    ring.flush();
+    ring.wait_core_ready(status);
+    check_register("STATUS after power-up", status, 16'h0000);
+  endtask
+
+  task automatic hold_core_clock();
+    core_hold = 1'b1;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // weight words of the ring runs
+  function automatic logic [127:0] pattern(input int index);
+    logic [31:0] state;
+    logic [127:0] word;
+    state = 32'h6A09_E667 + 32'(index);
+    for (int i = 0; i < 4; i++) begin
+      state = xorshift32(state);
+      word[32 * i +: 32] = state;
+    end
+    return word;
+  endfunction
+
+  // WDATA holds the word of the last weight read, whatever other transfers follow or however
+  // they end
+  task automatic run_wdata();
+    logic [7:0]   status;
+    logic [15:0]  value;
+    logic [127:0] word;
+
+    power_up();
+    ring.load_weight(8'd5, pattern(5));
+    ring.load_weight(8'd6, pattern(6));
+    ring.fetch_weight(8'd5, word);
+    check_equal("WDATA after a weight read of word 5", word, pattern(5));
+
+    ring.write_flags(16'h0F0F);
+    ring.read_wdata(word);
+    check_equal("WDATA after a FLAGS write", word, pattern(5));
+
+    ring.load_weight(8'd7, pattern(7));
+    ring.read_wdata(word);
+    check_equal("WDATA after a weight write", word, pattern(5));
+
+    ring.write_flags(16'h0000);
+    ring.read_wdata(word);
+    check_equal("WDATA after a second FLAGS write", word, pattern(5));
+
+    // a pending write, and a read refused by the node behind it
+    hold_core_clock();
+    ring.weight_write(8'd8, pattern(8), status);
+    check_status("status of a weight write with core_clk held", status, DONE);
+    ring.weight_read(8'd6, status);
+    check_status("status of a weight read while a transfer is pending", status, REFUSED);
+    core_hold = 1'b0;
+    ring.wait_transfer(value);
+    check_register("STATUS after the pending weight write", value, 16'h0000);
+    ring.read_wdata(word);
+    check_equal("WDATA after a refused weight read", word, pattern(5));
+
+    // a write that meets a core reset ends refused
+    hold_core_clock();
+    ring.weight_write(8'd9, pattern(9), status);
+    check_status("status of a weight write with core_clk held", status, DONE);
+    #1500;
+    core_rst_n = 1'b0;
+    #2000;
+    core_hold = 1'b0;
+    ring.wait_transfer(value);
+    check_register("STATUS after a weight write met a core reset", value, 16'h0006);
+    @(negedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+    ring.wait_core_ready(value);
+    ring.read_wdata(word);
+    check_equal("WDATA after a weight write refused by a core reset", word, pattern(5));
+
+    ring.fetch_weight(8'd6, word);
+    check_equal("WDATA after a weight read of word 6", word, pattern(6));
+    ring.expect_weight(8'd7, pattern(7));
+    ring.expect_weight(8'd8, pattern(8));
+  endtask
+
+  // core_clk starts again with the request toggle in place, so the core has it from edge 2 and
+  // can take it at edge 5 at the earliest. A ring reset seen before then must keep the core from
+  // taking it, and one seen later must not.
+  task automatic request_against_ring_reset(input logic [7:0] address, input int edges_before, input bit taken);
+    logic [7:0]   status;
+    logic [15:0]  value;
+    logic [127:0] word;
+    longint       start;
+
+    ring.load_weight(address, pattern(address));
+    hold_core_clock();
+    ring.weight_write(address, ~pattern(address), status);
+    check_status($sformatf("status of weight write %0d with core_clk held", address), status, DONE);
+
+    start = core_edges;
+    core_hold = 1'b0;
+    wait (core_edges == start + 64'(1 + edges_before));
+    #300;
+    ring_rst_n = 1'b0;
+    ring.stop();
+    repeat (4) @(negedge ring_clk);
+    ring.flush();
+    @(negedge ring_clk);
+    #1000;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    ring.wait_core_ready(value);
+    check_register($sformatf("STATUS after a ring reset %0d core edges into weight write %0d", edges_before, address),
+                   value, 16'h0000);
+    ring.fetch_weight(address, word);
+    check_equal($sformatf("weight word %0d, written with a ring reset %0d core edges after the request arrived",
+                          address, edges_before), word, taken ? ~pattern(address) : pattern(address));
+  endtask
+
+  task automatic run_request_race();
+    power_up();
+    request_against_ring_reset(8'd20, 0, 1'b0);
+    request_against_ring_reset(8'd21, 1, 1'b0);
+    request_against_ring_reset(8'd22, 12, 1'b1);
+    request_against_ring_reset(8'd23, 0, 1'b0);
+  endtask
+
+  // A FLAGS write is released onto the core just after ring edge R0, so the core toggles the
+  // acknowledge before R1. The core reset starts 3 ns after ring edge R(cycles). The node takes
+  // the acknowledge only after its synchronized copy has held for two more ring cycles with the
+  // core reset unseen, so the transfer ends refused unless the reset comes three cycles later.
+  task automatic ack_against_core_reset(input int cycles, input bit refused);
+    logic [7:0]  status;
+    logic [15:0] value;
+
+    hold_core_clock();
+    ring.reg_write(REG_FLAGS, 16'h00F0, status);
+    check_status("status of a FLAGS write with core_clk held", status, DONE);
+    @(posedge ring_clk);
+    #100;
+    core_hold = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #3000;
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+
+    ring.wait_transfer(value);
+    ring.wait_core_ready(value);
+    check_register($sformatf("STATUS after a FLAGS write met a core reset %0d ring cycles after its acknowledge",
+                             cycles), value, refused ? 16'h0002 : 16'h0000);
+    ring.expect_register(REG_FLAGS, 16'h0000);
+  endtask
+
+  task automatic run_ack_race();
+    power_up();
+    ack_against_core_reset(1, 1'b1);
+    ack_against_core_reset(2, 1'b1);
+    ack_against_core_reset(3, 1'b0);
+    ack_against_core_reset(2, 1'b1);
+    ack_against_core_reset(6, 1'b0);
+  endtask
+
+  // STATUS bit 2 follows the core reset for 32 core cycles after it ends. core_clk stops after
+  // a set number of edges past the release, so the ring reads a level that no longer moves.
+  task automatic reset_visible_after(input int edges, input bit visible);
+    logic [15:0] value;
+    longint      start;
+
+    @(negedge core_clk);
+    #100;
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    #100;
+    core_rst_n = 1'b1;
+    start = core_edges;
+    wait (core_edges == start + 64'(edges));
+    core_hold = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    ring.read(REG_STATUS, value);
+    check_register($sformatf("STATUS bit 2 with core_clk stopped %0d edges after the core reset", edges),
+                   16'(value[2]), 16'(visible));
+    core_hold = 1'b0;
+    ring.wait_core_ready(value);
+    check_register("STATUS once the core reset has cleared", value, 16'h0000);
+  endtask
+
+  task automatic run_reset_hold();
+    power_up();
+    reset_visible_after(8, 1'b1);
+    reset_visible_after(24, 1'b1);
+    reset_visible_after(28, 1'b1);
+    reset_visible_after(40, 1'b0);
+    reset_visible_after(64, 1'b0);
+  endtask
+
+  // Every register starts at random, as at power-up. SKIPPED and CLIPPED read zero after the resets
+  // until a transfer completes, and at 17 cells SKIPPED stays zero after one.
+  task automatic run_power_up();
+    logic [7:0]  status;
+    logic [15:0] value;
+
+    power_up();
+    ring.expect_register(REG_ID, 16'hDA55);
+    ring.expect_register(REG_SKIPPED, 16'h0000);
+    ring.expect_register(REG_CLIPPED, 16'h0000);
+    ring.expect_register(REG_FLAGS, 16'h0000);
+
+    ring.weight_read(8'd0, status);
+    ring.finish_transfer("weight read 0 after power-up", status);
+    ring.expect_register(REG_SKIPPED, 16'h0000);
+    ring.expect_register(REG_CLIPPED, 16'h0000);
+
+    @(negedge ring_clk);
+    #1000;
+    ring_rst_n = 1'b0;
+    ring.stop();
+    repeat (4) @(negedge ring_clk);
+    ring.flush();
+    @(negedge ring_clk);
+    #1000;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    ring.expect_register(REG_SKIPPED, 16'h0000);
+    ring.expect_register(REG_CLIPPED, 16'h0000);
+    ring.expect_register(REG_STATUS, 16'h0000);
+  endtask
+
+  // One frame with antennas 1, 3, 9 and 11 flagged and their even partners live, compared word
+  // by word. The corner turn ends such a group on lane 1, from the flags in the rotator's tag.
+  task automatic run_odd_flags();
+    string prefix;
+    int    cycles;
+
+    prefix = {cases, "/odd_flags"};
+    source.load(prefix);
+    $readmemh({prefix, ".weights.hex"}, weights);
+    check.load({prefix, ".expected.hex"});
+    power_up();
+    for (int address = 0; address < 256; address++) begin
+      ring.load_weight(8'(address), weights[address]);
+    end
+    ring.write_flags(source.params[2][15:0]);
+    ring.expect_register(REG_FLAGS, source.params[2][15:0]);
+    check.add_compare(WORDS_PER_FRAME);
+
+    source.begin_segment();
+    source.send_blocks(HISTORY_BLOCKS + FRAME_BLOCKS);
+    cycles = 0;
+    while (!check.done() && cycles < 40000) begin
+      source.pause(1);
+      cycles++;
+    end
+    if (!check.done()) begin
+      fail($sformatf("output stopped at %0d words, %0d idle cycles after the input", check.words_seen, cycles));
+    end
+    source.pause(4096);
+    check_number("output words", 32'(check.words_seen), 32'(WORDS_PER_FRAME));
+  endtask
+
+  initial begin
+    real period_ns;
+    int  limit;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/ring_corners";
+    end
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 0.940 || period_ns > 0.942)) begin
+      fail($sformatf("run %s places core edges for a 0.941 ns period, not %0.3f ns", test_name, period_ns));
+      $finish;
+    end
+
+    case (test_name)
+      "wdata": limit = 100;
+      "request_race": limit = 100;
+      "ack_race": limit = 100;
+      "reset_hold": limit = 100;
+      "power_up": limit = 100;
+      "odd_flags": limit = 300;
+      default: limit = 1;
+    endcase
+    fork
+      watchdog(limit);
+    join_none
+
+    case (test_name)
+      "wdata": run_wdata();
+      "request_race": run_request_race();
+      "ack_race": run_ack_race();
+      "reset_hold": run_reset_hold();
+      "power_up": run_power_up();
+      "odd_flags": run_odd_flags();
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -63,32 +63,47 @@ splits its cell power by unit and group.
 
 ## Closed and open
 
-Revision 1 moved no cell of release 1.0: sign-off's frozen check finds the
-ports, pins, pin order, outline and every start cell in place, with only the
-243 cells of the replaced cones removed. Setup, hold, drop and the power
-ratios stand within 0.2 ps and 0.1 points of release 1.0's. The output
-latency is measured now, 3,160 cycles from the last sample of a frame to its
-first word (doc/interface.rst, section Latency), and CI runs in about 7
-minutes on this machine, with the bench, coverage and mutants beside the flow.
+Speed grade 1200 closed at 833 ps without a change of the RTL, the
+floorplan or the flow's settings: synthesis at the shorter period and the
+placement's Vt and sizing repair took the three worst datapaths (the
+filter's tap sum, the FFT's twiddle multiply and the rotator's weight
+multiply) from 68 to 75 ps short to 36 to 47 ps of slack at placement
+(runs/grade1200.rst). Its sign-off passed every check on grade1, with
++30.7 ps of setup and +7.9 ps of hold, the power ratios at 1.2 GHz, and
+release 1.0's ports, pins, pin order, outline and bump rails. Revision 1
+moved no cell of release 1.0, and its setup, hold, drop and power ratios
+stand within 0.2 ps and 0.1 points of release 1.0's.
 
 Open and thin:
 
-- Hold is +7.3 ps at FF, from the filter's sum to the transpose store, as in
-  release 1.0.
-- The rtl check proves 28,516 of 29,111 points; 595, in the transform's
-  multipliers, rest on 20,000 random cycles.
+- Hold is +7.3 ps at FF in revision 1, from the filter's sum to the
+  transpose store, and +7.9 ps in the grade, on a scan link between
+  neighbouring flops of the rotator.
+- The grade's setup margin is +30.7 ps, 3.7% of its period, against 7.0%
+  for revision 1.
+- The rtl check proves all but 595 (revision 1) and 597 (grade) of 29,111
+  points; those, in the transform's multipliers, rest on 20,000 random
+  cycles.
 - At a release only the design's own bench counts for mutants: 93.3% and
   95.0% (mutants 19 and 98 survive there, as in release 1.0), against 85%
   and 70%.
+- Draws of mutants in the rotator and ring node alone, outside sign-off's
+  draw, left eleven survivors in release 1.0's logic there. A corner bench
+  beside the locked one (tests/bench/tb_ring_corners.sv, an extra bench of
+  revision 1's configuration at 941 ps) catches six, and four proofs in
+  `make bench-proofs` show that no input can tell four apart. The reset
+  value of the rotator's `out_valid` still survives, and a third draw showed
+  two more (doc/design_review.rst, section Review of release 1.1). The
+  corner bench places core edges for 941 ps and does not run in the grade's
+  configuration.
 - On a netlist the tap run measures one chain under CHAIN, and the own scan
   simulation shifts every chain and checks 75 captures; the capture pulses
   are not counted on a netlist.
-- Two draws of mutants in the rotator and ring node alone, outside
-  sign-off's draw, left eight survivors in release 1.0's logic there
-  (runs/eco1.rst); every mutant in revision 1's new logic was caught.
 - The ECO's cones come from a synthesis of the whole patched RTL, of which
   only the cones of the changed and new registers are used, not from a
   synthesis of the changed logic alone.
+- Both grades read the same IDCODE, so a host tells them apart only by the
+  clock it supplies.
 - Every power, drop and memory timing figure is an estimate, since the
   memories have typical-only views.
 
@@ -175,31 +190,33 @@ Misses that stand, each within its bar:
 ## Use
 
 `make ci` is the test command: the reference model, the unit tests, the
-slot-compare proof, the sign-off bench with coverage and mutants, and the
-flow through placement with its checks (`make ci-flow`: synthesis,
-floorplan, placement, the early sign-off run, equivalence, every mode's
-constraints and the floorplan check). `.ci/run` calls it as `make -j 5
---output-sync=target ci`, so the bench runs beside the flow and each step's
+slot-compare proof, the sign-off bench with coverage and mutants, the flow
+through placement with its checks (`make ci-flow`: synthesis, floorplan,
+placement, the early sign-off run, equivalence, every mode's constraints and
+the floorplan check), and the same flow for speed grade 1200 without the
+early run (`make grade-ci-flow`). `.ci/run` calls it as `make -j 5
+--output-sync=target ci`, so the bench runs beside the flows and each step's
 log is printed whole when the step ends. The bench's sign-off run takes 10
 cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
-(`signoff/dassie_corr_eco1.toml`). `bash .ci/run` in a clean clone of
-c2b9a42 with an empty HOME took 12.4 minutes on this machine, beside the
-layout build of a release run; it had taken 28.6 minutes at release 1.0,
-with the steps one after another.
+(`signoff/dassie_corr_eco1.toml`). CI_TIME_LINE
 
 `make signoff` builds, from a clean checkout, release 1.0's layout to the GDS
 and its views (about 10 minutes with 8 layout threads on this machine), then
-revision 1 by `make eco` (about 2 minutes) and its views. For each it runs
-the sign-off command with its configuration (signoff/dassie_corr.toml and
-signoff/dassie_corr_eco1.toml, about 35 minutes each with 8 cores and up to
-36 GB) and the project's own checks on its layout (`make own-signoff`, and
-`make eco-own` for revision 1): the idle and partial-load power ratios, the
-SLVT share, the four-state reset run, utilization and bump feed points, the
-scan shift and capture through every chain, the bench's memory test and TAP
-runs on the netlist, and a run of each of these on a broken input. It fails
-unless both sign-off runs end in SIGNOFF PASS and every own check passes.
-`SIGNOFF_FLAGS=--release` adds the release bars. `make clock-report` gives
+revision 1 by `make eco` (about 2 minutes) and its views, then speed grade
+1200 by `make grade` (about 5 minutes) and its views. For each it runs the
+sign-off command with its configuration (signoff/dassie_corr.toml,
+signoff/dassie_corr_eco1.toml and signoff/dassie_corr_1200.toml, about 40
+minutes each with 12 cores and up to 36 GB, one after another) and the
+project's own checks on its layout (`make own-signoff`, `make eco-own` and
+`make grade-own`): the idle and partial-load power ratios, the SLVT share,
+the four-state reset run, utilization and bump feed points, the scan shift
+and capture through every chain, the bench's memory test and TAP runs on
+the netlist, a run of each of these on a broken input, and for the grade
+its bump rails against release 1.0's. It fails unless all three sign-off
+runs end in SIGNOFF PASS and every own check passes.
+`SIGNOFF_FLAGS=--release` adds the release bars. `make grade-place` places
+the grade and gives the worst slack of each unit, `make clock-report` gives
 insertion delay by branch and the port registers' skew, `make
 power-breakdown` the cell power by unit, and `make latency` the output
 latency of every frame of five of the bench's runs, as doc/interface.rst
