@@ -26,7 +26,7 @@ u_cmac        +38.7          +86.7          +97.3
 u_corner_turn +72.5          +119.2         +90.4
 u_in_stage    +148.4         +198.2         +153.6
 SLVT cells    5.3%           9.7%           9.6%
-Cell area     21,134 um2     21,259 um2     21,284 um2
+Design area   21,134 um2     21,259 um2     21,284 um2
 ============= ============== ============== ==============
 
 The first column is release 1.0's placement (its netlist, synthesized and
@@ -44,7 +44,8 @@ close the period at placement.
 The third column (grade1) synthesizes at 833 ps as well. Synthesis then
 maps the three datapaths for the shorter period at nearly the same area
 (19,750 um2 against 19,724), and placement leaves them 14 to 18 ps more.
-This is the grade's netlist. The distance between the memories and their
+This is the grade's netlist. Design area counts the cells and the
+memories (13,646 um2). The distance between the memories and their
 logic and the RTL were not changed, since no path called for it: the
 memory outputs are registered, and the worst paths lie between registers
 inside the three datapaths.
@@ -90,11 +91,10 @@ flop's leaf buffer is 2.6 ps later than the launch's, and the link holds
 +8.0 ps. Each of the 20 worst hold paths at FF, in func and in shift, is
 such a link from one flop's QN straight to the next flop's SI, at +8.0 to
 +9.8 ps, above the 5 ps margin to which the flow's hold repair works. The
-first path with
-logic, the capture synchronizer in shift, holds +14.8 ps. Since the short
-paths are the chains' own links between neighbours and the clock branches
-differ by less than 3 ps across them, no skew fix was called for, and no
-delay cells were added beyond the flow's repair.
+first path with logic, the capture synchronizer in shift, holds +14.8 ps.
+The short paths are thus the chains' own links between neighbouring flops,
+which no skew between clock branches makes worse, so no skew fix was called
+for, and no delay cells were added beyond the flow's repair.
 
 Sign-off
 --------

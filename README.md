@@ -199,7 +199,9 @@ early run (`make grade-ci-flow`). `.ci/run` calls it as `make -j 5
 log is printed whole when the step ends. The bench's sign-off run takes 10
 cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
-(`signoff/dassie_corr_eco1.toml`). CI_TIME_LINE
+(`signoff/dassie_corr_eco1.toml`). `bash .ci/run` in a clean clone of
+b62c7ce with an empty HOME took 13.2 minutes on this machine (ci12),
+beside the layout build of a release run.
 
 `make signoff` builds, from a clean checkout, release 1.0's layout to the GDS
 and its views (about 10 minutes with 8 layout threads on this machine), then
