@@ -164,6 +164,25 @@ arrangement and passed, with its check failing on each of the broken
 inputs (11 passed). The differences of the timing models at the ports are
 given in the integration notes, section Speed grades.
 
+Release 1.2
+-----------
+
+release12 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of b62c7ce with an empty build folder (132 minutes). It
+rebuilt run14, eco1 and grade1 byte for byte, found every committed view
+equal to its build, and ran the own checks of the three layouts beside the
+three sign-off runs. The last lines of those runs::
+
+    SIGNOFF PASS dassie_corr: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dassie_corr_eco1: 31 passed; not applicable: antenna, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=91.035 period_ns=0.833 setup_slack_ns=0.030732 hold_slack_ns=0.007876 ...
+    SIGNOFF PASS dassie_corr_1200: 31 passed; not applicable: antenna, levels, faults
+
+With the release bars only the design's own bench counts for mutants, and
+mutants 19 and 99 survive there in the grade's configuration as in revision
+1's (28 of 30 and 19 of 20, against 26 and 14).
+
 Not done
 --------
 

@@ -36,6 +36,7 @@ release11 f22bd17 release     +65.4     0     +7.3     0        0     21,666    
 g0        2b69a9a placement   +22.0     0     n/a      n/a      n/a   21,259     grade1200.rst
 grade1    2b69a9a routed      +24.5     0     +8.0     1        0     21,874     grade1200.rst
 g1full    212f8b5 sign-off    +30.7     0     +7.9     1        0     21,874     grade1200.rst
+release12 b62c7ce release     +30.7     0     +7.9     1        0     21,874     grade1200.rst
 ========= ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -84,3 +85,9 @@ grade1 is the grade's layout, synthesized at 833 ps, with its flow's final
 timing. g1full is sign-off's whole run on grade1 with the grade's
 configuration; it passed every check but the record, which g1rec then wrote
 into runs/signoff.csv.
+
+release12 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of b62c7ce with an empty build folder (132 minutes). It
+rebuilt run14, eco1 and grade1 byte for byte, ran the three configurations
+with the release bars and the own checks of all three layouts, and ended in
+SIGNOFF PASS for each; its row gives the grade's figures.

@@ -19,10 +19,10 @@ grades: grade 1062 at 1.0625 GHz for a 33.2 MHz coarse band, which is the
 ECO layout itself, or speed grade 1200 at 1.2 GHz for a 37.5 MHz band, a
 layout of its own in the same outline, pins and bump rails (doc/plan.rst,
 section Speed grade 1200; runs/grade1200.rst). doc/integration.rst says
-which to take for which band. Release 1.1 (release 1.0 and revision 1) is
-signed off (release11, section Release 1.1). Speed grade 1200 passed every
-check of its own sign-off configuration on grade1 (g1full, with its record
-written by g1rec).
+which to take for which band. Release 1.2 is signed off: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of b62c7ce ended in SIGNOFF
+PASS for release 1.0's configuration, revision 1's and speed grade 1200's,
+and the own checks passed on all three layouts (release12).
 
 The table gives revision 1's figures in both grades. Sign-off's figures come
 from full7, the whole sign-off run on the eco1 layout at commit 0289d87, and
@@ -85,8 +85,10 @@ Open and thin:
   points; those, in the transform's multipliers, rest on 20,000 random
   cycles.
 - At a release only the design's own bench counts for mutants: 93.3% and
-  95.0% (mutants 19 and 98 survive there, as in release 1.0), against 85%
-  and 70%.
+  95.0% in every configuration, against 85% and 70%. The two survivors are
+  the back-branch request's mutants, 19 and 98 in release 1.0's draw and 19
+  and 99 in revision 1's and the grade's; the back-branch bench catches
+  them in every other run.
 - Draws of mutants in the rotator and ring node alone, outside sign-off's
   draw, left eleven survivors in release 1.0's logic there. A corner bench
   beside the locked one (tests/bench/tb_ring_corners.sv, an extra bench of
@@ -149,6 +151,24 @@ the limits as a goal:
 | dassie_corr | 215.136 um | 179.280 um | 38,569.6 um2 |
 
 The core equals the die. 12 memories take 13,645.8 um2 of it.
+
+## Release 1.2
+
+| Item | Value |
+|---|---|
+| Commit | b62c7ce (later commits change documents only) |
+| Run | release12: `make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty build folder, 132 minutes |
+| Verdict, release 1.0 configuration | SIGNOFF PASS with the release bars: 30 passed; frozen, antenna, levels and faults not applicable; figures within 2% of the record |
+| Verdict, revision 1 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; figures within 2% of the record |
+| Verdict, speed grade 1200 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; figures within 2% of the record |
+| Layout | release 1.0 byte for byte the DEF and netlist of run14, revision 1 byte for byte the DEF of eco1, speed grade 1200 byte for byte the DEF of grade1; views equal the committed ones |
+| Own checks | pass on all three layouts, run beside the sign-off: power ratios, SLVT, four-state reset, utilization, bump feed points, scan through every chain, memory test and TAP on the netlist, self-tests, and for the grade its bump rails against release 1.0's |
+
+The chip takes revision 1, in grade 1062 or in speed grade 1200. Misses that
+stand, each within its bar, are those of release 1.0 below: at a release only
+the design's own bench counts for mutants, so mutants 19 and 99 survive in
+both grades' configurations (28 of 30 and 19 of 20), and 595 (revision 1)
+and 597 (grade 1200) of 29,111 rtl points rest on random cycles.
 
 ## Release 1.1
 
