@@ -1,7 +1,7 @@
 # dassie-corr
 
 dassie-corr is one slice of a radio-telescope FX correlator ASIC in ASAP7 at
-1.0625 GHz. It takes one coarse band of all 32 signal paths of a 16-antenna,
+1.0625 GHz, or at 1.2 GHz in its speed grade 1200. It takes one coarse band of all 32 signal paths of a 16-antenna,
 dual-polarized station, splits each path into 32 channels with a 4-tap
 polyphase filter and a 32-point FFT, applies a per-path, per-channel complex
 weight, turns the data around in a rotating frame store, and forms all 544
