@@ -541,6 +541,24 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model
 	python3 $(ECO_SRC)/tests/cases/gen_cases.py
 	touch $@
 
+# revision 2: revision 1's patched sources with the patches of rev2/ applied after those of eco/, and the
+# bench cases of the model so patched; rev2/design.json names the copy
+REV2_BUILD = build/rev2
+REV2_SRC = $(REV2_BUILD)/src
+REV2_PATCHES = $(sort $(wildcard rev2/*.patch))
+
+.PHONY: rev2-sources
+rev2-sources: $(REV2_SRC)/applied
+
+$(REV2_SRC)/applied: $(ECO_SRC)/applied $(REV2_PATCHES)
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_BUILD)
+	cp -r $(ECO_SRC) $(REV2_SRC)
+	rm $(REV2_SRC)/applied
+	for patch in $(REV2_PATCHES); do patch -s -d $(REV2_SRC) -p1 < $$patch || exit 1; done
+	python3 $(REV2_SRC)/tests/cases/gen_cases.py
+	touch $@
+
 # revision 1 on the release's routed layout: the patched RTL synthesized, the cones of its new and changed
 # registers taken into the layout by the ECO stage, then fill, parasitics, timing and the GDS as for the
 # release, in ECO_BUILD
