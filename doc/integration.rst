@@ -122,9 +122,13 @@ VDD    1.15% (8.0 mV)     1.43% (10.0 mV)      3% (21 mV)   1.57% (11.0 mV)
 ====== ================== ==================== ============ ==================
 
 The chip's supply and its share of the drop must be sized for the grade it
-takes: grade 1200 draws about 14% more than revision 1 at full load, and
-leaves the chip slightly more of the drop, since its own worst point is
-lower.
+takes. Grade 1200 draws about 14% more than revision 1 at full load, and its
+drop is 12 to 14% higher at every memory. Its worst point is lower only
+because revision 1's lies on a local peak, at the end of the two top VSS
+rails between the first two filter memories, where release 1.0's placement
+put 45 cells (runs/grade1200.rst, section Supply drop). The share left for
+the chip holds for the grade's layout as signed off, but does not come from
+a lighter load.
 
 Placement
 ---------

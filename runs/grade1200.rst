@@ -134,11 +134,68 @@ Sign-off's worst setup path is the rotator's weight multiply,
 ``u_rotator.w_re[13]`` to ``u_rotator.rr_part[3][18]`` (+30.7 ps), and its
 worst hold path at FF the scan link above (+7.9 ps). The power check runs
 the bench's workload with core_clk at 833 ps, as its period items state.
-The worst point of VSS lies at the north edge near the first filter
-memory (18.1, 178.7 um), as in revision 1, and the drop there is lower
-although the memories' loads rise by 13%; the cause was not analysed. The
-drop and the power rest on the memories' typical-only views and their
+The drop and the power rest on the memories' typical-only views and their
 stated loads, and are estimates.
+
+Supply drop
+-----------
+
+The grade's VSS drop (1.75%) is below revision 1's (1.86%), although the
+grade draws 14% more current. The two checks feed the grid at the same 72
+points per rail, and the grid in the region of the worst points is the same
+in both. Each takes its activity from the bench's workload, simulated on its
+own final netlist at its own period (``+period_ns=0.941`` and
+``+period_ns=0.833`` in ``activity/run.log.cmd``), and neither left a pin
+without activity (``power/unannotated.txt`` is empty). The memories carry
+the loads of each limits file, 17.0 mW in all for revision 1 and 19.22 mW
+for the grade. ``scripts/drop_compare.py`` compared the ``ir/`` folders of
+the two sign-off runs of release12:
+
+================================= ================ ================ ============
+VSS                               Revision 1       Grade 1200       Ratio
+================================= ================ ================ ============
+load current                      113.9 mA         130.1 mA         1.14
+memories                          75.9 mA          85.4 mA          1.13
+cells                             38.1 mA          44.6 mA          1.17
+drop at each of the 12 memories   3.6 to 10.5 mV   4.1 to 11.8 mV   1.12 to 1.14
+mean drop of all pins             2.72 mV          3.13 mV          1.15
+worst drop                        13.04 mV         12.23 mV         0.94
+cells on the channel's top rails  45, 91.1 uA      19, 40.1 uA      0.44
+worst drop, those cells unloaded  10.52 mV         11.77 mV         1.12
+================================= ================ ================ ============
+
+Each quadrant of the outline draws 13 to 17% more in the grade. Both worst
+points lie at the north edge in the 8.1 um channel between filter memories
+0 and 1 (x from 16.72 to 24.84 um), on the VSS rail at y = 178.74 um and 56
+to 59 um from the nearest feed points: revision 1's at x = 23.54 um, the
+grade's at x = 18.12 um. The two top VSS rails of that channel reach the
+upper grid through one via stack each, at x = 20.4 um, and the current of
+the cells on them flows along the M1 and M2 rails to that stack. Revision 1
+keeps release 1.0's placement, which put 45 cells on those rails, 28 of them
+buffers of the filter memories' shared write data (``wd_in``). They send
+91.1 uA up the stacks, and the drop along the rail at y = 178.74 um rises by
+1.46 mV from the stack (11.58 mV) to the rail's end. The grade's placement
+put 19 cells there, 12 of them such buffers, and its rail rises by 0.70 mV
+(11.53 to 12.23 mV).
+
+To confirm this, sign-off's VSS script of each run was run again alone, in
+a scratch folder, with the loads of those cells set to zero (0.08% of the
+current in revision 1). Revision 1's worst drop then falls to 10.52 mV
+(1.50%) and the grade's to 11.77 mV (1.68%, at filter memory 0), 12% more,
+as at every memory.
+
+The 1.75% is right for the grade's layout. It is lower because revision 1's
+worst point is a local peak from the placement of a few dozen cells at one
+rail end, and not because the grade loads the grid less. Averaged over 10 um
+squares, the grade's drop is higher in 302 of the 303 squares with more than
+1 mV, by 14% at the median and by 8 to 23% in nine squares of ten, in step
+with its current. The worst pin of a square follows the cells placed there,
+and ranges from 0.56 to 2.07 times revision 1's. VDD shows the same.
+Revision 1's worst VDD point (8.62 mV) lies on the same rows, and its next
+(8.51 mV) at a clock leaf buffer at (64.75, 138.51 um), while the grade's
+worst (8.02 mV) is at filter memory 3, where revision 1 reads 7.11 mV. The
+trial with the cells unloaded is not part of sign-off, and only VSS was run
+that way.
 
 Own checks
 ----------
