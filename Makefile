@@ -2,8 +2,11 @@
 
 DESIGN ?= design.json
 BUILD ?= build/flow
-# revision 1, whose configuration names this folder
+# revision 1, the spare-cell layout and revision 2, whose configurations name these folders
 ECO_BUILD = build/eco1
+SPARES_BUILD = build/spares1
+REV2_BUILD = build/rev2
+GRADE_BUILD = build/grade1200
 THREADS ?= 4
 LAYOUT_THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/dassie_corr.toml
@@ -122,7 +125,7 @@ bench: eco-sources
 
 # With make -j, the bench starts first and the flow beside it, and the short checks fill the
 # remaining slots. .ci/run gives the job count.
-ci: bench ci-flow model unit bench-proofs grade-ci-flow
+ci: bench ci-flow model unit bench-proofs grade-ci-flow splice-test
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl
@@ -164,8 +167,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/mode_repair.
 	cat $(BUILD)/grt_congestion.txt
 	for mode in func $(REPAIR_MODES); do echo "$$mode"; cat $(BUILD)/grt_$${mode}_timing.txt; done
 
-# the ECO stage routes revision 1 in its own folder
-ifneq ($(BUILD),$(ECO_BUILD))
+# the ECO stages route revision 1, the spare-cell layout and revision 2 in their own folders
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD) $(REV2_BUILD)),)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 	$(call layout_step,flow/route.tcl,route)
 	cat $(BUILD)/route_summary.txt
@@ -255,6 +258,11 @@ bench-proofs:
 	python3 tests/bench/return_gate.py
 	python3 tests/bench/rotator_tag.py
 	python3 tests/bench/gen_corner_cases.py --check
+
+# the splice of a metal-only change, seen failing on each fault of a small pair of layouts
+.PHONY: splice-test
+splice-test:
+	python3 scripts/test_def_splice.py
 
 # the back clock branch check on the RTL, and each planted fault caught
 back-branch:
@@ -358,6 +366,8 @@ OWN_STAGE ?= $(if $(wildcard $(BUILD)/6_final.def),6_final,3_place)
 OWN_NETLIST ?= $(BUILD)/$(OWN_STAGE).v
 OWN_DEF ?= $(BUILD)/$(OWN_STAGE).def
 OWN_FIRST_DEF ?= $(BUILD)/2_floorplan.def
+# the spare stage's list of spare cells, on a layout that has them
+OWN_SPARES ?=
 OWN_SPEF ?= $(if $(filter 6_final,$(OWN_STAGE)),$(wildcard $(BUILD)/6_final.spef))
 OWN_BUILD ?= build/own/$(notdir $(BUILD))
 
@@ -459,9 +469,9 @@ bump-rails:
 	rm -rf $(OWN_BUILD)/rails_test
 
 # scan shift and capture through the TAP
-$(OWN_BUILD)/scan/chains.txt: $(OWN_BUILD)/cells.sv scripts/scan_chains.py
+$(OWN_BUILD)/scan/chains.txt: $(OWN_BUILD)/cells.sv scripts/scan_chains.py $(OWN_SPARES)
 	python3 scripts/scan_chains.py $(OWN_NETLIST) --models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) \
-		--output $(OWN_BUILD)/scan/chains
+		--output $(OWN_BUILD)/scan/chains $(if $(OWN_SPARES),--spares $(OWN_SPARES))
 
 $(OWN_BUILD)/scan.f: $(OWN_BUILD)/cells.sv $(BENCH_SOURCES) tests/netlist/tb_scan.sv scripts/netlist_files.py
 	$(call netlist_files,$(OWN_NETLIST),$@) --bench tb_tap_host.sv --extra tests/netlist/tb_scan.sv
@@ -492,7 +502,8 @@ expect_failure = ! $(1) > $(2) 2>&1 && grep -m 1 "$(3)" $(2)
 
 self-tests: $(OWN_BUILD)/cells.sv $(OWN_BUILD)/scan/chains.txt $(OWN_BUILD)/bench.f $(OWN_BUILD)/power.f
 	python3 scripts/test_own_checks.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --first-def $(OWN_FIRST_DEF) \
-		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --scratch $(SELF_TEST)
+		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --scratch $(SELF_TEST) \
+		$(if $(OWN_SPARES),--spares $(OWN_SPARES))
 	$(call netlist_files,$(SELF_TEST)/scan_enable_tied.v,$(SELF_TEST)/scan.f) --bench tb_tap_host.sv \
 		--extra tests/netlist/tb_scan.sv
 	$(call expect_failure,$(call OWN_SIM,$(SELF_TEST)/scan.f,tb_scan) +chains=$(OWN_BUILD)/scan/chains,\
@@ -543,7 +554,6 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/*.sv tb/models/*.sv model
 
 # revision 2: revision 1's patched sources with the patches of rev2/ applied after those of eco/, and the
 # bench cases of the model so patched; rev2/design.json names the copy
-REV2_BUILD = build/rev2
 REV2_SRC = $(REV2_BUILD)/src
 REV2_PATCHES = $(sort $(wildcard rev2/*.patch))
 
@@ -605,11 +615,120 @@ eco-except: eco
 	python3 scripts/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(SIGNOFF_ECO_CONFIG)
 endif
 
+# the changed nets of a stage routed on M2 to M4 with every other net held as it is, spliced into the
+# stage's DEF and read back for the finish: $(call held_route,FOLDER,PATCHED_DEF,NET_LIST)
+HELD_SCRIPTS = flow/route_held.tcl flow/wires.tcl flow/import_def.tcl scripts/def_splice.py
+held_route = FLOW_HELD_DEF=$(2) FLOW_CHANGED_NETS=$(3) FLOW_BOTTOM_LAYER=M2 FLOW_TOP_LAYER=M4 \
+	$(call LAYOUT_INTO,$(1)) flow/route_held.tcl > $(1)/held_route.log 2>&1 || { tail -20 $(1)/held_route.log; exit 1; }; \
+	python3 scripts/def_splice.py $(2) $(1)/held_route.def $(3) --output $(1)/spliced.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 1; \
+	FLOW_DEF=$(1)/spliced.def $(call LAYOUT_INTO,$(1)) flow/import_def.tcl > $(1)/import_def.log 2>&1 || \
+	  { tail -20 $(1)/import_def.log; exit 1; }
+
+# the spare-cell layout: spare groups in the free sites of revision 1's routed layout, their tie nets
+# routed with every other net held, then the release's finish; its logic is revision 1's
+SIGNOFF_SPARES_CONFIG = signoff/dassie_corr_spares.toml
+SPARES_MAKE = FLOW_SPARES=$(SPARES_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) DESIGN=eco/design.json \
+	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(ECO_SRC)/tests/cases \
+	OWN_SPARES=$(SPARES_BUILD)/spare_cells.txt SIGNOFF_CONFIG=$(SIGNOFF_SPARES_CONFIG)
+
+# revision 2 on the spare-cell layout by metal alone: the change of rev2/spare_patch.v joined to the
+# layout's signals that rev2/spare_patch.toml names, synthesized onto the spare types, bound to the
+# nearest free spares and routed with every other net held
+SIGNOFF_REV2_CONFIG = signoff/dassie_corr_rev2.toml
+REV2_MAKE = FLOW_SPARES=$(REV2_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV2_BUILD) DESIGN=rev2/design.json \
+	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(REV2_SRC)/tests/cases \
+	OWN_SPARES=$(REV2_BUILD)/spare_cells.txt SIGNOFF_CONFIG=$(SIGNOFF_REV2_CONFIG)
+PATCH_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+PATCH_LEF = $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MEMORY_MASTERS)))
+
+ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD) $(REV2_BUILD) $(GRADE_BUILD)),)
+.PHONY: spares spares-views spares-own spares-views-commit spares-picture rev2 rev2-views rev2-own \
+	rev2-views-commit rev2-synth FORCE
+FORCE:
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_route.odb FORCE
+	$(ECO_MAKE) $@
+
+$(SPARES_BUILD)/spares_placed.def: $(ECO_BUILD)/6_final.gds flow/spares.tcl scripts/spare_reach.py
+	mkdir -p $(SPARES_BUILD)
+	FLOW_START=$(ECO_BUILD) $(call LAYOUT_INTO,$(SPARES_BUILD)) flow/spares.tcl > $(SPARES_BUILD)/spares.log 2>&1 || \
+	  { tail -20 $(SPARES_BUILD)/spares.log; exit 1; }
+	cat $(SPARES_BUILD)/spares_summary.txt
+	python3 scripts/spare_reach.py $@ $(SPARES_BUILD)/spare_cells.txt | tee $(SPARES_BUILD)/spare_reach.txt
+
+$(SPARES_BUILD)/5_2_route.odb: $(SPARES_BUILD)/spares_placed.def $(HELD_SCRIPTS)
+	$(call held_route,$(SPARES_BUILD),$<,$(SPARES_BUILD)/spare_nets.txt)
+
+$(SPARES_BUILD)/6_final.gds: $(SPARES_BUILD)/5_2_route.odb FORCE
+	$(SPARES_MAKE) $@
+
+spares: $(SPARES_BUILD)/6_final.gds
+
+spares-views: spares
+	$(SPARES_MAKE) views
+
+spares-own: spares
+	$(SPARES_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails" RAILS_REFERENCE=$(BUILD)
+
+spares-views-commit: spares-views
+	mkdir -p views/spares
+	cp $(SPARES_BUILD)/views/* views/spares/
+
+spares-picture: spares
+	python3 scripts/unit_picture.py $(SPARES_BUILD)/6_final.def runs/spares1.png --lef $(GDS_LEFS) \
+		--spares $(SPARES_BUILD)/spare_cells.txt
+
+# the reference of the equivalence check: the patched RTL synthesized as the release's was
+rev2-synth: $(REV2_BUILD)/synth.done
+
+$(REV2_BUILD)/synth.done: $(REV2_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
+	$(MAKE) --no-print-directory synth DESIGN=rev2/design.json BUILD=$(REV2_BUILD)/synth
+	touch $@
+
+$(REV2_BUILD)/spare_points.txt: $(SPARES_BUILD)/6_final.gds rev2/spare_patch.toml scripts/spare_patch.py
+	python3 scripts/spare_patch.py points --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
+		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --output $@
+
+$(REV2_BUILD)/spare_patch.v: rev2/spare_patch.v $(SPARES_BUILD)/spare_cells.txt
+	mkdir -p $(REV2_BUILD)
+	$(call SYNTHESIZE_ONTO_SPARES,rev2/spare_patch.v,spare_patch,$@,$(SPARES_BUILD)/spare_cells.txt)
+
+$(REV2_BUILD)/spare_patch.tcl: $(REV2_BUILD)/spare_points.txt $(REV2_BUILD)/spare_patch.v scripts/spare_patch.py
+	python3 scripts/spare_patch.py bind --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
+		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --points $(REV2_BUILD)/spare_points.txt \
+		--patch $(REV2_BUILD)/spare_patch.v --spares $(SPARES_BUILD)/spare_cells.txt \
+		--left $(REV2_BUILD)/spare_cells.txt --table $(REV2_BUILD)/spare_binding.txt --output $@
+
+$(REV2_BUILD)/metal_eco_patched.def: $(REV2_BUILD)/spare_patch.tcl flow/metal_eco.tcl
+	FLOW_START=$(SPARES_BUILD) FLOW_PATCH=$(REV2_BUILD)/spare_patch.tcl $(call LAYOUT_INTO,$(REV2_BUILD)) \
+		flow/metal_eco.tcl > $(REV2_BUILD)/metal_eco.log 2>&1 || { tail -20 $(REV2_BUILD)/metal_eco.log; exit 1; }
+	cat $(REV2_BUILD)/metal_eco_summary.txt
+
+$(REV2_BUILD)/5_2_route.odb: $(REV2_BUILD)/metal_eco_patched.def $(HELD_SCRIPTS)
+	$(call held_route,$(REV2_BUILD),$<,$(REV2_BUILD)/changed_nets.txt)
+
+$(REV2_BUILD)/6_final.gds: $(REV2_BUILD)/5_2_route.odb $(REV2_BUILD)/synth.done FORCE
+	$(REV2_MAKE) $@
+
+rev2: $(REV2_BUILD)/6_final.gds
+
+rev2-views: rev2
+	$(REV2_MAKE) views
+
+rev2-own: rev2
+	$(REV2_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails" RAILS_REFERENCE=$(BUILD)
+
+rev2-views-commit: rev2-views
+	mkdir -p views/rev2
+	cp $(REV2_BUILD)/views/* views/rev2/
+endif
+
 # speed grade 1200: revision 1's RTL synthesized at 833 ps and laid out by the release's flow, with the
 # grade's constraints, in release 1.0's outline; the power runs take the grade's clock. Its placement
 # repairs for the shorter period and adds about a point more than the release's (55.18% at grade1),
 # so the floorplan check allows up to 56%; the starting 54% is held by own-floorplan at the floorplan.
-GRADE_BUILD = build/grade1200
 SIGNOFF_GRADE_CONFIG = signoff/dassie_corr_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=grade1200/design.json SDC_DIR=constraints/1200 \
 	SIGNOFF_CONFIG=$(SIGNOFF_GRADE_CONFIG) POWER_LIMITS=signoff/dassie_corr_1200.limits.toml \

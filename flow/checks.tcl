@@ -2,12 +2,51 @@ proc check_constrained {} {
   # the check sees unconstrained ends only once the timing is found
   sta::worst_slack_cmd max
   with_output_to_variable findings {
-    check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  }
+
+  # spare flops have their clocks tied by design; the count line must then name exactly them
+  set spare_clocks [spare_flop_clocks]
+  set left {}
+  set spared 0
+  foreach line [split $findings "\n"] {
+    if {[string trim $line] in $spare_clocks} {
+      incr spared
+    } else {
+      lappend left $line
+    }
+  }
+  set findings [join $left "\n"]
+  if {$spared} {
+    regsub "Warning: There are $spared unclocked register/latch pins\\.\n?" $findings "" findings
   }
   if {[string trim $findings] ne ""} {
     puts $findings
     error "the constraints leave ends open or clocks unclear"
   }
+  if {$spared != [llength $spare_clocks]} {
+    error "[llength $spare_clocks] spare flops are listed, $spared of them unclocked"
+  }
+}
+
+# clock pins of the spare flops in the spare stage's list (FLOW_SPARES), on a layout that has them
+proc spare_flop_clocks {} {
+  if {![info exists ::env(FLOW_SPARES)]} {
+    return {}
+  }
+  set pins {}
+  set listing [open $::env(FLOW_SPARES)]
+  gets $listing
+  while {[gets $listing line] >= 0} {
+    if {[string match SDF* [lindex $line 1]]} {
+      lappend pins [lindex $line 0]/CLK
+    }
+  }
+  close $listing
+  if {![llength $pins]} {
+    error "$::env(FLOW_SPARES) lists no spare flops"
+  }
+  return $pins
 }
 
 proc check_memories {} {

@@ -57,7 +57,16 @@ def main():
     parser.add_argument("--tail", default="u_tap.g_scan[K].u_scan_out")
     parser.add_argument("--flop-probes", type=int, default=48, help="flop-to-flop captures to check")
     parser.add_argument("--output", required=True, help="prefix of the files the bench reads")
+    parser.add_argument("--spares", help="list of spare cells, whose flops stand outside the chains")
     args = parser.parse_args()
+
+    spares = set()
+    if args.spares:
+        lines = Path(args.spares).read_text().splitlines()[1:]
+        spares = {line.split()[0] for line in lines if line.strip()}
+        if not spares:
+            print(f"scan chains: FAIL: {args.spares} lists no spare cells")
+            return 1
 
     try:
         netlist = Netlist(args.netlist, args.models)
@@ -72,6 +81,16 @@ def main():
     position = {flop: index for index, flop in enumerate(stages)}
     lengths = [len(chain) for chain, _ in chains]
     all_flops = {name for name in netlist.cells if scan_flop(netlist, name)}
+    spare_flops = all_flops & spares
+    if args.spares:
+        print(f"scan chains: {len(spare_flops)} spare flops left out of the count of chained flops")
+    all_flops -= spare_flops - set(position)
+    for flop in sorted(spare_flops - set(position)):
+        driver, _, _ = netlist.source(netlist.pins[flop].get("CLK", ""))
+        if driver is None or not netlist.cells[driver].startswith("TIE"):
+            problems_spare = f"spare flop {flop} is listed but its clock is not tied"
+            print(f"scan chains: FAIL: {problems_spare}")
+            return 1
     problems = []
     if len(position) != len(stages):
         problems.append("a flop stands on two chains")

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files")
     parser.add_argument("--scratch", required=True)
+    parser.add_argument("--spares", help="list of spare cells, for a layout that has them")
     args = parser.parse_args()
 
     scratch = Path(args.scratch)
@@ -154,8 +155,20 @@ def main():
                  True, "different layouts")
 
     # scan chains: the netlist, then one flop whose scan input is cut
+    spare_list = ["--spares", args.spares] if args.spares else []
     cases.expect("scan chains of the netlist", run("scan_chains.py", args.netlist, "--models", *args.models,
-                                                    "--output", scratch / "chains_good"), False)
+                                                    "--output", scratch / "chains_good", *spare_list), False)
+    if args.spares:
+        cases.expect("spare flops without their list", run("scan_chains.py", args.netlist, "--models", *args.models,
+                                                             "--output", scratch / "chains_unlisted"),
+                     True, "on no chain")
+        lines = Path(args.spares).read_text().splitlines()
+        flop_line = next(line for line in lines[1:] if line.split()[1].startswith("SDF"))
+        (scratch / "spares_short.txt").write_text("\n".join(line for line in lines if line != flop_line) + "\n")
+        cases.expect("a spare flop missing from the list", run("scan_chains.py", args.netlist, "--models",
+                                                                *args.models, "--output", scratch / "chains_short",
+                                                                "--spares", scratch / "spares_short.txt"),
+                     True, "1 scan flops are on no chain")
     flop = first_instance(netlist, r"u_fft\.stage2_re")
     (scratch / "chain_cut.v").write_text(replace_pin(netlist, flop, "SI", "self_test_open"))
     cases.expect("a cut scan chain", run("scan_chains.py", scratch / "chain_cut.v", "--models", *args.models,

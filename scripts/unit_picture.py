@@ -31,6 +31,7 @@ UNITS = [
     (r"u_(clock_ctrl|core_reset|ring_reset)\.", "clocks and resets", 0x9A6324),
 ]
 ADDED = ("added in layout", 0xB4B4B4)
+SPARE = ("spare cells", 0x000000)
 
 # short names of the memories, as in doc/plan.rst
 MEMORIES = [
@@ -220,7 +221,18 @@ def main():
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and memory LEFs")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--spares", help="list of spare cells, drawn black with a frame round each group")
     args = parser.parse_args()
+
+    spares = {}
+    if args.spares:
+        for line in Path(args.spares).read_text().splitlines()[1:]:
+            words = line.split()
+            if len(words) == 5:
+                spares[words[0]] = words[2]
+        if not spares:
+            sys.exit(f"unit_picture: {args.spares} lists no spare cells")
+    kinds = UNITS + [(None, *ADDED)] + ([(None, *SPARE)] if spares else [])
 
     macros = read_lefs(args.lef)
     die, components, pins, nets = read_def(args.def_file)
@@ -236,7 +248,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {label: layout.layer(index, 0) for index, (_, label, _) in enumerate(UNITS + [(None, *ADDED)], 1)}
+    layers = {label: layout.layer(index, 0) for index, (_, label, _) in enumerate(kinds, 1)}
+    group_layer = layout.layer(54, 0)
     memory_layer = layout.layer(50, 0)
     outline_layer = layout.layer(51, 0)
     pin_layer = layout.layer(52, 0)
@@ -246,6 +259,7 @@ def main():
     counts = Counter()
     unknown = 0
     memories = []
+    groups = defaultdict(list)
     for name, (master, x, y, orient) in shown.items():
         width, height, kind, _ = macros[master]
         if orient in ("E", "W", "FE", "FW"):
@@ -258,8 +272,19 @@ def main():
         if synthesized and not label:
             unknown += 1
         label = label or ADDED[0]
+        if name in spares:
+            label = SPARE[0]
+            groups[spares[name]].append((x + width / 2, y + height / 2))
         counts[label] += 1
         top.shapes(layers[label]).insert(box(x, y, x + width, y + height))
+
+    missing_spares = len(spares) - counts[SPARE[0]]
+    if missing_spares:
+        sys.exit(f"unit_picture: {missing_spares} listed spares are not in {args.def_file}")
+    for points in groups.values():
+        centre_x = sum(x for x, _ in points) / len(points)
+        centre_y = sum(y for _, y in points) / len(points)
+        top.shapes(group_layer).insert(box(centre_x - 3, centre_y - 3, centre_x + 3, centre_y + 3))
 
     for name, *corners in memories:
         top.shapes(memory_layer).insert(box(*corners))
@@ -270,7 +295,7 @@ def main():
 
     x0, y0, x1, y1 = die
     clusters = pin_clusters(pins, die)
-    entries = [(label, colour) for _, label, colour in UNITS if counts[label]] + [ADDED]
+    entries = [(label, colour) for _, label, colour in UNITS if counts[label]] + [ADDED] + ([SPARE] if spares else [])
     rows = -(-len(entries) // LEGEND_COLUMNS)
 
     # margins in pixels, since the bitmap font keeps its size at any scale
@@ -325,7 +350,8 @@ def main():
         x = left + column * (args.width - 2 * PAD) / LEGEND_COLUMNS / scale
         y = first - row * line
         top.shapes(layers[label]).insert(box(x, y - 5 / scale, x + 14 / scale, y + 5 / scale))
-        top.shapes(text_layer).insert(text(f"{label} ({counts[label]:,})", x + 20 / scale, y))
+        count = f"{counts[label]:,} in {len(groups)} groups" if label == SPARE[0] else f"{counts[label]:,}"
+        top.shapes(text_layer).insert(text(f"{label} ({count})", x + 20 / scale, y))
     for index, note in enumerate(NOTES):
         top.shapes(text_layer).insert(text(note, left, first - (rows + index + 0.5) * line))
 
@@ -336,16 +362,17 @@ def main():
     view.set_config("text-color", "#000000")
     view.show_layout(layout, False)
     view.clear_layers()
-    styles = [(layers[label], colour, colour, 0) for _, label, colour in UNITS + [(None, *ADDED)]]
+    styles = [(layers[label], colour, colour, 0) for _, label, colour in kinds]
+    styles += [(group_layer, 0x000000, 0x000000, 2, 1)]
     styles += [(memory_layer, 0xF2F2F2, 0x303030, 1), (outline_layer, 0x000000, 0x000000, 0),
                (pin_layer, 0xD00000, 0xD00000, 0), (text_layer, 0x000000, 0x000000, 0)]
-    for layer, fill, frame, width in styles:
+    for layer, fill, frame, width, *hollow in styles:
         node = lay.LayerPropertiesNode()
         info = layout.get_info(layer)
         node.source = f"{info.layer}/{info.datatype}"
         node.fill_color = fill
         node.frame_color = frame
-        node.dither_pattern = 0
+        node.dither_pattern = hollow[0] if hollow else 0
         node.width = width
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
