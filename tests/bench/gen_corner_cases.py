@@ -24,7 +24,28 @@ def odd_flags(rng):
     return case
 
 
-CASES = (odd_flags,)
+def frame_reset(rng):
+    """A frame cut by a core reset 500 samples into spectrum 8, then a frame with antennas 0, 2, 9 and 11 flagged."""
+    flags = 0x0A05
+    case = Case("frame_reset", 0x0C0E5E70, 1, tone_table(rng, 24, 56), random_weights(rng), (flags, 0, 0))
+    case.segment((HISTORY + 8) * BLOCK + 500)
+    n_blocks = HISTORY + SPECTRA
+    words = case.segment(n_blocks * BLOCK)
+    case.expect(words, n_blocks, [flags])
+    return case
+
+
+def memory_test(rng):
+    """A frame that memory test interrupts and that never leaves, then a frame after the core reset."""
+    case = Case("memory_test", 0x3A4C7E57, 1, tone_table(rng, 24, 56), random_weights(rng))
+    n_blocks = HISTORY + SPECTRA
+    case.segment(n_blocks * BLOCK)
+    words = case.segment(n_blocks * BLOCK)
+    case.expect(words, n_blocks, [0])
+    return case
+
+
+CASES = (odd_flags, frame_reset, memory_test)
 
 
 def main():

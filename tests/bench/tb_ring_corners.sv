@@ -70,22 +70,38 @@ module tb_ring_corners;
     .tdo (tdo)
   );
 
-  // core_clk runs at 941 ps and can be stopped low, which lets a run place core edges against
-  // ring edges to the picosecond
+  // core_clk can be stopped low, which lets a run place core edges against ring edges to the
+  // picosecond. Its period comes from +period_ns, and every placement below is derived from it.
+  localparam int RING_PERIOD = 8000;
+
+  function automatic int period_ps();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      return int'(period_ns * 1000.0);
+    end
+    return 941;
+  endfunction
+
+  int     period = period_ps();
   bit     core_hold = 1'b0;
   longint core_edges = 0;
 
   initial begin
     forever begin
-      #471;
+      #(period - period / 2);
       if (core_hold) begin
         wait (!core_hold);
       end
       core_clk = 1'b1;
-      #470;
+      #(period / 2);
       core_clk = 1'b0;
     end
   end
+
+  // an input change placed just after a clock edge
+  function automatic int settle();
+    return period / 8;
+  endfunction
 
   always @(posedge core_clk) begin
     core_edges++;
@@ -95,9 +111,9 @@ module tb_ring_corners;
     #3217;
     forever begin
       ring_clk = 1'b1;
-      #4000;
+      #(RING_PERIOD / 2);
       ring_clk = 1'b0;
-      #4000;
+      #(RING_PERIOD / 2);
     end
   end
 
@@ -114,6 +130,7 @@ module tb_ring_corners;
   // run control
   string        test_name;
   string        cases;
+  int           revision;
   logic [127:0] weights [256];
 
   task automatic watchdog(input int microseconds);
@@ -156,7 +173,7 @@ module tb_ring_corners;
       end
       begin
         repeat (40) @(negedge core_clk);
-        #100;
+        #(settle());
         core_rst_n = 1'b1;
       end
       begin
@@ -228,14 +245,14 @@ module tb_ring_corners;
     hold_core_clock();
     ring.weight_write(8'd9, pattern(9), status);
     check_status("status of a weight write with core_clk held", status, DONE);
-    #1500;
+    #(period + period / 2);
     core_rst_n = 1'b0;
-    #2000;
+    #(2 * period);
     core_hold = 1'b0;
     ring.wait_transfer(value);
     check_register("STATUS after a weight write met a core reset", value, 16'h0006);
     @(negedge core_clk);
-    #100;
+    #(settle());
     core_rst_n = 1'b1;
     ring.wait_core_ready(value);
     ring.read_wdata(word);
@@ -264,7 +281,7 @@ module tb_ring_corners;
     start = core_edges;
     core_hold = 1'b0;
     wait (core_edges == start + 64'(1 + edges_before));
-    #300;
+    #(period / 3);
     ring_rst_n = 1'b0;
     ring.stop();
     repeat (4) @(negedge ring_clk);
@@ -291,9 +308,10 @@ module tb_ring_corners;
   endtask
 
   // A FLAGS write is released onto the core just after ring edge R0, so the core toggles the
-  // acknowledge before R1. The core reset starts 3 ns after ring edge R(cycles). The node takes
-  // the acknowledge only after its synchronized copy has held for two more ring cycles with the
-  // core reset unseen, so the transfer ends refused unless the reset comes three cycles later.
+  // acknowledge at core edge 5, before R1. The core reset starts 3/8 of a ring cycle after ring
+  // edge R(cycles). The node takes the acknowledge only after its synchronized copy has held for
+  // two more ring cycles with the core reset unseen, so the transfer ends refused unless the
+  // reset comes three cycles later.
   task automatic ack_against_core_reset(input int cycles, input bit refused);
     logic [7:0]  status;
     logic [15:0] value;
@@ -302,13 +320,13 @@ module tb_ring_corners;
     ring.reg_write(REG_FLAGS, 16'h00F0, status);
     check_status("status of a FLAGS write with core_clk held", status, DONE);
     @(posedge ring_clk);
-    #100;
+    #(settle());
     core_hold = 1'b0;
     repeat (cycles) @(posedge ring_clk);
-    #3000;
+    #(3 * RING_PERIOD / 8);
     core_rst_n = 1'b0;
     repeat (8) @(negedge core_clk);
-    #100;
+    #(settle());
     core_rst_n = 1'b1;
 
     ring.wait_transfer(value);
@@ -334,10 +352,10 @@ module tb_ring_corners;
     longint      start;
 
     @(negedge core_clk);
-    #100;
+    #(settle());
     core_rst_n = 1'b0;
     repeat (8) @(negedge core_clk);
-    #100;
+    #(settle());
     core_rst_n = 1'b1;
     start = core_edges;
     wait (core_edges == start + 64'(edges));
@@ -392,24 +410,27 @@ module tb_ring_corners;
     ring.expect_register(REG_STATUS, 16'h0000);
   endtask
 
-  // One frame with antennas 1, 3, 9 and 11 flagged and their even partners live, compared word
-  // by word. The corner turn ends such a group on lane 1, from the flags in the rotator's tag.
-  task automatic run_odd_flags();
+  task automatic open_case(input string name);
     string prefix;
-    int    cycles;
-
-    prefix = {cases, "/odd_flags"};
+    prefix = {cases, "/", name};
     source.load(prefix);
     $readmemh({prefix, ".weights.hex"}, weights);
     check.load({prefix, ".expected.hex"});
-    power_up();
+  endtask
+
+  task automatic load_weights();
     for (int address = 0; address < 256; address++) begin
       ring.load_weight(8'(address), weights[address]);
     end
-    ring.write_flags(source.params[2][15:0]);
-    ring.expect_register(REG_FLAGS, source.params[2][15:0]);
-    check.add_compare(WORDS_PER_FRAME);
+  endtask
 
+  // one frame of the case from an aligned start, compared word by word
+  task automatic compare_frame(input logic [15:0] flags);
+    int cycles;
+
+    ring.write_flags(flags);
+    ring.expect_register(REG_FLAGS, flags);
+    check.add_compare(WORDS_PER_FRAME);
     source.begin_segment();
     source.send_blocks(HISTORY_BLOCKS + FRAME_BLOCKS);
     cycles = 0;
@@ -424,9 +445,100 @@ module tb_ring_corners;
     check_number("output words", 32'(check.words_seen), 32'(WORDS_PER_FRAME));
   endtask
 
+  task automatic core_reset();
+    logic [15:0] value;
+    @(negedge core_clk);
+    #(settle());
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    #(settle());
+    core_rst_n = 1'b1;
+    ring.wait_core_ready(value);
+  endtask
+
+  // One frame with antennas 1, 3, 9 and 11 flagged and their even partners live, compared word
+  // by word. The corner turn ends such a group on lane 1, from the flags in the rotator's tag.
+  task automatic run_odd_flags();
+    open_case("odd_flags");
+    power_up();
+    load_weights();
+    compare_frame(source.params[2][15:0]);
+  endtask
+
+  // A core reset while the rotator streams the windows of a frame, 500 samples into spectrum 8
+  // (the length of segment 0 in the case file). Nothing of that frame may leave, and the frame
+  // after the reset, with the even antennas of groups 0 and 1 and the odd ones of groups 4 and 5
+  // flagged, is compared word by word.
+  task automatic run_frame_reset();
+    open_case("frame_reset");
+    power_up();
+    load_weights();
+
+    source.begin_segment();
+    source.send((HISTORY_BLOCKS + 8) * BLOCK_SAMPLES + 500);
+    fork
+      source.pause(64);
+      core_reset();
+    join
+    check_number("output words after the core reset", 32'(check.words_seen), 32'd0);
+    compare_frame(source.params[2][15:0]);
+  endtask
+
+  // STATUS bit 3 reads the node's copy of the memory test's active signal from revision 2 on
+  function automatic logic [15:0] memory_test_status(input bit active);
+    return (revision >= 2 && active) ? 16'h0008 : 16'h0000;
+  endfunction
+
+  task automatic memory_test_done();
+    logic [63:0] data_out;
+    int          polls;
+
+    tap.instruction(IR_MBIST_STATUS);
+    polls = 0;
+    data_out = 64'd0;
+    while (!data_out[12] && polls < 200) begin
+      tap.scan_dr(64'd0, 13, data_out);
+      polls++;
+    end
+    check_number("MBIST_STATUS", 32'(data_out[12:0]), 32'h1000);
+  endtask
+
+  // Samples stream on through a memory test started four spectra into a frame. The input stage
+  // drops those that arrive while it runs and stays unaligned after it, since no in_start
+  // follows, so the frame never completes and no word may leave before the core reset that must
+  // follow. The weights are loaded after that reset, because memory test leaves test patterns in
+  // their memory.
+  task automatic run_memory_test();
+    logic [7:0] status;
+
+    open_case("memory_test");
+    power_up();
+    tap.steps(1'b0, 1);
+
+    source.begin_segment();
+    fork
+      source.send_blocks(HISTORY_BLOCKS + FRAME_BLOCKS);
+      begin
+        wait (source.sent == (HISTORY_BLOCKS + 4) * BLOCK_SAMPLES);
+        tap.instruction(IR_MBIST_RUN);
+        tap.steps(1'b0, 2);
+        ring.expect_register(REG_STATUS, memory_test_status(1'b1));
+        ring.reg_write(REG_FLAGS, 16'hFFFF, status);
+        check_status("status of a FLAGS write during memory test", status, REFUSED);
+        memory_test_done();
+        ring.expect_register(REG_STATUS, memory_test_status(1'b0));
+      end
+    join
+    source.pause(2 * 4096);
+    check_number("output words before the core reset", 32'(check.words_seen), 32'd0);
+
+    core_reset();
+    load_weights();
+    compare_frame(source.params[2][15:0]);
+  endtask
+
   initial begin
-    real period_ns;
-    int  limit;
+    int limit;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -434,8 +546,20 @@ module tb_ring_corners;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/ring_corners";
     end
-    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < 0.940 || period_ns > 0.942)) begin
-      fail($sformatf("run %s places core edges for a 0.941 ns period, not %0.3f ns", test_name, period_ns));
+    if (!$value$plusargs("revision=%d", revision)) begin
+      revision = 1;
+    end
+    if (revision < 1 || revision > 2) begin
+      fail($sformatf("run %s knows revisions 1 and 2, not %0d", test_name, revision));
+      $finish;
+    end
+
+    // The core reset must stay visible to the ring for three ring cycles (32 core cycles after it
+    // ends), and in ack_race core edge 5 must come before ring edge R1. Outside these bounds the
+    // races no longer test what they say.
+    if (32 * period < 3 * RING_PERIOD || settle() + 4 * period >= RING_PERIOD) begin
+      fail($sformatf("run %s places core edges for periods of %0d to %0d ps, not %0d ps", test_name,
+                     3 * RING_PERIOD / 32, 8 * RING_PERIOD / 33, period));
       $finish;
     end
 
@@ -446,6 +570,8 @@ module tb_ring_corners;
       "reset_hold": limit = 100;
       "power_up": limit = 100;
       "odd_flags": limit = 300;
+      "frame_reset": limit = 400;
+      "memory_test": limit = 400;
       default: limit = 1;
     endcase
     fork
@@ -459,6 +585,8 @@ module tb_ring_corners;
       "reset_hold": run_reset_hold();
       "power_up": run_power_up();
       "odd_flags": run_odd_flags();
+      "frame_reset": run_frame_reset();
+      "memory_test": run_memory_test();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
