@@ -272,7 +272,7 @@ set tie_nets {}
 foreach entry $spares {
   lassign $entry inst group role
   if {$role eq "tie_low"} {
-    set net [odb::dbNet_create $block spare_${group}_tie_low]
+    set net [odb::dbNet_create $block spare_${group}_tied]
     [$inst findITerm L] connect $net
     dict set tie_nets $group $net
   }

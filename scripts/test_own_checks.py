@@ -169,6 +169,15 @@ def main():
                                                                 *args.models, "--output", scratch / "chains_short",
                                                                 "--spares", scratch / "spares_short.txt"),
                      True, "1 scan flops are on no chain")
+        spare_flop = flop_line.split()[0]
+        start = netlist.find(f" {spare_flop} (")
+        end = netlist.find(");", start)
+        clocked = re.sub(r"\.CLK\([^()]*\)", ".CLK(core_clk)", netlist[start:end], count=1)
+        (scratch / "spare_clocked.v").write_text(netlist[:start] + clocked + netlist[end:])
+        cases.expect("a listed spare flop on a clock", run("scan_chains.py", scratch / "spare_clocked.v", "--models",
+                                                           *args.models, "--output", scratch / "chains_clocked",
+                                                           "--spares", args.spares),
+                     True, "is listed but its clock is not tied")
     flop = first_instance(netlist, r"u_fft\.stage2_re")
     (scratch / "chain_cut.v").write_text(replace_pin(netlist, flop, "SI", "self_test_open"))
     cases.expect("a cut scan chain", run("scan_chains.py", scratch / "chain_cut.v", "--models", *args.models,

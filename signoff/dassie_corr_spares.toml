@@ -63,6 +63,19 @@ plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=idle +cas
             "+test=align +cases=build/eco1/src/tests/cases", "+test=flags +cases=build/eco1/src/tests/cases"]
 timescale = "1ps/1ps"
 
+# corners of the ring node, the rotator and the input stage on revision 1's logic: core edges placed
+# against ring edges, a random power-up state, WDATA after other transfers, odd antennas flagged
+# alone, a core reset in mid-frame and input through memory test; RTL only
+[[extra_bench]]
+top = "tb_ring_corners"
+files = ["$start/src/tb/models/sram_fault_pkg.sv", "$start/src/tb/tb_dassie_pkg.sv", "$start/src/tb/tb_sample_source.sv",
+         "$start/src/tb/tb_out_check.sv", "$start/src/tb/tb_ring_host.sv", "$start/src/tb/tb_tap_host.sv",
+         "tests/bench/tb_ring_corners.sv"]
+plusargs = ["+test=wdata", "+test=request_race", "+test=ack_race", "+test=reset_hold",
+            "+test=power_up +verilator+rand+reset+2", "+test=odd_flags +cases=tests/cases/ring_corners",
+            "+test=frame_reset +cases=tests/cases/ring_corners", "+test=memory_test +cases=tests/cases/ring_corners"]
+timescale = "1ps/1ps"
+
 # hand-off views, written by make views from the final layout
 [[rebuilt]]
 committed = "views/spares/*"
