@@ -257,6 +257,7 @@ bench-proofs:
 	python3 tests/bench/ack_reset_value.py
 	python3 tests/bench/return_gate.py
 	python3 tests/bench/rotator_tag.py
+	python3 tests/bench/rotator_valid.py
 	python3 tests/bench/gen_corner_cases.py --check
 
 # the splice of a metal-only change, seen failing on each fault of a small pair of layouts
@@ -615,10 +616,10 @@ eco-except: eco
 	python3 scripts/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(SIGNOFF_ECO_CONFIG)
 endif
 
-# the changed nets of a stage routed on M2 to M4 with every other net held as it is, spliced into the
-# stage's DEF and read back for the finish: $(call held_route,FOLDER,PATCHED_DEF,NET_LIST)
+# the changed nets of a stage routed from M2 up to a given metal with every other net held as it is,
+# spliced into the stage's DEF and read back for the finish: $(call held_route,FOLDER,PATCHED_DEF,NET_LIST,TOP)
 HELD_SCRIPTS = flow/route_held.tcl flow/wires.tcl flow/import_def.tcl scripts/def_splice.py
-held_route = FLOW_HELD_DEF=$(2) FLOW_CHANGED_NETS=$(3) FLOW_BOTTOM_LAYER=M2 FLOW_TOP_LAYER=M4 \
+held_route = FLOW_HELD_DEF=$(2) FLOW_CHANGED_NETS=$(3) FLOW_BOTTOM_LAYER=M2 FLOW_TOP_LAYER=M$(4) \
 	$(call LAYOUT_INTO,$(1)) flow/route_held.tcl > $(1)/held_route.log 2>&1 || { tail -20 $(1)/held_route.log; exit 1; }; \
 	python3 scripts/def_splice.py $(2) $(1)/held_route.def $(3) --output $(1)/spliced.def \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 1; \
@@ -634,7 +635,9 @@ SPARES_MAKE = FLOW_SPARES=$(SPARES_BUILD)/spare_cells.txt $(MAKE) --no-print-dir
 
 # revision 2 on the spare-cell layout by metal alone: the change of rev2/spare_patch.v joined to the
 # layout's signals that rev2/spare_patch.toml names, synthesized onto the spare types, bound to the
-# nearest free spares and routed with every other net held
+# nearest free spares and routed with every other net held. Every net of in_data[2] in the ring node runs
+# on M5, so the change routes up to M5 and holds the masks from V5 up.
+REV2_TOP_METAL = 5
 SIGNOFF_REV2_CONFIG = signoff/dassie_corr_rev2.toml
 REV2_MAKE = FLOW_SPARES=$(REV2_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV2_BUILD) DESIGN=rev2/design.json \
 	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(REV2_SRC)/tests/cases \
@@ -659,7 +662,7 @@ $(SPARES_BUILD)/spares_placed.def: $(ECO_BUILD)/6_final.gds flow/spares.tcl scri
 	python3 scripts/spare_reach.py $@ $(SPARES_BUILD)/spare_cells.txt | tee $(SPARES_BUILD)/spare_reach.txt
 
 $(SPARES_BUILD)/5_2_route.odb: $(SPARES_BUILD)/spares_placed.def $(HELD_SCRIPTS)
-	$(call held_route,$(SPARES_BUILD),$<,$(SPARES_BUILD)/spare_nets.txt)
+	$(call held_route,$(SPARES_BUILD),$<,$(SPARES_BUILD)/spare_nets.txt,4)
 
 $(SPARES_BUILD)/6_final.gds: $(SPARES_BUILD)/5_2_route.odb FORCE
 	$(SPARES_MAKE) $@
@@ -689,7 +692,8 @@ $(REV2_BUILD)/synth.done: $(REV2_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
 
 $(REV2_BUILD)/spare_points.txt: $(SPARES_BUILD)/6_final.gds rev2/spare_patch.toml scripts/spare_patch.py
 	python3 scripts/spare_patch.py points --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
-		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --output $@
+		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --top-layer $(REV2_TOP_METAL) \
+		--output $@
 
 $(REV2_BUILD)/spare_patch.v: rev2/spare_patch.v $(SPARES_BUILD)/spare_cells.txt
 	mkdir -p $(REV2_BUILD)
@@ -707,7 +711,7 @@ $(REV2_BUILD)/metal_eco_patched.def: $(REV2_BUILD)/spare_patch.tcl flow/metal_ec
 	cat $(REV2_BUILD)/metal_eco_summary.txt
 
 $(REV2_BUILD)/5_2_route.odb: $(REV2_BUILD)/metal_eco_patched.def $(HELD_SCRIPTS)
-	$(call held_route,$(REV2_BUILD),$<,$(REV2_BUILD)/changed_nets.txt)
+	$(call held_route,$(REV2_BUILD),$<,$(REV2_BUILD)/changed_nets.txt,$(REV2_TOP_METAL))
 
 $(REV2_BUILD)/6_final.gds: $(REV2_BUILD)/5_2_route.odb $(REV2_BUILD)/synth.done FORCE
 	$(REV2_MAKE) $@

@@ -40,9 +40,10 @@ Speed grades
 ~~~~~~~~~~~~
 
 The slice is built in two speed grades with the same ports, pins and
-function. The table above gives grade 1062 (release 1.0 and revision 1).
-Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz coarse band, and
-differs only in the timing of the core clock and its ports:
+function. The table above gives grade 1062 (release 1.0, revision 1 and
+revision 2). Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz
+coarse band, and differs only in the timing of the core clock and its ports
+and in the revision:
 
 ==================== ===================== ==================
 Item                 Grade 1062            Grade 1200
@@ -53,14 +54,16 @@ Sample rate a path   33.2 MS/s             37.5 MS/s
 ``out_*`` delay      515 ps                458 ps
 Dumps a second       1,129 million         1,275 million
 Latency              2.97 us               2.63 us
-IDCODE               0x1DA55001            0x1DA55001
+IDCODE               0x2DA55001            0x1DA55001
 ==================== ===================== ==================
 
 Every figure given in cycles holds in both grades: the input's four-sample
 buffer, the throughput of 17 dumps every 16 cycles, the latency of 3,160
 cycles (section Latency) and the transfer handshake, which counts ring and
-core cycles. ring_clk and tck are the same in both. The two grades read the
-same IDCODE, so a host tells them apart by the clock that it supplies.
+core cycles. ring_clk and tck are the same in both. Grade 1062 is revision
+2 on the spare-cell layout and grade 1200 stays revision 1, so the grades
+differ in IDCODE's version field as well as in the clock that the host
+supplies.
 
 Sample input
 ------------
@@ -239,7 +242,8 @@ Address      Name    Access Content
 0x00         ID      R      0xDA55
 0x01         FLAGS   R/W    antenna flags, bit a = antenna a flagged
 0x02         STATUS  R      [0] transfer pending, [1] last transfer refused,
-                            [2] core in reset
+                            [2] core in reset, [3] memory test running
+                            (revision 2; reads 0 before)
 0x03         SKIPPED R      blocks skipped since the core's reset, saturating
 0x04         CLIPPED R      requantized samples clipped since the core's
                             reset, saturating (revision 1 only)
@@ -265,20 +269,39 @@ count stops at 0xFFFF, and only a core reset clears it. A ring reset, a
 realignment, a FLAGS write, memory test and a TAP reset leave it alone. After
 a scan the count is undefined until a core reset.
 
-The slice exists in two revisions, which differ only in CLIPPED and in the
-IDCODE version field:
+The slice exists in three revisions, which differ only in CLIPPED, in
+STATUS bit 3 and in the IDCODE version field:
 
 ======== =========== =========================================================
 Revision IDCODE      Read of ring address 0x04
 ======== =========== =========================================================
 1.0      0x0DA55001  status 0x03 (unknown address), data bytes unchanged
 1        0x1DA55001  CLIPPED, status 0x01
+2        0x2DA55001  CLIPPED, status 0x01; STATUS bit 3 shows memory test
 ======== =========== =========================================================
 
-The ID register reads 0xDA55 in both. STATUS bit 1 is set when an accepted transfer ends refused
+The ID register reads 0xDA55 in every revision, and a ring host learns the
+revision only from IDCODE through the TAP, or from the chip's own record of
+the slice it carries. STATUS bit 1 is set when an accepted transfer ends refused
 (core reset, or memory test running when the core takes it) and is cleared
 when the next transfer is accepted. A transfer packet is refused if a
 transfer was pending at any of its bytes from the address on.
+
+STATUS bit 3 (revision 2) is the ring node's copy of the memory test's
+running flag (``u_mbist.active_q``, core clock) through the two-flop
+synchronizer ``u_ring.u_bist_sync`` on the ring clock, the copy that refuses
+transfer packets at the ring (status 0x02). It is taken with the address
+byte of the read packet, as bits 0 to 2 are, and it rises and falls one to
+three ring cycles after the running flag. The crossing is the existing one
+of revision 1, covered by sign-off's crossing check and by the bench runs
+across the start and the end of memory test. The core decides on the
+running flag itself when it takes a request, so a transfer that the ring
+accepted in the cycles before its copy rose can still end refused: STATUS
+then shows bit 1 with bit 3 still 0 for up to three ring cycles. A host that
+finds a transfer refused reads STATUS once more: bit 3 set means memory
+test, bit 2 set means a core reset (a core reset also ends memory test, so
+bit 3 carries no meaning while bit 2 is set), and neither means that the
+cause has passed and the transfer can be sent again.
 
 Transfers to the core
 ~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +338,8 @@ Capture-IR loads 0b0001. The TAP launches ``tdo`` on the rising edge of
 ============ ====== ===========================================================
 Instruction  Code   Data register
 ============ ====== ===========================================================
-IDCODE       0001   32 bits, 0x1DA55001 (revision 1.0: 0x0DA55001); selected
+IDCODE       0001   32 bits, 0x2DA55001 (revision 1: 0x1DA55001, release
+                    1.0: 0x0DA55001); selected
                     after Test-Logic-Reset
 SCAN         0010   all 8 scan chains in series, chain 0 first
 CHAIN        0011   the one scan chain that TESTCTRL selects
@@ -330,7 +354,9 @@ passes ``tck`` to every core and ring flop with scan enable high. After
 Update-DR it passes one or two ``core_clk`` pulses, counted on the raw
 ``core_clk`` ahead of ``clock_mux``, to the same flops with scan enable low.
 The scan flops are swapped in after the floorplan and stitched by placement
-into 8 chains of equal length, none ending on a synchronizer's first stage.
+into 8 chains whose lengths differ by at most one (1,131 or 1,132 flops in
+revision 1 and 2), none ending on a synchronizer's first stage. The spare
+flops of the spare-cell layout stand outside the chains.
 After a scan every flop holds what the chains shifted into it, so
 ``out_valid``, ``out_data`` and the ring's output are undefined from the first
 Shift-DR under SCAN or CHAIN until a core reset and a ring reset have acted.

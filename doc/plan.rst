@@ -732,3 +732,122 @@ patch must update those constants with it, and its latency is then stated in
 the interface document. Hold at FF is closed at its cause (skew between clock
 branches, short paths between neighbouring registers) rather than by delay
 cells everywhere.
+
+Spare cells
+-----------
+
+Grade 1062 tapes out with spare cells, so that a later fix costs metal masks
+only. The spare-cell layout is revision 1's routed layout with groups of
+spare cells placed into its free sites (``flow/spares.tcl``, ``make
+spares``). No cell of revision 1 moves, changes size or is removed, and only
+the spares' tie nets are routed. The function is revision 1's. Speed grade
+1200 has no spares and stays revision 1.
+
+============================== ==============================================
+Item                           Rule
+============================== ==============================================
+Grid                           at most 25 um pitch over the core, 9 by 8
+                               points at 23.0 by 22.0 um, so that every
+                               register lies within about 18 um of a group
+Points over a memory           moved 2 um beyond the nearest edge that faces
+                               standard cells, and dropped within half a
+                               pitch of another group
+Groups                         61 of 9 cells, 549 cells in all, 1.05% of
+                               revision 1's 52,335 logic cells
+Sites                          the free sites nearest the point, within
+                               15 um, where no other net is wired on M1, V1
+                               or M2 over the cell and 0.1 um beside it,
+                               because that wiring is held when the spares
+                               are joined and would shut in their pins
+Inputs                         every input on the group's tie-low cell,
+                               the flop's clock, data, scan input and
+                               enable too; outputs open
+Fill                           gives way where a spare stands, and the
+                               finish fills what is left open
+============================== ==============================================
+
+Every group holds a scan flop of the release's type (SDFHx1), an inverter
+(INVx1), NAND2x1, NOR2x1, a tie-high and a tie-low cell. Neighbouring groups
+take the three thirds of the rest in turn:
+
+===== =========================================================================
+Third Cells
+===== =========================================================================
+1     AOI21x1, XOR2x1, BUFx2
+2     OAI21x1, XNOR2x1, BUFx4
+3     AO22x1 (a two-input multiplex with an inverter on the select), HB1xp67
+      (hold delay), INVx3
+===== =========================================================================
+
+The flop serves a register that a fix adds. The inverters and NAND2 and NOR2
+make any function, AOI21, OAI21 and AO22 make the usual terms of an enable
+or a select in one cell, XOR2 and XNOR2 a compare or a parity, the buffers
+in two drives and the hold delay cell mend a slow or a fast path, and the
+tie cells give constants. Every spare is LVT, the Vt that synthesis maps
+first and that 94% of the layout's logic cells have. A fix on a path of the core
+clock has at least the revision's worst setup slack (about 43 ps at the
+flow's SS corner) to spend, which an LVT gate of some 15 ps fits, and SLVT
+would triple the spares' leakage to gain a few picoseconds that no path
+needs. A flop at the low-power HVT corner would be slower than the
+release's flops, so no other flavour is offered.
+
+The spare flops stand outside the scan chains with their clocks tied. The
+spare stage writes the list of spares (``spare_cells.txt``), and the scan
+check leaves the listed flops out of its count of chained flops, says how
+many, and fails on a listed flop whose clock is not tied or on any other
+flop on no chain. A spare flop that a change puts to use joins a chain of
+1,131 flops, so that chain lengths still differ by at most one.
+
+The tie nets are routed in a session of their own with every other net held
+as fixed wiring, on M2 to M4, and their wiring is spliced into the layout
+(section Metal-only changes of the flow notes). The stage then takes the
+release's finish, parasitics, timing of every mode and GDS.
+
+Revision 2
+----------
+
+Revision 2 shows on the ring that memory test runs, and sets the IDCODE
+version field to 2. It is made on the spare-cell layout with metal alone.
+
+============== ==============================================================
+Unit           Change
+============== ==============================================================
+ring node      STATUS bit 3: ``bist_seen``, the ring node's synchronized copy
+               of the memory test's active signal, which also refuses
+               transfers; taken into ``read_word[3]`` with the address byte
+               of a STATUS read, as bits 0 to 2 are
+TAP            IDCODE 0x2DA55001
+============== ==============================================================
+
+Bit 3 and the refusal of a transfer read the same flop, so a host reads bit
+3 as 1 whenever the ring would refuse a transfer for memory test. No new
+crossing is made. The core can still refuse a transfer that the ring had
+accepted just before its copy rose, and that refusal sets bit 1 with bit 3
+still 0 (the interface, section Transfers to the core, gives the window).
+Bits [15:4] stay zero and the ID register stays 0xDA55.
+
+The RTL, bench and model changes are patches (``rev2/``) applied after
+revision 1's. The metal-only stage (``make rev2``) works on the spare-cell
+layout's final database:
+
+#. ``rev2/spare_patch.v`` states the change as the new next state of each
+   changed register (``u_ring.read_word[3]``, ``u_tap.dr_shift[28]`` and
+   ``[29]``) from its old one and a few signals of the layout, which
+   ``rev2/spare_patch.toml`` names by register pin or by function over
+   registers. ``scripts/spare_patch.py points`` finds a net for each
+   function and proves it equal by exhaustive simulation over every
+   register in its cone.
+#. The change is synthesized onto the spare types alone.
+#. ``scripts/spare_patch.py bind`` binds each gate to the nearest free
+   spare of its type, from the mean position of the pins it joins, and
+   writes the binding table and the list of spares left.
+#. ``flow/metal_eco.tcl`` rewires the bound spares and the registers' data
+   pins, and lists every net whose pins changed, the spares' tie nets
+   among them. It adds, moves and resizes no cell.
+#. The changed nets are routed on M2 to M4 with every other net held and
+   spliced into the layout. Fill stays, since it is base layer.
+
+The change adds no flop, so the chains are those of the spare-cell layout.
+Sign-off holds the base layers, ports, pins, pin order and outline of the
+spare-cell layout, and every layer from V4 up. Equivalence is proved
+against the synthesis of the patched RTL.
