@@ -39,10 +39,10 @@ ECO_LAYOUT = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(ECO_BUILD) FLOW_RELEA
 # $(call LAYOUT_INTO,FOLDER) SCRIPT
 LAYOUT_INTO = env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(LAYPNR) -exit
 
-# a metal-only change synthesized onto the types of the spare cells alone, every other cell of the
-# libraries barred: $(call SYNTHESIZE_ONTO_SPARES,SOURCE,TOP,NETLIST,SPARE_LIST)
+# a metal-only change synthesized onto the spare cells' types alone, every other cell of the libraries
+# barred: $(call SYNTHESIZE_ONTO_SPARES,SOURCE,TOP,NETLIST,TYPE_LIST), the list one master a line
 SPARE_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
-SYNTHESIZE_ONTO_SPARES = types=`awk 'NR > 1 {print $$2}' $(4) | sort -u | paste -sd'|' -`; \
+SYNTHESIZE_ONTO_SPARES = types=`paste -sd'|' $(4)`; \
 	barred=`zcat -f $(SPARE_LIBERTY) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' | \
 	  grep -v -x -E "$$types" | sed 's/^/--dont-use /'`; \
 	$(GATESYN) --top $(2) $(addprefix --lib ,$(SPARE_LIBERTY)) $$barred --same-polarity -o $(3) $(1) > $(3).log 2>&1 || \
