@@ -41,3 +41,17 @@ dassie_corr_eco1,setup_slack_ns,0.065367
 dassie_corr_eco1,synth_cells,44318
 dassie_corr_eco1,timed_endpoints,79998
 dassie_corr_eco1,wire_length_um,344422
+dassie_corr_spares,bench_dumps_per_kcycle,1062.5
+dassie_corr_spares,cell_area_um2,7919.62
+dassie_corr_spares,core_area_um2,38569.6
+dassie_corr_spares,die_area_um2,38569.6
+dassie_corr_spares,excepted_endpoints,2566
+dassie_corr_spares,exceptions,26
+dassie_corr_spares,hold_slack_ns,0.00726
+dassie_corr_spares,max_delays_ns,40.941
+dassie_corr_spares,period_ns,0.941
+dassie_corr_spares,power_mw,79.7546
+dassie_corr_spares,setup_slack_ns,0.065368
+dassie_corr_spares,synth_cells,44318
+dassie_corr_spares,timed_endpoints,79998
+dassie_corr_spares,wire_length_um,344734
