@@ -289,9 +289,9 @@ chain-tails: $(BUILD)/3_place.odb scripts/chain_tails.py
 power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(BUILD)/3_place.def $(SIGNOFF_CONFIG)
 
-# from a clean checkout to the GDS of the release, of revision 1 and of speed grade 1200, then for each its
-# sign-off configuration and the project's own checks; only SIGNOFF PASS of all three and passing own
-# checks pass. SIGNOFF_FLAGS=--release adds the release bars.
+# from a clean checkout to the GDS of the release, of revision 1, of speed grade 1200, of the spare-cell
+# layout and of revision 2, then for each its sign-off configuration and the project's own checks; only
+# SIGNOFF PASS of all five and passing own checks pass. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
@@ -302,17 +302,20 @@ sign_off_eco = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) -D releas
 	| tee $(ECO_BUILD)/signoff.out
 sign_off_grade = signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
 	| tee $(GRADE_BUILD)/signoff.out
+sign_off_spares = signoff run $(SIGNOFF_SPARES_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SPARES_BUILD)/signoff.out
+sign_off_rev2 = signoff run $(SIGNOFF_REV2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV2_BUILD)/signoff.out
 own_passed = tail -n 40 $(1)/own_signoff.out; [ "`cat $(1)/own_signoff.status`" = 0 ] || { echo "own checks on $(1) failed"; false; }
 # one layout's own checks into its folder, with their status
 own_into = $(MAKE) --no-print-directory $(1) > $(2)/own_signoff.out 2>&1; echo $$? > $(2)/own_signoff.status
 
-.PHONY: signoff signoff-release signoff-eco signoff-grade own-signoff
-# the own checks of the three layouts run one after another beside the sign-off runs, which take
-# turns for memory
-signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views
+.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-spares signoff-rev2 own-signoff
+# the own checks of the five layouts run one after another beside the sign-off runs, which take turns
+# for memory
+signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views rev2-views
 	status=0; \
 	{ $(call own_into,own-signoff,$(BUILD)); $(call own_into,eco-own,$(ECO_BUILD)); \
-	  $(call own_into,grade-own,$(GRADE_BUILD)); } & \
+	  $(call own_into,grade-own,$(GRADE_BUILD)); $(call own_into,spares-own,$(SPARES_BUILD)); \
+	  $(call own_into,rev2-own,$(REV2_BUILD)); } & \
 	own=$$!; \
 	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
@@ -320,10 +323,16 @@ signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views
 	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
 	$(sign_off_grade); \
 	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
+	$(sign_off_spares); \
+	$(call signoff_passed,$(SPARES_BUILD)/signoff.out) || status=1; \
+	$(sign_off_rev2); \
+	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
 	wait $$own; \
 	$(call own_passed,$(BUILD)) || status=1; \
 	$(call own_passed,$(ECO_BUILD)) || status=1; \
 	$(call own_passed,$(GRADE_BUILD)) || status=1; \
+	$(call own_passed,$(SPARES_BUILD)) || status=1; \
+	$(call own_passed,$(REV2_BUILD)) || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD)/6_final.gds views
@@ -345,6 +354,20 @@ signoff-grade: grade grade-views
 	$(sign_off_grade); \
 	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory grade-own || status=1; \
+	exit $$status
+
+signoff-spares: spares-views
+	status=0; \
+	$(sign_off_spares); \
+	$(call signoff_passed,$(SPARES_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory spares-own || status=1; \
+	exit $$status
+
+signoff-rev2: rev2-views
+	status=0; \
+	$(sign_off_rev2); \
+	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory rev2-own || status=1; \
 	exit $$status
 
 # every own check of one layout, each run even when one before it failed
@@ -648,7 +671,7 @@ PATCH_LEF = $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MEMORY_MASTERS))
 
 ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD) $(REV2_BUILD) $(GRADE_BUILD)),)
 .PHONY: spares spares-views spares-own spares-views-commit spares-picture rev2 rev2-views rev2-own \
-	rev2-views-commit rev2-synth FORCE
+	rev2-views-commit rev2-synth rev2-patch-slack FORCE
 FORCE:
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_route.odb FORCE
@@ -695,9 +718,15 @@ $(REV2_BUILD)/spare_points.txt: $(SPARES_BUILD)/6_final.gds rev2/spare_patch.tom
 		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --top-layer $(REV2_TOP_METAL) \
 		--output $@
 
-$(REV2_BUILD)/spare_patch.v: rev2/spare_patch.v $(SPARES_BUILD)/spare_cells.txt
+# the types that every group holds, so that each gate of the change finds a spare beside its pins; the
+# two-drive buffer stands in a third of the groups, but synthesis wants a buffer in its library
+$(REV2_BUILD)/spare_types.txt: $(SPARES_BUILD)/spare_cells.txt
 	mkdir -p $(REV2_BUILD)
-	$(call SYNTHESIZE_ONTO_SPARES,rev2/spare_patch.v,spare_patch,$@,$(SPARES_BUILD)/spare_cells.txt)
+	{ awk 'NR > 1 {groups[$$3]; count[$$2]++} END {for (type in count) if (count[type] == length(groups)) print type}' \
+		$<; echo BUFx2_ASAP7_75t_L; } | sort > $@
+
+$(REV2_BUILD)/spare_patch.v: rev2/spare_patch.v $(REV2_BUILD)/spare_types.txt
+	$(call SYNTHESIZE_ONTO_SPARES,rev2/spare_patch.v,spare_patch,$@,$(REV2_BUILD)/spare_types.txt)
 
 $(REV2_BUILD)/spare_patch.tcl: $(REV2_BUILD)/spare_points.txt $(REV2_BUILD)/spare_patch.v scripts/spare_patch.py
 	python3 scripts/spare_patch.py bind --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
@@ -717,6 +746,14 @@ $(REV2_BUILD)/6_final.gds: $(REV2_BUILD)/5_2_route.odb $(REV2_BUILD)/synth.done 
 	$(REV2_MAKE) $@
 
 rev2: $(REV2_BUILD)/6_final.gds
+
+# setup at SS and hold at FF on the data pins that revision 2 rewires, in every mode, before and after
+rev2-patch-slack: rev2
+	for build in $(SPARES_BUILD) $(REV2_BUILD); do for mode in $(MODES); do \
+	  FLOW_MODE=$$mode FLOW_POINTS=$(REV2_BUILD)/spare_points.txt FLOW_BUILD=$$build env PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLOW_THREADS=$(LAYOUT_THREADS) $(LAYPNR) -exit flow/patch_slack.tcl > $$build/patch_slack_$$mode.log 2>&1 || exit 1; \
+	  echo "$$build $$mode"; cat $$build/patch_slack_$$mode.txt; \
+	done; done
 
 rev2-views: rev2
 	$(REV2_MAKE) views

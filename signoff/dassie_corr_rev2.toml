@@ -21,8 +21,8 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 # the nets that the metal-only stage marks changed (build/rev2/changed_nets.txt), derived in runs/rev2.rst
 [[goal]]
 figure = "nets_rerouted"
-min = 23
-max = 23
+min = 38
+max = 38
 
 [[mode]]
 name = "func"
