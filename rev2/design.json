@@ -85,7 +85,7 @@
       "+test=align +cases=build/rev2/src/tests/cases",
       "+test=flags +cases=build/rev2/src/tests/cases",
       "+test=tap +cases=build/rev2/src/tests/cases",
-      "+test=mbist +cases=build/rev2/src/tests/cases",
+      "+test=power_up,idcode,bist_window,bist_resets,refusals,mbist +verilator+rand+reset+2 +cases=build/rev2/src/tests/cases",
       "+test=saturation +cases=build/rev2/src/tests/cases",
       "+test=clipped +cases=build/rev2/src/tests/cases",
       "+test=clip_limit +cases=build/rev2/src/tests/cases"
