@@ -497,10 +497,11 @@ The first is split by mutant below.
      - medium
      - A corner bench (``tests/bench/tb_ring_corners.sv``) runs beside the
        locked one as an extra bench of revision 1's configuration, and
-       four enumeration proofs stand in ``make bench-proofs``, each seen
-       failing on a changed model. Three survivors stay open (1k to 1m).
-     - the rows below; draws with ``--seed 2`` and the default seed on the
-       rotator and the ring node
+       five enumeration proofs stand in ``make bench-proofs``, each seen
+       failing on a changed model. No survivor stays open (rows 1k to 1m
+       were closed in the review of release 1.2).
+     - the rows below; draws with ``--seed 1``, ``--seed 2`` and the
+       default seed on the rotator and the ring node
    * - 1a
      - bit 3 of WDATA inverted when a transfer is accepted
      - medium
@@ -570,26 +571,33 @@ The first is split by mutant below.
    * - 1k
      - the reset value of the rotator's ``out_valid`` inverted
      - low
-     - Open. The corner turn then takes one stray sample around a core
-       reset, which seems to be rewritten before any store or zeroed for a
-       flagged antenna, but no proof covers it and no run shows it.
-     - survives (default seed)
+     - Proof (``tests/bench/rotator_valid.py``): the samples that the
+       corner turn takes in and just after a core reset write only entry 0
+       of lane 0 of its transpose hold, and the filter's schedule, run for
+       all 65,536 flag words, sends lane 0 of a group before the group's
+       store whenever the even antenna is live, so no stored word can
+       differ. ``+test=frame_reset`` compares the frame after a core reset
+       in mid-frame and passes with it, as it must. Seen failing with
+       ``--odd-first``.
+     - bench-proofs (default seed)
    * - 1l
      - found by a draw with ``--seed 1``: ``accept`` inverted as the load
        condition of the SKIPPED copy
      - low
-     - Open. A transfer cannot be accepted while another is pending, so
-       the copy is never loaded, the case that the proof of 1e covers for
-       the other condition; no proof covers this one.
-     - survives (seed 1)
+     - Proof (``tests/bench/skipped_copy.py``): a copy loaded from
+       ``return_skipped`` under any condition reads the same from a start
+       of zeros, and no packet is accepted while a transfer is pending, so
+       this copy is never loaded from any start. Seen failing with
+       ``--no-refusal`` and ``--cells 16``.
+     - bench-proofs (seed 1)
    * - 1m
      - found by a draw with ``--seed 1``: ``~bist_active`` held at 1 at the
        input stage's take enable
      - low
-     - Open. It shows only for input taken after a memory test and before
-       the core reset that the interface requires there, and no run drives
-       input then.
-     - survives (seed 1)
+     - ``+test=memory_test``: samples stream through a memory test started
+       in mid-frame; no word may leave before the core reset that must
+       follow, and the frame after it is compared with the reference model
+     - caught (seed 1)
    * - 2
      - The README gave the CI time as about 7 minutes in one place and
        12.4 minutes in another.
@@ -603,3 +611,199 @@ The first is split by mutant below.
      - The opening names revision 1 in grade 1062 for a 33.2 MHz band and
        in speed grade 1200 for a 37.5 MHz band.
      - reading of the README
+
+Review of release 1.2
+---------------------
+
+The review of release 1.2 asked for the last three survivors of release
+1.0's logic, the corner bench at the grade's period, and the cause of the
+grade's lower VSS drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three mutants of release 1.0's logic still survived (Review of
+       release 1.1, rows 1k to 1m).
+     - medium
+     - Two proofs and one run, rows 1k to 1m above.
+     - bench-proofs; ``+test=memory_test``
+   * - 2
+     - The corner bench placed its core edges for 941 ps and refused any
+       other period, so speed grade 1200's configuration could not run it.
+     - medium
+     - Every placement is derived from ``+period_ns``. The bench refuses
+       periods outside 750 to 1,939 ps, where its races would no longer
+       test what they say. It is an extra bench of the grade's, the
+       spare-cell layout's and revision 2's configurations as well, the
+       last with ``+revision=2``. The mutants of rows 1a to 1d, 1i, 1j and
+       1m are caught by the same runs at 833 ps.
+     - so_1200_bench (all eight runs at 833 ps); so_spares_bench;
+       so_rev2_full
+   * - 3
+     - Grade 1200's VSS drop (1.75%) read below revision 1's (1.86%)
+       although its memory loads are 13% higher, and the integration notes
+       took that for more room left to the chip.
+     - low
+     - The cause is a local peak in revision 1: 45 cells on the two top VSS
+       rails between filter memories 0 and 1, against 19 in the grade.
+       With those cells unloaded the grade reads 12% more, as at every
+       memory. runs/grade1200.rst, section Supply drop, gives the figures,
+       and the integration notes no longer credit the grade with a lighter
+       load.
+     - ``scripts/drop_compare.py`` on release12's two sign-off folders
+
+Review of the spare-cell layout and revision 2
+----------------------------------------------
+
+The plan of the spare-cell layout and revision 2 was worked through against
+the requirements and the released specification, in one round, before it
+was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every spare group holds a scan flop outside the chains, and the own
+       scan check failed on any scan flop on no chain; a flop stitched into
+       a chain of 1,132 would break the rule that lengths differ by at most
+       one.
+     - medium
+     - The spare stage writes the list of spares, and the scan check leaves
+       the listed flops out and prints their count. A spare flop put to use
+       joins a chain of 1,131.
+     - the own scan check on spares1 (61 spare flops left out, 9,053 flops
+       in chains of 1,131 or 1,132) and on rev2
+   * - 2
+     - A second synchronizer for STATUS bit 3 would cost two spare flops,
+       and case analysis would hide it from sign-off's crossing search.
+     - medium
+     - Bit 3 reads the ring node's existing copy, the one that refuses
+       transfers, through a few gates in the read path.
+     - bist_window, bist_resets and refusals in revision 2's bench
+       (so_rev2_full)
+   * - 3
+     - In revision 1's ECO the stage marked 931 nets and 1,239 were routed
+       again, because the router moves neighbours and clock trunks.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring, and spliced into the layout. nets_rerouted is a goal equal
+       to the 38 nets that the stage marks.
+     - sign-off's frozen check with base layers and V5 to M9, and the
+       goal (so_rev2_full)
+   * - 4
+     - The ring's ID register is the same in revisions 1 and 2, so a ring
+       host on revision 1 reads bit 3 as 0 during memory test.
+     - medium
+     - The interface defines bit 3 from IDCODE version 2 and reads 0
+       before it, and the integration notes say that a ring host learns the
+       revision from IDCODE or from the chip's own record.
+     - reading of the interface and the integration notes
+
+Review of revision 2
+--------------------
+
+Before the patch, one reviewer had only the requirements, the plan, the
+specification and the text of the change, and worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ring's copy rises 8 to 24 ns after the memory test starts, and
+       the core decides on the running flag itself when it takes a request
+       about 3.8 ns after it is sent. A transfer accepted in that window ends
+       refused with bit 1, while bit 3 still read 0, so bit 3 and a refusal
+       can disagree for up to three ring cycles.
+     - medium
+     - The interface states the window and the byte at which each cause is
+       sampled. The model takes both outcomes inside the window and nothing
+       outside it.
+     - ``+test=bist_window``: a STATUS read and a weight read at the same
+       ring edge, edges 47 to 52 and 469 to 474; bit 3 rises at edge 50,
+       transfers at 48 and 49 end refused by the core (STATUS 0x000A)
+   * - 2
+     - After a short core reset, or a memory test that has just ended, a
+       host's next STATUS read on a ring of twelve can find no bit set, and
+       bits 3 and 2 can read 00 or 11 for one ring cycle when a core reset
+       ends a test.
+     - medium
+     - The interface states the rule: bit 3 set means memory test, bit 2
+       set means a core reset, neither means that the cause has passed and
+       the transfer can be sent again; bit 3 carries no meaning while bit
+       2 is set.
+     - ``+test=refusals`` (0x0008 against 0x0004, 0x000A against 0x0006
+       then 0x0002) and ``+test=bist_resets``
+   * - 3
+     - The plan named no crossing that carries memory test into the ring
+       domain. A copy of the TAP's start level would hold bit 3 for as long
+       as Run-Test/Idle, not for the 3,593 cycles of the test.
+     - medium
+     - The source is the core's running flag, ``u_mbist.active_q``, through
+       ``u_ring.u_bist_sync``; the interface names both. A core reset ends
+       the test and clears bit 3.
+     - sign-off's crossing check (so_rev2_full); ``+test=bist_resets``,
+       a core reset in mid-test with MBIST_RUN still selected
+   * - 4
+     - No ring register differs between revisions 1 and 2 while no memory
+       test runs, so a ring host cannot learn the revision.
+     - medium
+     - The integration notes say that the revision comes from IDCODE
+       through the TAP or from the chip's record, and that bit 3 is unknown
+       unless the version field is 2.
+     - ``+test=idcode``; reading of the integration notes
+   * - 5
+     - Rebuilding ``read_word[3]``'s whole input cone, as revision 1's ECO
+       did, takes 35 to 45 gates, the spares of about ten groups.
+     - medium
+     - The metal-only stage keeps the old cone and adds the term, from nets
+       found by function, and fails if a gate behind an old next state
+       binds more than 25 um away (40 um for the others).
+     - the binding table in runs/rev2.rst; equiv and rtl (so_rev2_full)
+   * - 6
+     - Grid points that fall inside a memory leave registers up to 25 um
+       from a group.
+     - medium
+     - Such points move 2 um beyond the memory's nearest edge that faces
+       standard cells. ``scripts/spare_reach.py`` fails the stage over
+       18 um.
+     - spares1: worst register 16.4 um from a group
+   * - 7
+     - A spare flop put to use but left unstitched would stay on the fixed
+       list and pass the scan check unnoticed.
+     - medium
+     - Every metal-only stage writes the list of the spares it left, and
+       the scan check fails on a listed flop whose clock is not tied.
+     - the self-test "a listed spare flop on a clock"; rev2's list of 533
+   * - 8
+     - The interface said that both grades read the same IDCODE, and its
+       revision table had no row for revision 2.
+     - low
+     - The grade table gives 0x2DA55001 for grade 1062 and 0x1DA55001 for
+       grade 1200; the revision table has revision 2, and the integration
+       notes list every layout with its IDCODE.
+     - ``+test=idcode``; reading of the documents
+   * - 9
+     - "8 chains of equal length" is false after revision 1, whose 49 new
+       flops make the total odd.
+     - low
+     - The interface gives chains of 1,131 or 1,132 flops.
+     - the own scan check's lengths

@@ -10,50 +10,99 @@ Those that rest on the memories' typical-only views are estimates.
 Revision
 --------
 
-The chip takes revision 1 of the slice. It differs from release 1.0 only by
-the clip count CLIPPED at ring address 0x04 and by the IDCODE version field
-(0x1DA55001), and was made as an ECO on the release's routed layout (the
-dassie-corr specification, section Revision 1). Its views stand in
-``views/eco1/``; those of release 1.0 stay in ``views/``.
+In grade 1062 the chip takes revision 2 on the spare-cell layout; in grade
+1200 it takes revision 1 (grade1), which has no spare cells. Revision 2
+differs from revision 1 only at the ring's STATUS bit 3 and in the IDCODE
+version field (the dassie-corr specification, sections Spare cells and
+Revision 2). The spare-cell layout carries revision 1's function.
 
-================= ============================================================
-Item              Change from release 1.0
-================= ============================================================
-ports, pins       none: the abstract and the constraints of every mode are
-                  the same files
-outline, grid     none
-register ring     address 0x04 readable (CLIPPED); the ID register still
-                  reads 0xDA55
-TAP               IDCODE 0x1DA55001; scan chains 9,053 flops, 1,131 or 1,132
-                  a chain (eco1)
-port timing       ``ring_out_*`` clock to output up to 4.4 ps later at SS and
-                  2.2 ps at FF, ``ring_in_*`` hold up to 2.5 ps shorter,
-                  since the node's new copy registers share the ring clock
-                  leaves; every other port arc within 1 ps
-power             full load 48.46 mW at TT, 0.05 mW more
-================= ============================================================
+============ ============ ========== ============== ===========================
+Layout       Grade        Function   IDCODE         Views
+============ ============ ========== ============== ===========================
+run14        1062         release    0x0DA55001     ``views/``
+                          1.0
+eco1         1062         revision 1 0x1DA55001     ``views/eco1/``
+spares1      1062         revision 1 0x1DA55001     ``views/spares/``
+rev2         1062         revision 2 0x2DA55001     ``views/rev2/``
+grade1       1200         revision 1 0x1DA55001     ``views/1200/``
+============ ============ ========== ============== ===========================
 
-A host can tell the revisions apart on the ring: a read of 0x04 returns
-status 0x03 on release 1.0 and status 0x01 with the count on revision 1.
+Masks
+~~~~~
+
+The mask set that the chip tapes out for grade 1062 is spares1's: revision
+1's routed layout with 549 spare cells in 61 groups placed into its free
+sites and their tie nets routed, every other shape as in eco1. Revision 2
+is made on it with metal alone, so the base layers (wells, implants,
+diffusion, poly and the cells' own M1) and every layer from V5 up stay
+spares1's. Only its changed nets were routed again, 38 of them, on M2 to M5.
+These are the masks it replaces (rev2, ``scripts/layer_changes.py``
+between the two final layouts, shapes of signal wiring):
+
+====== ======== ======
+Layer  Removed  Added
+====== ======== ======
+V1     63       79
+M2     138      132
+V2     116      123
+M3     134      175
+V3     54       122
+M4     40       213
+V4     0        238
+M5     0        129
+====== ======== ======
+
+M5 and V4 change because every net of the ring node's ``in_data[2]``, which
+the change must read, has wire on M5, so the changed nets were routed up to
+M5, and the router used it for other changed nets as well. A later
+metal-only change on the same base
+can use the 533 spares that revision 2 left (``build/rev2/spare_cells.txt``
+lists them).
+
+Ring and TAP
+~~~~~~~~~~~~
+
+=================== ==========================================================
+Item                Revision 2 against revision 1
+=================== ==========================================================
+ports, pins,        none: the abstract is byte for byte release 1.0's, and
+outline, rails      the constraints of every mode are the same files
+register ring       STATUS bit 3 is 1 while the ring node sees memory test
+                    running; bits [15:4] stay 0, and the ID register still
+                    reads 0xDA55
+TAP                 IDCODE 0x2DA55001; scan chains as revision 1's (9,053
+                    flops, 1,131 or 1,132 a chain); the 61 spare flops stand
+                    outside the chains
+=================== ==========================================================
+
+A ring host cannot tell the revisions apart on the ring while no memory
+test runs. It learns the revision from IDCODE through the TAP, or from the
+chip's own record of the slices it carries, and treats STATUS bit 3 as
+unknown unless the version field is 2. On a refused transfer it reads STATUS
+once more: bit 3 set means memory test, bit 2 set means a core reset, and
+neither means that the cause has passed (the dassie-corr interface, section
+Registers).
 
 Speed grades
 ------------
 
-The chip takes revision 1 in one of two speed grades, by the width of its
-coarse band. Both stand in the same place with the same abstract, bump pads
-and rails, so the chip's floorplan, bump map and ring routing serve either.
+The chip takes one of two speed grades, by the width of its coarse band:
+revision 2 on the spare-cell layout in grade 1062, and revision 1 in grade
+1200. Both stand in the same place with the same abstract, bump pads and
+rails, so the chip's floorplan, bump map and ring routing serve either.
 
 =============== ================= ================= =========================
 Coarse band     Grade             Core clock        Views
 =============== ================= ================= =========================
-33.2 MHz        1062 (eco1)       1.0625 GHz        ``views/eco1/``
+33.2 MHz        1062 (rev2)       1.0625 GHz        ``views/rev2/``
 37.5 MHz        1200 (grade1)     1.2 GHz           ``views/1200/``
 =============== ================= ================= =========================
 
 Grade 1200 is a layout of its own, synthesized and placed at 833 ps, so its
 cells and timing arcs differ from revision 1's, while its function, its
 registers, its scan lengths (9,053 flops in chains of 1,131 or 1,132) and
-its IDCODE do not. The abstract's pins equal revision 1's, and an own check
+its IDCODE (0x1DA55001) do not. It reads a different IDCODE from grade
+1062's revision 2 (0x2DA55001). The abstract's pins equal revision 1's, and an own check
 (``scripts/bump_rails.py``) finds its M8 and M9 rails, their vias and its
 supply pins equal to release 1.0's, shape for shape.
 
@@ -290,7 +339,7 @@ are that pattern twelve times, least significant bit first.
 ============ ========================= =============================
 Instruction  Data register per slice   Chain of twelve
 ============ ========================= =============================
-IDCODE       32 bits, 0x1DA55001       384 bits
+IDCODE       32 bits, 0x2DA55001 (rev2) 384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits

@@ -290,9 +290,10 @@ transfer was pending at any of its bytes from the address on.
 STATUS bit 3 (revision 2) is the ring node's copy of the memory test's
 running flag (``u_mbist.active_q``, core clock) through the two-flop
 synchronizer ``u_ring.u_bist_sync`` on the ring clock, the copy that refuses
-transfer packets at the ring (status 0x02). It is taken with the address
-byte of the read packet, as bits 0 to 2 are, and it rises and falls one to
-three ring cycles after the running flag. The crossing is the existing one
+transfer packets at the ring (status 0x02). A register read takes its value
+at the address byte, as bits 0 to 2 are, while a transfer packet is refused
+for memory test by the copy at its last byte. The copy rises and falls one
+to three ring cycles after the running flag. The crossing is the existing one
 of revision 1, covered by sign-off's crossing check and by the bench runs
 across the start and the end of memory test. The core decides on the
 running flag itself when it takes a request, so a transfer that the ring
@@ -399,9 +400,10 @@ core       clears the input stage (unaligned), the pipeline, the frame timing
            and rotations, the array and the packer (``out_valid`` low), the flag
            register and latch, the memory test and the clip count. Memories keep their
            contents. A ring transfer pending or arriving meanwhile is refused.
-ring       clears the ring node's packet state, registers and status. A packet
-           in flight is lost. The core keeps its flag register and finishes any
-           transfer it has started.
+ring       clears the ring node's packet state, registers and status bits 0
+           and 1; bits 2 and 3 follow the core's signals and keep their
+           value. A packet in flight is lost. The core keeps its flag
+           register and finishes any transfer it has started.
 trst_n     resets the TAP to Test-Logic-Reset (IDCODE), leaving test mode.
 ========== =====================================================================
 

@@ -837,17 +837,25 @@ layout's final database:
    registers. ``scripts/spare_patch.py points`` finds a net for each
    function and proves it equal by exhaustive simulation over every
    register in its cone.
-#. The change is synthesized onto the spare types alone.
+#. The change is synthesized onto the types that every group holds
+   (INVx1, NAND2x1, NOR2x1 and the tie cells, with BUFx2, which synthesis
+   needs in its library), so that each gate finds a spare beside its pins.
 #. ``scripts/spare_patch.py bind`` binds each gate to the nearest free
-   spare of its type, from the mean position of the pins it joins, and
-   writes the binding table and the list of spares left.
+   spare of its type and writes the binding table and the list of spares
+   left. The gates behind an old next state lie on the registers' slowest
+   paths, so they are bound first, beside the old cone's driver and its
+   register, and within 25 um; every other gate from the mean position of
+   the pins it joins, within 40 um.
 #. ``flow/metal_eco.tcl`` rewires the bound spares and the registers' data
    pins, and lists every net whose pins changed, the spares' tie nets
    among them. It adds, moves and resizes no cell.
-#. The changed nets are routed on M2 to M4 with every other net held and
-   spliced into the layout. Fill stays, since it is base layer.
+#. The changed nets are routed on M2 to M5 with every other net held and
+   spliced into the layout. Fill stays, since it is base layer. Every net
+   of the ring node's ``in_data[2]`` has wire on M5, so the change reads
+   the address byte bit by bit and routes up to M5, and the masks from V5
+   up stay as they are.
 
 The change adds no flop, so the chains are those of the spare-cell layout.
 Sign-off holds the base layers, ports, pins, pin order and outline of the
-spare-cell layout, and every layer from V4 up. Equivalence is proved
+spare-cell layout, and every layer from V5 up. Equivalence is proved
 against the synthesis of the patched RTL.
