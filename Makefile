@@ -750,8 +750,8 @@ rev2: $(REV2_BUILD)/6_final.gds
 # setup at SS and hold at FF on the data pins that revision 2 rewires, in every mode, before and after
 rev2-patch-slack: rev2
 	for build in $(SPARES_BUILD) $(REV2_BUILD); do for mode in $(MODES); do \
-	  FLOW_MODE=$$mode FLOW_POINTS=$(REV2_BUILD)/spare_points.txt FLOW_BUILD=$$build env PLATFORM_DIR=$(PLATFORM_DIR) \
-	    FLOW_THREADS=$(LAYOUT_THREADS) $(LAYPNR) -exit flow/patch_slack.tcl > $$build/patch_slack_$$mode.log 2>&1 || exit 1; \
+	  FLOW_MODE=$$mode FLOW_POINTS=$(REV2_BUILD)/spare_points.txt $(call LAYOUT_INTO,$$build) flow/patch_slack.tcl \
+	    > $$build/patch_slack_$$mode.log 2>&1 || exit 1; \
 	  echo "$$build $$mode"; cat $$build/patch_slack_$$mode.txt; \
 	done; done
 
