@@ -41,6 +41,20 @@ dassie_corr_eco1,setup_slack_ns,0.065367
 dassie_corr_eco1,synth_cells,44318
 dassie_corr_eco1,timed_endpoints,79998
 dassie_corr_eco1,wire_length_um,344422
+dassie_corr_rev2,bench_dumps_per_kcycle,1062.5
+dassie_corr_rev2,cell_area_um2,7919.62
+dassie_corr_rev2,core_area_um2,38569.6
+dassie_corr_rev2,die_area_um2,38569.6
+dassie_corr_rev2,excepted_endpoints,2566
+dassie_corr_rev2,exceptions,26
+dassie_corr_rev2,hold_slack_ns,0.00726
+dassie_corr_rev2,max_delays_ns,40.941
+dassie_corr_rev2,period_ns,0.941
+dassie_corr_rev2,power_mw,79.7568
+dassie_corr_rev2,setup_slack_ns,0.063671
+dassie_corr_rev2,synth_cells,44448
+dassie_corr_rev2,timed_endpoints,79998
+dassie_corr_rev2,wire_length_um,345489
 dassie_corr_spares,bench_dumps_per_kcycle,1062.5
 dassie_corr_spares,cell_area_um2,7919.62
 dassie_corr_spares,core_area_um2,38569.6
