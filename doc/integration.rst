@@ -42,14 +42,14 @@ between the two final layouts, shapes of signal wiring):
 ====== ======== ======
 Layer  Removed  Added
 ====== ======== ======
-V1     63       79
-M2     138      132
-V2     116      123
-M3     134      175
-V3     54       122
-M4     40       213
-V4     0        238
-M5     0        129
+V1     72       88
+M2     138      135
+V2     114      123
+M3     129      169
+V3     50       121
+M4     39       200
+V4     1        210
+M5     1        114
 ====== ======== ======
 
 M5 and V4 change because every net of the ring node's ``in_data[2]``, which

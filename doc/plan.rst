@@ -844,8 +844,11 @@ layout's final database:
    spare of its type and writes the binding table and the list of spares
    left. The gates behind an old next state lie on the registers' slowest
    paths, so they are bound first, beside the old cone's driver and its
-   register, and within 25 um; every other gate from the mean position of
-   the pins it joins, within 40 um.
+   register, and within 25 um. Every other gate is bound within 40 um of
+   the mean position of what it joins, a net of the layout counting at its
+   driver, so that the net gains a short branch and the spare's output
+   carries the distance. Gates of one type then trade spares while that
+   shortens the squares of their distances.
 #. ``flow/metal_eco.tcl`` rewires the bound spares and the registers' data
    pins, and lists every net whose pins changed, the spares' tie nets
    among them. It adds, moves and resizes no cell.

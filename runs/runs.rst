@@ -6,38 +6,43 @@ and hold slack over the four modes at the slow corner, with scan flops, clock
 gates, 5% derates and uncertainty, and ideal clocks before the clock tree.
 Area is the placed cell area; the core is 38,570 um2.
 
-========= ======= =========== ========= ===== ======== ======== ===== ========== =====================
-Run       Commit  Stage       WNS (ps)  TNS   Hold     Overflow DRC   Area (um2) Record
-========= ======= =========== ========= ===== ======== ======== ===== ========== =====================
-run0      018becb placement   +37.1     0     n/a      n/a      n/a   21,124     first_floorplan.rst
-run1      1619321 placement   -140.6    n/a   +12.3    n/a      n/a   21,124     placement.rst
-run2      b5dfe1d placement   -57.6     n/a   +13.0    n/a      n/a   21,097     placement.rst
-run3      0622571 placement   -2.4      n/a   +12.0    n/a      n/a   21,120     placement.rst
-run4      8b396b6 placement   +49.7     0     +18.0    n/a      n/a   21,114     placement.rst
-route3    0622571 routed      +40.2     0     +5.9     0        3     21,454     route.rst
-run5      f89540b routed      +41.3     0     +8.0     0        0     21,442     route.rst
-full1     f89540b sign-off    +46.0     0     +7.7     0        0     21,442     signoff_first.rst
-run6      800ff6c routed      +38.2     0     +6.0     39       0     21,507     signoff_run7.rst
-run7      d0fc7d7 routed      +28.6     0     +6.6     62       0     21,520     signoff_run7.rst
-full3     d0fc7d7 sign-off    +41.9     0     +6.6     62       0     21,520     signoff_run7.rst
-full5     de388d9 sign-off    +41.9     0     +6.6     62       0     21,520     signoff_run7.rst
-run8      4681e2a global rte  +25.1     0     +7.6     44       n/a   21,520     closure.rst
-run8c     4681e2a global rte  +33.2     0     +8.2     22       n/a   21,527     closure.rst
-run10     5a90b88 routed      +32.3     0     +8.1     0        0     21,599     closure.rst
-run11     5a90b88 routed      +17.5     0     +6.0     2        0     21,614     closure.rst
-run12     adc5708 routed      +36.3     -4.2  -4.2     1        0     21,603     closure.rst
-run13a    adc5708 global rte  +26.6     0     +8.2     2        n/a   21,579     closure.rst
-run14     adc5708 routed      +55.5     0     +7.5     0        0     21,622     closure.rst
-full6     f67c3e1 sign-off    +65.6     0     +7.3     0        0     21,622     closure.rst
-release1  e72a061 release     +65.6     0     +7.3     0        0     21,622     closure.rst
-eco1      27e9c59 ECO, routed +42.6     0     +7.5     0        0     21,666     eco1.rst
-full7     0289d87 sign-off    +65.4     0     +7.3     0        0     21,666     eco1.rst
-release11 f22bd17 release     +65.4     0     +7.3     0        0     21,666     eco1.rst
-g0        2b69a9a placement   +22.0     0     n/a      n/a      n/a   21,259     grade1200.rst
-grade1    2b69a9a routed      +24.5     0     +8.0     1        0     21,874     grade1200.rst
-g1full    212f8b5 sign-off    +30.7     0     +7.9     1        0     21,874     grade1200.rst
-release12 b62c7ce release     +30.7     0     +7.9     1        0     21,874     grade1200.rst
-========= ======= =========== ========= ===== ======== ======== ===== ========== =====================
+============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
+Run            Commit  Stage       WNS (ps)  TNS   Hold     Overflow DRC   Area (um2) Record
+============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
+run0           018becb placement   +37.1     0     n/a      n/a      n/a   21,124     first_floorplan.rst
+run1           1619321 placement   -140.6    n/a   +12.3    n/a      n/a   21,124     placement.rst
+run2           b5dfe1d placement   -57.6     n/a   +13.0    n/a      n/a   21,097     placement.rst
+run3           0622571 placement   -2.4      n/a   +12.0    n/a      n/a   21,120     placement.rst
+run4           8b396b6 placement   +49.7     0     +18.0    n/a      n/a   21,114     placement.rst
+route3         0622571 routed      +40.2     0     +5.9     0        3     21,454     route.rst
+run5           f89540b routed      +41.3     0     +8.0     0        0     21,442     route.rst
+full1          f89540b sign-off    +46.0     0     +7.7     0        0     21,442     signoff_first.rst
+run6           800ff6c routed      +38.2     0     +6.0     39       0     21,507     signoff_run7.rst
+run7           d0fc7d7 routed      +28.6     0     +6.6     62       0     21,520     signoff_run7.rst
+full3          d0fc7d7 sign-off    +41.9     0     +6.6     62       0     21,520     signoff_run7.rst
+full5          de388d9 sign-off    +41.9     0     +6.6     62       0     21,520     signoff_run7.rst
+run8           4681e2a global rte  +25.1     0     +7.6     44       n/a   21,520     closure.rst
+run8c          4681e2a global rte  +33.2     0     +8.2     22       n/a   21,527     closure.rst
+run10          5a90b88 routed      +32.3     0     +8.1     0        0     21,599     closure.rst
+run11          5a90b88 routed      +17.5     0     +6.0     2        0     21,614     closure.rst
+run12          adc5708 routed      +36.3     -4.2  -4.2     1        0     21,603     closure.rst
+run13a         adc5708 global rte  +26.6     0     +8.2     2        n/a   21,579     closure.rst
+run14          adc5708 routed      +55.5     0     +7.5     0        0     21,622     closure.rst
+full6          f67c3e1 sign-off    +65.6     0     +7.3     0        0     21,622     closure.rst
+release1       e72a061 release     +65.6     0     +7.3     0        0     21,622     closure.rst
+eco1           27e9c59 ECO, routed +42.6     0     +7.5     0        0     21,666     eco1.rst
+full7          0289d87 sign-off    +65.4     0     +7.3     0        0     21,666     eco1.rst
+release11      f22bd17 release     +65.4     0     +7.3     0        0     21,666     eco1.rst
+g0             2b69a9a placement   +22.0     0     n/a      n/a      n/a   21,259     grade1200.rst
+grade1         2b69a9a routed      +24.5     0     +8.0     1        0     21,874     grade1200.rst
+g1full         212f8b5 sign-off    +30.7     0     +7.9     1        0     21,874     grade1200.rst
+release12      b62c7ce release     +30.7     0     +7.9     1        0     21,874     grade1200.rst
+held           402acd9 held route  n/a       n/a   n/a      0        0     21,666     held_route.rst
+spares1        7b939c9 spare stage +42.6     0     +7.5     0        0     21,728     rev2.rst
+so_spares_full 7b939c9 sign-off    +65.4     0     +7.3     0        0     21,728     rev2.rst
+rev2           ca5bc55 metal-only  +40.8     0     +7.5     0        0     21,728     rev2.rst
+so_rev2_full   ca5bc55 sign-off    +63.7     0     +7.3     0        0     21,728     rev2.rst
+============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
 wired in a copy of the top. Hold is ideal-clock hold at the slow corner and
@@ -91,3 +96,14 @@ in a clean checkout of b62c7ce with an empty build folder (132 minutes). It
 rebuilt run14, eco1 and grade1 byte for byte, ran the three configurations
 with the release bars and the own checks of all three layouts, and ended in
 SIGNOFF PASS for each; its row gives the grade's figures.
+
+spares1 is the spare-cell layout and rev2 revision 2 on it by metal alone
+(runs/rev2.rst); their rows give the flow's final timing. so_spares_full
+is the spare-cell layout's whole sign-off with `--record`,
+which wrote its rows of runs/signoff.csv, and so_spares_bench its bench and
+coverage again once the corner bench had joined its configuration.
+so_rev2_full is revision 2's whole sign-off with `--record`; an
+earlier one on the first binding was stopped after its electrical check had
+failed on slew. held is the proof of the held route on a stand-in change in
+eco1 (runs/held_route.rst), and so_1200_bench the grade's bench and
+coverage with the corner bench at 833 ps.

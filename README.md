@@ -10,102 +10,113 @@ multiply-accumulate cells. A byte-wide register ring configures it, and an
 IEEE 1149.1 port reaches scan and memory test. It holds 12 SRAM macros and
 about 52,000 placed cells, and is placed twelve times on the chip.
 
-![grade1, speed grade 1200's standard cells by unit, with the memories and the pin sides (make grade-picture)](runs/grade1200.png)
+![spares1, the spare-cell layout of grade 1062: standard cells by unit, the memories, the pin sides and the 61 spare groups framed (make spares-picture)](runs/spares1.png)
 
-The chip takes revision 1, which adds the clip count CLIPPED at ring address
-0x04 and the IDCODE 0x1DA55001 to release 1.0 as an ECO on its routed layout
-(doc/plan.rst, section Revision 1; runs/eco1.rst), in one of two speed
-grades: grade 1062 at 1.0625 GHz for a 33.2 MHz coarse band, which is the
-ECO layout itself, or speed grade 1200 at 1.2 GHz for a 37.5 MHz band, a
-layout of its own in the same outline, pins and bump rails (doc/plan.rst,
-section Speed grade 1200; runs/grade1200.rst). doc/integration.rst says
-which to take for which band. Release 1.2 is signed off: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of b62c7ce ended in SIGNOFF
-PASS for release 1.0's configuration, revision 1's and speed grade 1200's,
-and the own checks passed on all three layouts (release12).
+The chip takes, in grade 1062 at 1.0625 GHz for a 33.2 MHz coarse band,
+revision 2 on the spare-cell layout (rev2): revision 1's routed layout with
+549 spare cells added (spares1, the grade's mask set), on which revision 2
+shows a running memory test in STATUS bit 3 and sets the IDCODE to
+0x2DA55001 with metal alone (doc/plan.rst, sections Spare cells and
+Revision 2; runs/rev2.rst). In speed grade 1200 at 1.2 GHz for a 37.5 MHz
+band it takes revision 1 (grade1), a layout of its own without spares in
+the same outline, pins and bump rails (runs/grade1200.rst). Revision 1
+itself (eco1) is release 1.0 with the clip count CLIPPED and IDCODE
+0x1DA55001 made as an ECO (runs/eco1.rst). doc/integration.rst says which
+mask set and views go with which band and which masks revision 2 changes.
 
-The table gives revision 1's figures in both grades. Sign-off's figures come
-from full7, the whole sign-off run on the eco1 layout at commit 0289d87, and
-from g1full, the whole sign-off run on the grade1 layout at commit 212f8b5
-(its record from g1rec); the own checks ran on the same layouts.
+Release 1.2 is signed off (release12, below). Release 1.3, the same `make
+signoff SIGNOFF_FLAGS=--release` over all five configurations from a clean
+checkout, has not been run yet. The spare-cell layout and revision 2 were
+each signed off on their own whole sign-off run: so_spares_full at 7b939c9
+and so_rev2_full at ca5bc55, both SIGNOFF PASS.
 
-| Target | Required | Revision 1, grade 1062 (eco1) | Speed grade 1200 (grade1) |
+The table gives the figures of the layout that the chip takes in each
+grade. Revision 2's sign-off figures come from so_rev2_full and the own
+checks on rev2; the grade's from g1full at 212f8b5 (its record from g1rec)
+and the own checks on grade1.
+
+| Target | Required | Grade 1062: revision 2 on spares1 (rev2) | Speed grade 1200: revision 1 (grade1) |
 |---|---|---|---|
-| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 (full7) | 1,062.5, 1,275 million a second (g1full) |
-| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +65.4 ps at 941 ps, every mode (full7) | +30.7 ps at 833 ps, every mode (g1full) |
-| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (full7) | +7.9 ps at FF, +22.4 ps at SS, every mode (g1full) |
-| Port registers' clock arrival | within 5% of the period of the mean | 8.6 ps of 47.1 ps (full7) | 9.8 ps of 41.7 ps (g1full) |
-| Utilization | 54% at first placement | 54.02% (run14), 56.17% after the ECO | 54.09% at the floorplan, 56.71% routed (own check on grade1) |
-| Placed cells | about 52,000 | 52,335 and 5,570 taps | 54,726 and 5,570 taps (own check on grade1) |
-| SLVT share | at most 35% | 5.7% (own check on eco1) | 8.4% (own check on grade1) |
-| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23% (full7); estimate | VSS 1.75%, VDD 1.15% with the memory loads at 1.2 GHz (g1full); estimate |
-| Idle cell power | at most 15% of full load | 6.1% (own check on eco1); estimate | 6.2% at 1.2 GHz (own check on grade1); estimate |
-| Partial-load cell power | at most 50% of full load | 46.9% (own check on eco1); estimate | 47.3% at 1.2 GHz (own check on grade1); estimate |
-| Power at full load | (figure) | 79.8 mW at TT, sign-off's model (full7); cells 31.5 mW by the own check; estimate | 91.0 mW at TT, sign-off's model (g1full); cells 37.2 mW by the own check; estimate |
-| Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen: 0 changes, no start cell moved (full7) | frozen: 0 changes (g1full); M8 and M9 rails, vias and pads equal (own check) |
-| ECO | no start cell moved or resized | 0 moved, 0 resized; 614 added, 243 removed, 1,239 nets routed again (full7) | (a layout of its own) |
-| Equivalence, final netlist to synthesis and RTL | pass | pass; 595 of 29,111 RTL points on random runs (full7) | pass; 597 of 29,111 RTL points on random runs (g1full) |
-| Bench, on RTL and on both netlists | all runs pass | 12 runs and the back-branch bench; gatesim 24 of 24 (full7) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
-| Coverage | 90% of lines and branches | 99.4%, 96.7% (full7) | 99.4%, 96.7% (g1full) |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (full7) | 29 of 30 and 20 of 20 (g1full) |
-| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (full7) | 0 violations, 0 opens or shorts (g1full) |
-| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132 (own check on eco1) | the same chains (own check on grade1) |
+| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 (so_rev2_full) | 1,062.5, 1,275 million a second (g1full) |
+| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +63.7 ps at 941 ps, every mode (so_rev2_full) | +30.7 ps at 833 ps, every mode (g1full) |
+| Hold at SS and FF, routed | 0 ps or better | +7.3 ps at FF, every mode (so_rev2_full) | +7.9 ps at FF, +22.4 ps at SS, every mode (g1full) |
+| Port registers' clock arrival | within 5% of the period of the mean | 8.7 ps of 47.1 ps (so_rev2_full) | 9.8 ps of 41.7 ps (g1full) |
+| Utilization | 54% at first placement | 54.02% (run14), 56.33% routed with the spares (own check on rev2) | 54.09% at the floorplan, 56.71% routed (own check on grade1) |
+| Placed cells | about 52,000 | 52,884 with the 549 spares, and 5,570 taps (own check on rev2) | 54,726 and 5,570 taps (own check on grade1) |
+| SLVT share | at most 35% | 5.7% (own check on rev2) | 8.4% (own check on grade1) |
+| Static IR drop at full load | at most 2.4% per rail | VSS 1.86%, VDD 1.23% (so_rev2_full); estimate | VSS 1.75%, VDD 1.15% with the memory loads at 1.2 GHz (g1full); estimate |
+| Idle cell power | at most 15% of full load | 6.1% (own check on rev2); estimate | 6.2% at 1.2 GHz (own check on grade1); estimate |
+| Partial-load cell power | at most 50% of full load | 46.9% (own check on rev2); estimate | 47.3% at 1.2 GHz (own check on grade1); estimate |
+| Power at full load | (figure) | 79.8 mW at TT, sign-off's model (so_rev2_full); cells 31.5 mW by the own check; estimate | 91.0 mW at TT, sign-off's model (g1full); cells 37.2 mW by the own check; estimate |
+| Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen against spares1: 0 changes to base layers, ports, pins, pin order, outline and V5 to M9 (so_rev2_full); M8 and M9 rails, vias and pads equal release 1.0's (own check) | frozen: 0 changes (g1full); M8 and M9 rails, vias and pads equal (own check) |
+| Metal-only change | no cell added, removed, moved or resized | 0 of each; 38 nets routed again, as the stage marked; masks V1 to M5 (so_rev2_full) | (a layout of its own) |
+| Spare cells | about 1%, every register within about 18 um of a group | 549 in 61 groups, worst register 16.4 um away (spares1); spares1 signed off with no cell of eco1 moved, resized or removed (so_spares_full) | none |
+| Equivalence, final netlist to synthesis and RTL | pass | pass; 593 of 29,111 RTL points on random runs (so_rev2_full) | pass; 597 of 29,111 RTL points on random runs (g1full) |
+| Bench, on RTL and on both netlists | all runs pass | 12 runs with revision 2's five, the back-branch and the corner bench; gatesim 24 of 24 (so_rev2_full) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
+| Coverage | 90% of lines and branches | 99.4%, 96.8% (so_rev2_full) | 99.4%, 96.7% (g1full) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (so_rev2_full) | 29 of 30 and 20 of 20 (g1full) |
+| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev2_full) | 0 violations, 0 opens or shorts (g1full) |
+| Scan, memory test and TAP on the final netlist | pass | 9,053 flops in 8 chains of 1,131 or 1,132, the 61 spare flops outside them (own check on rev2) | the same chains (own check on grade1) |
 
 The drop and every power figure rest on the memories' typical-only views and
 their stated loads, so they are estimates; so are the timing paths through
 the memories. runs/runs.rst lists every run, runs/closure.rst records how
-release 1.0's figures were reached, runs/eco1.rst the ECO and
-runs/grade1200.rst the speed grade. The picture above is drawn by `make
-grade-picture` from the grade1 layout, and runs/units.png shows eco1 in the
-same way; runs/drop_vss.png
-and runs/drop_vdd.png map release 1.0's drop, and runs/power_breakdown.rst
-splits its cell power by unit and group.
+release 1.0's figures were reached, runs/eco1.rst the ECO,
+runs/grade1200.rst the speed grade and runs/rev2.rst the spare cells and
+revision 2, with runs/held_route.rst the proof of its routing on a stand-in
+change. runs/grade1200.png shows grade1 and runs/units.png eco1 as the
+picture above shows spares1; runs/drop_vss.png and runs/drop_vdd.png map
+release 1.0's drop, and runs/power_breakdown.rst splits its cell power by
+unit and group.
 
 ## Closed and open
 
-Speed grade 1200 closed at 833 ps without a change of the RTL, the
-floorplan or the flow's settings: synthesis at the shorter period and the
-placement's Vt and sizing repair took the three worst datapaths (the
-filter's tap sum, the FFT's twiddle multiply and the rotator's weight
-multiply) from 68 to 75 ps short to 36 to 47 ps of slack at placement
-(runs/grade1200.rst). Its sign-off passed every check on grade1, with
-+30.7 ps of setup and +7.9 ps of hold, the power ratios at 1.2 GHz, and
-release 1.0's ports, pins, pin order, outline and bump rails. Revision 1
-moved no cell of release 1.0, and its setup, hold, drop and power ratios
-stand within 0.2 ps and 0.1 points of release 1.0's.
+The spare-cell layout added 549 spares to revision 1's routed layout
+without moving, resizing or removing a cell, and its flow timing equals
+revision 1's (runs/rev2.rst). Revision 2 was made on it with metal alone:
+16 spares bound within 27 um, 38 nets routed again on M2 to M5 with every
+other net held, the masks V1 to M5 changed and the base layers and V5 to M9
+held, as sign-off's frozen check and its nets_rerouted goal confirm. Speed
+grade 1200 closed at 833 ps without a change of the RTL, the floorplan or
+the flow's settings (runs/grade1200.rst). The last three survivors of
+release 1.0's logic in the rotator and ring node draws are closed, two by
+proofs and one by a run, and the corner bench runs in every configuration
+of revision 1 and 2, at 941 and 833 ps.
 
 Open and thin:
 
-- Hold is +7.3 ps at FF in revision 1, from the filter's sum to the
+- Release 1.3 is not made: the five configurations have not yet run
+  together with the release bars from a clean checkout.
+- Revision 2's first binding left two ring-node nets over sign-off's slew
+  limit; the present one reads 263 and 260 ps of 320 ps in the flow's
+  timing on those nets, a margin of some 60 ps.
+- Hold is +7.3 ps at FF in revision 1 and 2, from the filter's sum to the
   transpose store, and +7.9 ps in the grade, on a scan link between
   neighbouring flops of the rotator.
 - The grade's setup margin is +30.7 ps, 3.7% of its period, against 7.0%
   for revision 1.
-- The rtl check proves all but 595 (revision 1) and 597 (grade) of 29,111
-  points; those, in the transform's multipliers, rest on 20,000 random
-  cycles.
+- The rtl check proves all but about 595 of 29,111 points in every
+  configuration; those, in the transform's multipliers, rest on 20,000
+  random cycles.
 - At a release only the design's own bench counts for mutants: 93.3% and
   95.0% in every configuration, against 85% and 70%. The two survivors are
   the back-branch request's mutants, 19 and 98 in release 1.0's draw and 19
   and 99 in revision 1's and the grade's; the back-branch bench catches
   them in every other run.
-- Draws of mutants in the rotator and ring node alone, outside sign-off's
-  draw, left eleven survivors in release 1.0's logic there. A corner bench
-  beside the locked one (tests/bench/tb_ring_corners.sv, an extra bench of
-  revision 1's configuration at 941 ps) catches six, and four proofs in
-  `make bench-proofs` show that no input can tell four apart. The reset
-  value of the rotator's `out_valid` still survives, and a third draw showed
-  two more (doc/design_review.rst, section Review of release 1.1). The
-  corner bench places core edges for 941 ps and does not run in the grade's
-  configuration.
+- Six mutants of the rotator and ring node draws still count as survivors
+  in sign-off's draw, because they rest on the proofs of `make
+  bench-proofs`, which show that no output can differ, rather than on a
+  failing run (doc/design_review.rst, section Review of release 1.1).
+- Sign-off's random draw of mutants lands on neither line that revision 2
+  changes; tests/bench/rev2_mutants.sh shows each of five hand mutants of
+  the change failing a run, outside sign-off.
+- The spare types that stand in a third of the groups (AOI21, OAI21, AO22,
+  XOR2, XNOR2, the x4 buffer, the x3 inverter, the hold cell) are 34 to
+  56 um from the farthest register; revision 2 used only the types that
+  every group holds.
 - On a netlist the tap run measures one chain under CHAIN, and the own scan
   simulation shifts every chain and checks 75 captures; the capture pulses
   are not counted on a netlist.
-- The ECO's cones come from a synthesis of the whole patched RTL, of which
-  only the cones of the changed and new registers are used, not from a
-  synthesis of the changed logic alone.
-- Both grades read the same IDCODE, so a host tells them apart only by the
-  clock it supplies.
 - Every power, drop and memory timing figure is an estimate, since the
   memories have typical-only views.
 
@@ -114,25 +125,26 @@ Open and thin:
 `make views` writes, from the final layout of `BUILD`, the timing model at
 SS and at FF and the constraints of each mode, each in a session of its own,
 the abstract with the bump pads as supply pins, and the full-load power at
-TT. `make eco-views` and `make grade-views` do the same for revision 1 and
-for speed grade 1200. Each set stands in its folder, and sign-off compares
+TT. `make eco-views`, `make grade-views`, `make spares-views` and `make
+rev2-views` do the same for revision 1, speed grade 1200, the spare-cell
+layout and revision 2. Each set stands in its folder, and sign-off compares
 each with its build:
 
-| View | Revision 1, grade 1062 | Speed grade 1200 | Release 1.0 |
-|---|---|---|---|
-| Abstract | views/eco1/dassie_corr.lef | views/1200/dassie_corr.lef | views/dassie_corr.lef |
-| Timing model, SS and FF (no driving cell in the arcs) | views/eco1/dassie_corr_SS.lib, _FF.lib | views/1200/dassie_corr_SS.lib, _FF.lib | views/dassie_corr_SS.lib, _FF.lib |
-| Constraints, readable without the sign-off's helpers | views/eco1/dassie_corr_func.sdc, _shift, _capture, _mbist | views/1200/dassie_corr_func.sdc and the others | views/dassie_corr_func.sdc and the others |
-| Full-load power at TT by group | views/eco1/dassie_corr_power.txt | views/1200/dassie_corr_power.txt (1.2 GHz) | views/dassie_corr_power.txt |
-| GDS, final netlist, parasitics | build/eco1/6_final.gds, .v, .spef | build/grade1200/6_final.gds, .v, .spef | build/flow/6_final.gds, .v, .spef |
+| View | Grade 1062, revision 2 | Speed grade 1200 | Spare-cell layout | Revision 1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Abstract | views/rev2/dassie_corr.lef | views/1200/dassie_corr.lef | views/spares/dassie_corr.lef | views/eco1/dassie_corr.lef | views/dassie_corr.lef |
+| Timing model, SS and FF (no driving cell in the arcs) | views/rev2/dassie_corr_SS.lib, _FF.lib | views/1200/... | views/spares/... | views/eco1/... | views/dassie_corr_SS.lib, _FF.lib |
+| Constraints of each mode | views/rev2/dassie_corr_func.sdc, _shift, _capture, _mbist | views/1200/... | views/spares/... | views/eco1/... | views/dassie_corr_func.sdc and the others |
+| Full-load power at TT by group | views/rev2/dassie_corr_power.txt | views/1200/... (1.2 GHz) | views/spares/... | views/eco1/... | views/dassie_corr_power.txt |
+| GDS, final netlist, parasitics | build/rev2/6_final.gds, .v, .spef | build/grade1200/... | build/spares1/... | build/eco1/... | build/flow/... |
 
 The kit's extraction rules have one corner, so one SPEF serves SS and FF.
-The abstracts of all three are the same file, byte for byte, and
-revision 1's constraints equal release 1.0's. doc/integration.rst tells the
-chip team which revision and grade to take and what changed, where twelve
-slices may stand, how the ring, the TAPs, clocks and resets join, the port
-budgets, insertion delay, power and supply share; `make twelve
-LEF=views/1200/dassie_corr.lef` places an abstract twelve times and checks
+The abstracts of all five are the same file, byte for byte, and every
+grade 1062 layout's constraints equal release 1.0's. doc/integration.rst
+tells the chip team which layout and revision to take in each grade, which
+masks revision 2 changes, how the ring, the TAPs, clocks and resets join,
+the port budgets, insertion delay, power and supply share; `make twelve
+LEF=views/rev2/dassie_corr.lef` places an abstract twelve times and checks
 pads, ring ports and overlap.
 
 ## RTL freeze and outline
@@ -143,8 +155,10 @@ register groups. Release 1.0's RTL and bench are now locked, and revision 1
 changes them only through the patches of eco/ (eco/rtl.patch, eco/tb.patch,
 eco/model.patch), which `make eco-sources` applies to a copy in the build
 folder; eco/design.json names that copy. Speed grade 1200 is synthesized
-from the same copy (grade1200/design.json), with no RTL change of its own. The outline is fixed and stands in
-the limits as a goal:
+from the same copy (grade1200/design.json), with no RTL change of its own.
+Revision 2's patches (rev2/rtl.patch, rev2/tb.patch, rev2/model.patch) are
+applied after revision 1's by `make rev2-sources`, and rev2/design.json names
+that copy. The outline is fixed and stands in the limits as a goal:
 
 | Die | Width | Height | Area |
 |---|---|---|---|
@@ -220,29 +234,33 @@ log is printed whole when the step ends. The bench's sign-off run takes 10
 cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
 (`signoff/dassie_corr_eco1.toml`). `bash .ci/run` in a clean clone of
-b62c7ce with an empty HOME took 13.2 minutes on this machine (ci12),
-beside the layout build of a release run.
+303bc99 with an empty HOME took 16.3 minutes on this machine (ci13),
+beside a whole sign-off run. It also runs the splice of a metal-only change
+on each fault of a small pair of layouts (`make splice-test`).
 
 `make signoff` builds, from a clean checkout, release 1.0's layout to the GDS
 and its views (about 10 minutes with 8 layout threads on this machine), then
-revision 1 by `make eco` (about 2 minutes) and its views, then speed grade
-1200 by `make grade` (about 5 minutes) and its views. For each it runs the
-sign-off command with its configuration (signoff/dassie_corr.toml,
-signoff/dassie_corr_eco1.toml and signoff/dassie_corr_1200.toml, about 40
-minutes each with 12 cores and up to 36 GB, one after another) and the
-project's own checks on its layout (`make own-signoff`, `make eco-own` and
-`make grade-own`): the idle and partial-load power ratios, the SLVT share,
-the four-state reset run, utilization and bump feed points, the scan shift
-and capture through every chain, the bench's memory test and TAP runs on
-the netlist, a run of each of these on a broken input, and for the grade
-its bump rails against release 1.0's. It fails unless all three sign-off
-runs end in SIGNOFF PASS and every own check passes.
-`SIGNOFF_FLAGS=--release` adds the release bars. `make grade-place` places
-the grade and gives the worst slack of each unit, `make clock-report` gives
-insertion delay by branch and the port registers' skew, `make
-power-breakdown` the cell power by unit, and `make latency` the output
-latency of every frame of five of the bench's runs, as doc/interface.rst
-defines it.
+revision 1 by `make eco` (about 2 minutes), speed grade 1200 by `make grade`
+(about 5 minutes), the spare-cell layout by `make spares` (about 3 minutes)
+and revision 2 by `make rev2` (about 4 minutes), each with its views. For
+each it runs the sign-off command with its configuration
+(signoff/dassie_corr.toml, _eco1, _1200, _spares and _rev2, about 40 to 50
+minutes each with 10 to 12 cores and up to 36 GB, one after another) and the
+project's own checks on its layout (`make own-signoff`, `make eco-own`,
+`make grade-own`, `make spares-own` and `make rev2-own`): the idle and
+partial-load power ratios, the SLVT share, the four-state reset run,
+utilization and bump feed points, the scan shift and capture through every
+chain with the spare flops left out of the count, the bench's memory test
+and TAP runs on the netlist, a run of each of these on a broken input, and
+for the grade and the spare layouts the bump rails against release 1.0's.
+It fails unless all five sign-off runs end in SIGNOFF PASS and every own
+check passes. `SIGNOFF_FLAGS=--release` adds the release bars. `make
+rev2-patch-slack` gives setup and hold at the pins that revision 2 rewires,
+before and after, `make grade-place` places the grade and gives the worst
+slack of each unit, `make clock-report` gives insertion delay by branch and
+the port registers' skew, `make power-breakdown` the cell power by unit,
+and `make latency` the output latency of every frame of five of the bench's
+runs, as doc/interface.rst defines it.
 
 Required tools: the sign-off command `signoff` (every check of the design is
 its own; only SIGNOFF PASS is signed off), Verilator, Yosys, OpenROAD,
