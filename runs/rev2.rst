@@ -71,7 +71,9 @@ frozen table (ports, pins, pin order, outline and placement against eco1's
 final DEF) unchanged, no cell of eco1 moved, resized or removed, and 61
 nets routed again, the tie nets. The check counted 488 cells added, 61
 fewer than the stage placed, the count of the tie-high cells, which connect
-to no net; so_spares_goals holds that count and the 61 nets as goals. equiv and rtl passed against revision 1. The own checks
+to no net. That count and the 61 nets now stand as goals, which
+so_spares_goals (frozen and goals alone, after the whole run) found met;
+its goals of throughput and die area had no figure in that partial run. equiv and rtl passed against revision 1. The own checks
 (``make spares-own``) passed: idle 6.1% and partial load 46.9% of 31.47 mW,
 utilization 54.02% at the floorplan and 56.33% routed, 9,053 flops in 8
 chains of 1,131 or 1,132 with the 61 spare flops left out of the count, and

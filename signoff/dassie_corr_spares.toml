@@ -17,10 +17,17 @@ gds = "$build/6_final.gds"
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# the spares, derived in runs/rev2.rst: the stage's 549 cells in 61 groups
+# the spares, derived in runs/rev2.rst: the stage's 549 cells in 61 groups, of which the check counts the
+# 488 that connect to a net (the tie-high cells connect to none), and the 61 tie nets, the only nets routed
 [[goal]]
 figure = "cells_added"
-max = 549
+min = 488
+max = 488
+
+[[goal]]
+figure = "nets_rerouted"
+min = 61
+max = 61
 
 [[mode]]
 name = "func"
