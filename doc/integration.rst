@@ -339,13 +339,17 @@ are that pattern twelve times, least significant bit first.
 ============ ========================= =============================
 Instruction  Data register per slice   Chain of twelve
 ============ ========================= =============================
-IDCODE       32 bits, 0x2DA55001 (rev2) 384 bits
+IDCODE       32 bits, 0x2DA55001       384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits
 SCAN         9,053 bits (eco1)         108,636 bits (eco1)
 CHAIN        1,131 or 1,132 (eco1)     by TESTCTRL of each slice
 ============ ========================= =============================
+
+The IDCODE is grade 1062's revision 2; grade 1200 reads 0x1DA55001. The
+scan figures hold for eco1, spares1 (whose 61 spare flops stand outside the
+chains), rev2 and grade1 alike.
 
 To reach one slice the others are put in BYPASS, which adds one bit each to
 its data register. The scan lengths are those of the revision 1 layout

@@ -98,8 +98,10 @@ old next state     ``eco1__012599_``,       D of each register
                    ``eco1__046237_``,
                    ``_046115_``
 address bits 7..4  ``_012335_``             in_data[7:4] = 0, 4 registers
-address bits       ``net464``, ``_000011_``, the inverse of each bit
-3 to 0             ``net6077``, ``net6125``
+address bits       ``net464``,              the inverse of each bit
+3 to 0             ``_000011_``,
+                   ``net6077``,
+                   ``net6125``
 taken or reset     ``_012515_``             10 registers
 parser running     ``eco1__012554_``        3 registers
 memory test seen   ``_008906_``             QN of ``u_ring.u_bist_sync.stage2``
@@ -155,6 +157,23 @@ M4     39       200
 V4     1        210
 M5     1        114
 ====== ======== ======
+
+============ ================================================================
+Changed nets Names
+============ ================================================================
+new, 16      ``rev2__01_``, ``rev2__02_``, ``rev2__03_``, ``rev2__04_``,
+             ``rev2__05_``, ``rev2__06_``, ``rev2__07_``, ``rev2__08_``,
+             ``rev2__09_``, ``rev2__10_``, ``rev2__11_``, ``rev2__12_``,
+             ``rev2__13_``, ``rev2_dr_shift_28_next``,
+             ``rev2_dr_shift_29_next``, ``rev2_read_word_3_next``
+tie, 9       ``spare_r1c3_tied``, ``spare_r1c5_tied``, ``spare_r2c5_tied``,
+             ``spare_r4c4_tied``, ``spare_r4c5_tied``, ``spare_r5c4_tied``,
+             ``spare_r5c5_tied``, ``spare_r5c6_tied``, ``spare_r6c5_tied``
+tapped, 13   ``_000011_``, ``_008906_``, ``_012335_``, ``_012515_``,
+             ``_046115_``, ``eco1__012554_``, ``eco1__012599_``,
+             ``eco1__046162_``, ``eco1__046170_``, ``eco1__046237_``,
+             ``net464``, ``net6077``, ``net6125``
+============ ================================================================
 
 These are the masks that revision 2 costs: V1 to M5. M1 and the base layers
 carry no change, and sign-off's frozen check holds V5 to M9.
