@@ -15,8 +15,9 @@ a grid of 9 by 8 points (23.0 by 22.0 um), and the finish filled what they
 left open with 1,047 smaller fill cells. No cell of eco1 moved, changed size
 or was removed. Points over a memory went 2 um beyond its nearest edge that
 faces standard cells. The first layout placed each group with the detailed
-placer, which put a tie-low cell and an AOI21 of the group beside O0's pin
-edge under held M2 wiring, and the router found no access to their pins.
+placer, which put a tie-low cell and an AOI21 of group r0c3 beside the
+operand memory O0 under held M2 wiring, and the router found no access to
+their pins.
 The stage now places each spare itself, at the free sites nearest the
 group's point where no other net is wired on M1, V1 or M2 over the cell and
 0.1 um beside it, and every pin had access.
@@ -73,7 +74,11 @@ nets routed again, the tie nets. The check counted 488 cells added, 61
 fewer than the stage placed, the count of the tie-high cells, which connect
 to no net. That count and the 61 nets now stand as goals, which
 so_spares_goals (frozen and goals alone, after the whole run) found met;
-its goals of throughput and die area had no figure in that partial run. equiv and rtl passed against revision 1. The own checks
+its goals of throughput and die area had no figure in that partial run.
+equiv and rtl passed against revision 1. so_spares_full ran before the
+corner bench joined the configuration, and so_spares_bench then ran the
+bench and coverage with it: every run passed, 99.4% of lines and 96.7% of
+branches. The own checks
 (``make spares-own``) passed: idle 6.1% and partial load 46.9% of 31.47 mW,
 utilization 54.02% at the floorplan and 56.33% routed, 9,053 flops in 8
 chains of 1,131 or 1,132 with the 61 spare flops left out of the count, and
@@ -169,7 +174,7 @@ new, 16      ``rev2__01_``, ``rev2__02_``, ``rev2__03_``, ``rev2__04_``,
 tie, 9       ``spare_r1c3_tied``, ``spare_r1c5_tied``, ``spare_r2c5_tied``,
              ``spare_r4c4_tied``, ``spare_r4c5_tied``, ``spare_r5c4_tied``,
              ``spare_r5c5_tied``, ``spare_r5c6_tied``, ``spare_r6c5_tied``
-tapped, 13   ``_000011_``, ``_008906_``, ``_012335_``, ``_012515_``,
+joined, 13   ``_000011_``, ``_008906_``, ``_012335_``, ``_012515_``,
              ``_046115_``, ``eco1__012554_``, ``eco1__012599_``,
              ``eco1__046162_``, ``eco1__046170_``, ``eco1__046237_``,
              ``net464``, ``net6077``, ``net6125``
@@ -194,7 +199,8 @@ Pin and mode                    setup,     setup,     hold,      hold,
 The worst slack of the layout moved from +42.6 to +40.8 ps in func and from
 +43.9 to +42.1 ps in capture (flow's final timing); hold stays +7.5 ps at FF.
 
-A first sign-off of this change (its electrical check) found the ring
+A first sign-off of this change, stopped once its electrical check had
+failed, found the ring
 node's ``in_data[2]`` net over the 320 ps slew limit at 19 pins (355 ps),
 because the gate that taps it had been bound 24 um away and the whole net
 was routed again around the new branch. The binding now places a gate that
@@ -224,9 +230,9 @@ frozen against spares1          0 changes to base layers, ports, pins, pin
 equiv, rtl                      pass against the synthesis of the patched RTL
                                 and against it; 593 of 29,111 rtl points on
                                 20,000 random cycles
-bench                           17 of 17, with revision 2's runs and the
-                                corner bench at ``+revision=2``; gatesim 24
-                                of 24
+bench                           17 of 17, with revision 2's runs; the corner
+                                bench at ``+revision=2`` runs in coverage
+                                and mutants; gatesim 24 of 24
 coverage, mutants               99.4% and 96.8%; 29 of 30 and 20 of 20
 static drop, power              VSS 1.86%, VDD 1.23%; 79.8 mW at TT
                                 (estimates)
