@@ -714,6 +714,7 @@ $(REV2_BUILD)/synth.done: $(REV2_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
 	touch $@
 
 $(REV2_BUILD)/spare_points.txt: $(SPARES_BUILD)/6_final.gds rev2/spare_patch.toml scripts/spare_patch.py
+	mkdir -p $(REV2_BUILD)
 	python3 scripts/spare_patch.py points --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
 		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --top-layer $(REV2_TOP_METAL) \
 		--output $@
