@@ -252,5 +252,15 @@ line; ``tests/bench/rev2_mutants.sh`` planted five mutants of the change
 (bit 3 ahead of the synchronizer, constant 0, at bit 4, from the core reset
 copy, and IDCODE version 1), and each failed at least one run.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+In a clean clone with an empty build folder (ci13, after its CI run),
+``make rev2`` rebuilt eco1's and spares1's final DEF and netlist byte for
+byte, and stopped at the points step, which wrote into a folder that did
+not exist yet. With that fixed (2db8ba8) it went on to rev2's final DEF,
+netlist and binding table, byte for byte those above, in 5 minutes from
+spares1.
+
 Not run here: release 1.3, the five configurations together with the
 release bars from a clean checkout.
