@@ -262,5 +262,14 @@ not exist yet. With that fixed (2db8ba8) it went on to rev2's final DEF,
 netlist and binding table, byte for byte those above, in 5 minutes from
 spares1.
 
-Not run here: release 1.3, the five configurations together with the
-release bars from a clean checkout.
+Release 1.3
+-----------
+
+release13 (runs/runs.rst) ran the five configurations together with the
+release bars from a clean checkout of a9ee4f4, and spares1 and revision 2
+each ended in SIGNOFF PASS: their frozen checks and goals were met again
+(488 cells added and 61 tie nets routed for spares1; 38 nets rerouted and
+no cell added, removed, moved or resized for revision 2), with the
+figures of so_spares_full and so_rev2_full but for the mutants, where a
+release counts only the design's own bench (28 of 30 and 19 of 20). The own
+checks passed on both layouts.

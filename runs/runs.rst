@@ -42,6 +42,7 @@ spares1        7b939c9 spare stage +42.6     0     +7.5     0        0     21,72
 so_spares_full 7b939c9 sign-off    +65.4     0     +7.3     0        0     21,728     rev2.rst
 rev2           ca5bc55 metal-only  +40.8     0     +7.5     0        0     21,728     rev2.rst
 so_rev2_full   ca5bc55 sign-off    +63.7     0     +7.3     0        0     21,728     rev2.rst
+release13      a9ee4f4 release     +63.7     0     +7.3     0        0     21,728     rev2.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -107,3 +108,12 @@ earlier one on the first binding was stopped after its electrical check had
 failed on slew. held is the proof of the held route on a stand-in change in
 eco1 (runs/held_route.rst), and so_1200_bench the grade's bench and
 coverage with the corner bench at 833 ps.
+
+release13 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of a9ee4f4 with an empty build folder and an empty HOME
+(140 minutes). It built run14, eco1, grade1, spares1 and rev2, ran the five
+configurations with the release bars and the own checks of all five layouts,
+and ended in SIGNOFF PASS for each; its row gives revision 2's figures. Every
+view it wrote equals the committed one byte for byte. The builds of earlier
+releases were no longer on the machine, so its DEFs were compared with none;
+``make layout-sums`` wrote their sums to runs/release13_sums.txt.

@@ -24,16 +24,22 @@ itself (eco1) is release 1.0 with the clip count CLIPPED and IDCODE
 0x1DA55001 made as an ECO (runs/eco1.rst). doc/integration.rst says which
 mask set and views go with which band and which masks revision 2 changes.
 
-Release 1.2 is signed off (release12, below). Release 1.3, the same `make
-signoff SIGNOFF_FLAGS=--release` over all five configurations from a clean
-checkout, has not been run yet. The spare-cell layout and revision 2 were
-each signed off on their own whole sign-off run: so_spares_full at 7b939c9
-and so_rev2_full at ca5bc55, both SIGNOFF PASS.
+Release 1.3 is signed off (release13, below): `make signoff
+SIGNOFF_FLAGS=--release` over all five configurations (release 1.0,
+revision 1, speed grade 1200, spares1 and revision 2) from a clean checkout
+of a9ee4f4 with an empty build folder ended in SIGNOFF PASS for each, and
+the own checks passed on all five layouts. The spare-cell layout and
+revision 2 had first been signed off on whole runs of their own:
+so_spares_full at 7b939c9 and so_rev2_full at ca5bc55, both SIGNOFF PASS.
 
 The table gives the figures of the layout that the chip takes in each
 grade. Revision 2's sign-off figures come from so_rev2_full and the own
 checks on rev2; the grade's from g1full at 212f8b5 (its record from g1rec)
-and the own checks on grade1.
+and the own checks on grade1. Release13 gave the same figures for both
+layouts, but for the mutants, of which a release counts only those that
+the design's own bench catches (28 of 30 and 19 of 20), and for the
+grade's rtl check, which left 90 of 29,111 points to random cycles, not
+597.
 
 | Target | Required | Grade 1062: revision 2 on spares1 (rev2) | Speed grade 1200: revision 1 (grade1) |
 |---|---|---|---|
@@ -71,7 +77,8 @@ unit and group.
 
 ## Closed and open
 
-The spare-cell layout added 549 spares to revision 1's routed layout
+Release 1.3 (release13) signed off all five configurations together, with
+the release bars, from a clean checkout. The spare-cell layout added 549 spares to revision 1's routed layout
 without moving, resizing or removing a cell, and its flow timing equals
 revision 1's (runs/rev2.rst). Revision 2 was made on it with metal alone:
 16 spares bound within 27 um, 38 nets routed again on M2 to M5 with every
@@ -85,8 +92,6 @@ of revision 1 and 2, at 941 and 833 ps.
 
 Open and thin:
 
-- Release 1.3 is not made: the five configurations have not yet run
-  together with the release bars from a clean checkout.
 - Revision 2's first binding left two ring-node nets over sign-off's slew
   limit; the present one reads 263 and 260 ps of 320 ps in the flow's
   timing on those nets, a margin of some 60 ps.
@@ -96,8 +101,8 @@ Open and thin:
 - The grade's setup margin is +30.7 ps, 3.7% of its period, against 7.0%
   for revision 1.
 - The rtl check proves all but about 595 of 29,111 points in every
-  configuration; those, in the transform's multipliers, rest on 20,000
-  random cycles.
+  configuration (90 in the grade's run in release13); those, in the
+  transform's multipliers, rest on 20,000 random cycles.
 - At a release only the design's own bench counts for mutants: 93.3% and
   95.0% in every configuration, against 85% and 70%. The two survivors are
   the back-branch request's mutants, 19 and 98 in release 1.0's draw and 19
@@ -165,6 +170,40 @@ that copy. The outline is fixed and stands in the limits as a goal:
 | dassie_corr | 215.136 um | 179.280 um | 38,569.6 um2 |
 
 The core equals the die. 12 memories take 13,645.8 um2 of it.
+
+## Release 1.3
+
+| Item | Value |
+|---|---|
+| Commit | a9ee4f4 (later commits add `make layout-sums` and change documents only) |
+| Run | release13: `make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release` in a clean checkout with an empty build folder and an empty HOME, 140 minutes |
+| Verdict, release 1.0 configuration | SIGNOFF PASS with the release bars: 30 passed; frozen, antenna, levels and faults not applicable; record 16 of 16 |
+| Verdict, revision 1 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; record 16 of 16 |
+| Verdict, speed grade 1200 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; record 16 of 16 |
+| Verdict, spares1 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; record 16 of 16; frozen against eco1 and its goals (488 cells added, 61 nets rerouted, none moved, resized or removed) met |
+| Verdict, revision 2 configuration | SIGNOFF PASS with the release bars: 31 passed; antenna, levels and faults not applicable; record 16 of 16; frozen against spares1 (base layers, ports, pins, pin order, outline, V5 to M9) and its goals (38 nets rerouted, no cell added, removed, moved or resized) met |
+| Layout | the views of all five layouts equal the committed ones byte for byte (sign-off's rebuilt check, and a file compare of every view); the earlier builds were no longer on this machine, so their DEFs were not compared; runs/release13_sums.txt gives the sha256 of each layout's final DEF and netlist (`make layout-sums`) |
+| Own checks | pass on all five layouts, run beside the sign-off: power ratios, SLVT, four-state reset, utilization, bump feed points, scan through every chain (the 61 spare flops left out in spares1 and revision 2), memory test and TAP on the netlist, self-tests, and for the grade, spares1 and revision 2 their bump rails against release 1.0's |
+
+| Figure (release13) | Release 1.0 | Revision 1 | Grade 1200 | spares1 | Revision 2 |
+|---|---|---|---|---|---|
+| Setup, worst mode and corner | +65.6 ps | +65.4 ps | +30.7 ps | +65.4 ps | +63.7 ps |
+| Hold, worst mode and corner | +7.3 ps | +7.3 ps | +7.9 ps | +7.3 ps | +7.3 ps |
+| Port registers' clock arrival, worst | 8.3 ps | 8.6 ps | 9.8 ps | 8.6 ps | 8.7 ps |
+| Drop VSS, VDD (estimate) | 1.86%, 1.23% | 1.86%, 1.23% | 1.75%, 1.15% | 1.86%, 1.23% | 1.86%, 1.23% |
+| Power at TT (estimate) | 79.7 mW | 79.8 mW | 91.0 mW | 79.8 mW | 79.8 mW |
+| Coverage, lines and branches | 99.3%, 96.5% | 99.4%, 96.7% | 99.4%, 96.7% | 99.4%, 96.7% | 99.4%, 96.8% |
+| Mutants under the release bars | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| rtl points on random cycles | 598 of 28,964 | 595 of 29,111 | 90 of 29,111 | 595 of 29,111 | 593 of 29,111 |
+
+The chip takes revision 2 on spares1 in grade 1062 and revision 1 (grade1)
+in speed grade 1200. Misses that stand, each within its bar: at a release
+only the design's own bench counts for mutants, so the back-branch
+request's mutants (19 and 98 in release 1.0's draw, 19 and 99 in the
+others) count as survivors, though the back-branch bench catches both in
+every other run; mutant 2 survives every bench, and the enumeration of
+tests/bench/slot_compare.py shows that no reachable state tells it apart;
+and the rtl points above rest on 20,000 random cycles. Power, drop and memory timing are estimates.
 
 ## Release 1.2
 
