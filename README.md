@@ -273,7 +273,7 @@ log is printed whole when the step ends. The bench's sign-off run takes 10
 cores (`BENCH_THREADS`) and the early run 12 (`EARLY_THREADS`), and the
 bench's configuration is `BENCH_CONFIG`, which defaults to revision 1's
 (`signoff/dassie_corr_eco1.toml`). `bash .ci/run` in a clean clone of
-2db8ba8 with an empty HOME took 10.8 minutes on this machine (ci14), and
+1e98347 with an empty HOME took 8 minutes on this machine (ci15), and
 16.3 minutes at 303bc99 beside a whole sign-off run (ci13). It also runs the splice of a metal-only change
 on each fault of a small pair of layouts (`make splice-test`).
 
