@@ -117,3 +117,7 @@ and ended in SIGNOFF PASS for each; its row gives revision 2's figures. Every
 view it wrote equals the committed one byte for byte. The builds of earlier
 releases were no longer on the machine, so its DEFs were compared with none;
 ``make layout-sums`` wrote their sums to runs/release13_sums.txt.
+
+release1, release11, release12 and release13 are recorded together in
+runs/releases.rst, with the verdict and figures of every configuration and
+the misses that each release left standing.

@@ -1,0 +1,224 @@
+Releases
+========
+
+A release is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` in a clean
+checkout with an empty build folder. It builds every layout of the release
+with its views, runs the sign-off command on each configuration with the
+release bars, and runs the own checks of each layout beside it. The runs are
+rows of runs/runs.rst.
+
+========= ======= ================================================ =========
+Release   Commit  Configurations                                   Run
+========= ======= ================================================ =========
+1.0       e72a061 release 1.0                                      release1
+1.1       f22bd17 release 1.0, revision 1                          release11
+1.2       b62c7ce release 1.0, revision 1, speed grade 1200        release12
+1.3       a9ee4f4 release 1.0, revision 1, speed grade 1200,       release13
+                  spares1, revision 2
+========= ======= ================================================ =========
+
+Release 1.0
+-----------
+
+========== ==================================================================
+Item       Value
+========== ==================================================================
+Commit     e72a061 (later commits rebuild the same layout, byte for byte)
+Run        release1: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a
+           clean checkout with an empty build folder, 52 minutes
+Verdict    SIGNOFF PASS, release bars: 30 passed; frozen, antenna, levels and
+           faults not applicable
+Layout     byte for byte the DEF, netlist and synthesis of run14; views equal
+           the committed ones
+Own checks pass on run14: power ratios, SLVT, four-state reset, utilization,
+           bump feed points, scan through every chain, memory test and TAP on
+           the netlist, self-tests
+========== ==================================================================
+
+Misses that stand, each within its bar:
+
+- At a release only the design's own bench counts for mutants, so mutants
+  19 and 98 count as survivors there (28 of 30 and 19 of 20, against 85%
+  and 70%). The back-branch bench catches both in every other run.
+- Mutant 2 survives every bench. The enumeration of
+  ``tests/bench/slot_compare.py`` shows that no reachable state tells it
+  apart.
+- 598 of 28,964 compare points of the rtl check, in the transform's
+  multipliers, rest on 20,000 random cycles and are not proved.
+- Power, drop and memory timing rest on the memories' typical-only views and
+  are estimates.
+
+The RTL was frozen at 800ff6c and changed once before release 1.0, at
+5a90b88, where the power breakdown by unit (runs/power_breakdown.rst) called
+for clock gates on six register groups.
+
+Release 1.1
+-----------
+
+======================================= ============================================
+Item                                    Value
+======================================= ============================================
+Commit                                  f22bd17 (later commits change documents
+                                        only)
+Run                                     release11: ``make signoff THREADS=8
+                                        SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+                                        in a clean checkout with an empty build
+                                        folder, 89 minutes
+Verdict, release 1.0 configuration      SIGNOFF PASS with the release bars: 30
+                                        passed; frozen, antenna, levels and faults
+                                        not applicable; figures within 2% of the
+                                        record
+Verdict, revision 1 configuration       SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; figures within 2% of the record
+Layout                                  release 1.0 byte for byte the DEF and
+                                        netlist of run14; revision 1 byte for byte
+                                        the DEF of eco1; views equal the committed
+                                        ones
+Own checks                              pass on both layouts, run beside the
+                                        sign-off: power ratios, SLVT, four-state
+                                        reset, utilization, bump feed points, scan
+                                        through every chain, memory test and TAP on
+                                        the netlist, self-tests
+======================================= ============================================
+
+The chip took revision 1. The misses that stand, each within its bar, are
+those of release 1.0, with 595 of 29,111 rtl points on random cycles in
+revision 1.
+
+Release 1.2
+-----------
+
+======================================= ============================================
+Item                                    Value
+======================================= ============================================
+Commit                                  b62c7ce (later commits change documents
+                                        only)
+Run                                     release12: ``make signoff THREADS=8
+                                        SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+                                        in a clean checkout with an empty build
+                                        folder, 132 minutes
+Verdict, release 1.0 configuration      SIGNOFF PASS with the release bars: 30
+                                        passed; frozen, antenna, levels and faults
+                                        not applicable; figures within 2% of the
+                                        record
+Verdict, revision 1 configuration       SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; figures within 2% of the record
+Verdict, speed grade 1200 configuration SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; figures within 2% of the record
+Layout                                  release 1.0 byte for byte the DEF and
+                                        netlist of run14, revision 1 byte for byte
+                                        the DEF of eco1, speed grade 1200 byte for
+                                        byte the DEF of grade1; views equal the
+                                        committed ones
+Own checks                              pass on all three layouts, run beside the
+                                        sign-off: power ratios, SLVT, four-state
+                                        reset, utilization, bump feed points, scan
+                                        through every chain, memory test and TAP on
+                                        the netlist, self-tests, and for the grade
+                                        its bump rails against release 1.0's
+======================================= ============================================
+
+The chip took revision 1, in grade 1062 or in speed grade 1200. The misses
+that stand, each within its bar, are those of release 1.0. At a release only
+the design's own bench counts for mutants, so mutants 19 and 99 survive in
+both grades' configurations (28 of 30 and 19 of 20), and 595 (revision 1)
+and 597 (grade 1200) of 29,111 rtl points rest on random cycles.
+
+Release 1.3
+-----------
+
+======================================= ============================================
+Item                                    Value
+======================================= ============================================
+Commit                                  a9ee4f4 (later commits add ``make
+                                        layout-sums`` and change documents only)
+Run                                     release13: ``make signoff THREADS=8
+                                        SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+                                        in a clean checkout with an empty build
+                                        folder and an empty HOME, 140 minutes
+Verdict, release 1.0 configuration      SIGNOFF PASS with the release bars: 30
+                                        passed; frozen, antenna, levels and faults
+                                        not applicable; record 16 of 16
+Verdict, revision 1 configuration       SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; record 16 of 16
+Verdict, speed grade 1200 configuration SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; record 16 of 16
+Verdict, spares1 configuration          SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; record 16 of 16; frozen against
+                                        eco1 and its goals (488 cells added, 61 nets
+                                        rerouted, none moved, resized or removed)
+                                        met
+Verdict, revision 2 configuration       SIGNOFF PASS with the release bars: 31
+                                        passed; antenna, levels and faults not
+                                        applicable; record 16 of 16; frozen against
+                                        spares1 (base layers, ports, pins, pin
+                                        order, outline, V5 to M9) and its goals (38
+                                        nets rerouted, no cell added, removed, moved
+                                        or resized) met
+Layout                                  the views of all five layouts equal the
+                                        committed ones byte for byte (sign-off's
+                                        rebuilt check, and a file compare of every
+                                        view); the earlier builds were no longer on
+                                        this machine, so their DEFs were not
+                                        compared; runs/release13_sums.txt gives the
+                                        sha256 of each layout's final DEF and
+                                        netlist (``make layout-sums``)
+Own checks                              pass on all five layouts, run beside the
+                                        sign-off: power ratios, SLVT, four-state
+                                        reset, utilization, bump feed points, scan
+                                        through every chain (the 61 spare flops left
+                                        out in spares1 and revision 2), memory test
+                                        and TAP on the netlist, self-tests, and for
+                                        the grade, spares1 and revision 2 their bump
+                                        rails against release 1.0's
+======================================= ============================================
+
+The figures of each configuration in release13:
+
+==================================== ============= ============= ============= ============= =============
+Figure (release13)                   Release 1.0   Revision 1    Grade 1200    spares1       Revision 2
+==================================== ============= ============= ============= ============= =============
+Setup, worst mode and corner         +65.6 ps      +65.4 ps      +30.7 ps      +65.4 ps      +63.7 ps
+Hold, worst mode and corner          +7.3 ps       +7.3 ps       +7.9 ps       +7.3 ps       +7.3 ps
+Port registers' clock arrival, worst 8.3 ps        8.6 ps        9.8 ps        8.6 ps        8.7 ps
+Drop VSS, VDD (estimate)             1.86%, 1.23%  1.86%, 1.23%  1.75%, 1.15%  1.86%, 1.23%  1.86%, 1.23%
+Power at TT (estimate)               79.7 mW       79.8 mW       91.0 mW       79.8 mW       79.8 mW
+Coverage, lines and branches         99.3%, 96.5%  99.4%, 96.7%  99.4%, 96.7%  99.4%, 96.7%  99.4%, 96.8%
+Mutants under the release bars       28 of 30,     28 of 30,     28 of 30,     28 of 30,     28 of 30,
+                                     19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
+rtl points on random cycles          598 of 28,964 595 of 29,111 90 of 29,111  595 of 29,111 593 of 29,111
+==================================== ============= ============= ============= ============= =============
+
+The chip takes revision 2 on spares1 in grade 1062 and revision 1 (grade1)
+in speed grade 1200. The spare-cell layout and revision 2 had first been
+signed off on whole runs of their own, so_spares_full at 7b939c9 and
+so_rev2_full at ca5bc55, both SIGNOFF PASS. For revision 2 and the grade,
+release13 gave the same figures as so_rev2_full and g1full, but for the
+mutants, of which a release counts only those that the design's own bench
+catches (28 of 30 and 19 of 20), and for the grade's rtl check, which left
+90 of 29,111 points to random cycles, not 597.
+
+Misses that stand, each within its bar:
+
+- At a release only the design's own bench counts for mutants, so the
+  back-branch request's mutants (19 and 98 in release 1.0's draw, 19 and 99
+  in the others) count as survivors, though the back-branch bench catches
+  both in every other run.
+- Mutant 2 survives every bench, and the enumeration of
+  ``tests/bench/slot_compare.py`` shows that no reachable state tells it
+  apart.
+- The rtl points in the table rest on 20,000 random cycles.
+- Power, drop and memory timing are estimates.
+
+CI times
+--------
+
+``bash .ci/run`` in a clean clone of 1e98347 with an empty HOME took 8
+minutes on this machine (ci15), and 16.3 minutes at 303bc99 beside a whole
+sign-off run (ci13).
