@@ -62,12 +62,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # runs on RTL only, beside the design's own bench
 [[extra_bench]]
 top = "tb_back_branch"
-files = ["build/eco1/src/tb/models/sram_fault_pkg.sv", "build/eco1/src/tb/tb_dassie_pkg.sv", "build/eco1/src/tb/tb_branch_probe.sv",
-         "build/eco1/src/tb/tb_sample_source.sv", "build/eco1/src/tb/tb_out_check.sv", "build/eco1/src/tb/tb_ring_host.sv",
-         "build/eco1/src/tb/tb_tap_host.sv", "build/eco1/src/tb/tb_dassie_corr.sv", "build/eco1/src/tb/tb_back_branch.sv"]
-plusargs = ["+test=workload +cases=build/eco1/src/tests/cases", "+test=idle +cases=build/eco1/src/tests/cases",
-            "+test=partial +cases=build/eco1/src/tests/cases", "+test=resets +cases=build/eco1/src/tests/cases",
-            "+test=align +cases=build/eco1/src/tests/cases", "+test=flags +cases=build/eco1/src/tests/cases"]
+files = ["$start/src/tb/models/sram_fault_pkg.sv", "$start/src/tb/tb_dassie_pkg.sv", "$start/src/tb/tb_branch_probe.sv",
+         "$start/src/tb/tb_sample_source.sv", "$start/src/tb/tb_out_check.sv", "$start/src/tb/tb_ring_host.sv",
+         "$start/src/tb/tb_tap_host.sv", "$start/src/tb/tb_dassie_corr.sv", "$start/src/tb/tb_back_branch.sv"]
+plusargs = ["+test=workload +cases=$start/src/tests/cases", "+test=idle +cases=$start/src/tests/cases",
+            "+test=partial +cases=$start/src/tests/cases", "+test=resets +cases=$start/src/tests/cases",
+            "+test=align +cases=$start/src/tests/cases", "+test=flags +cases=$start/src/tests/cases"]
 timescale = "1ps/1ps"
 
 # corners of the ring node, the rotator and the input stage on revision 1's logic: core edges placed
