@@ -2,7 +2,9 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/stage.tcl
 
-read_db $build/3_place.odb
+# the placement, or a later copy of it such as the one with spares (3_spares)
+set placed [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "3_place"}]
+read_db $build/$placed.odb
 source flow/corners.tcl
 source flow/rc.tcl
 read_sdc $sdc_dir/func.sdc
