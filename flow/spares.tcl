@@ -33,7 +33,7 @@ set columns [expr {int(ceil($core_width / ($pitch_limit * $dbu)))}]
 set rows [expr {int(ceil($core_height / ($pitch_limit * $dbu)))}]
 set step_x [expr {$core_width / $columns}]
 set step_y [expr {$core_height / $rows}]
-puts "spares: grid of $columns by $rows, pitch [format %.2f [expr {$step_x / $dbu}]] by [format %.2f [expr {$step_y / $dbu}]] um"
+puts "spares: grid of $columns by $rows, pitch [format %.2f [expr {double($step_x) / $dbu}]] by [format %.2f [expr {double($step_y) / $dbu}]] um"
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -305,7 +305,7 @@ foreach net [dict values $tie_nets] {
 close $listing
 
 set summary [open $build/spares_summary.txt w]
-puts $summary "grid: $columns by $rows, pitch [format %.2f [expr {$step_x / $dbu}]] by [format %.2f [expr {$step_y / $dbu}]] um"
+puts $summary "grid: $columns by $rows, pitch [format %.2f [expr {double($step_x) / $dbu}]] by [format %.2f [expr {double($step_y) / $dbu}]] um"
 puts $summary "groups: [llength $targets]"
 puts $summary "spare cells: [llength $spares]"
 puts $summary "tie nets: [dict size $tie_nets]"

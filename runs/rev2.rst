@@ -11,7 +11,7 @@ Spare cells (spares1)
 ---------------------
 
 ``flow/spares.tcl`` took 504 fill cells out, put 549 spares into 61 groups on
-a grid of 9 by 8 points (23.0 by 22.0 um), and the finish filled what they
+a grid of 9 by 8 points (23.9 by 22.4 um), and the finish filled what they
 left open with 1,047 smaller fill cells. No cell of eco1 moved, changed size
 or was removed. Points over a memory went 2 um beyond its nearest edge that
 faces standard cells. The first layout placed each group with the detailed
