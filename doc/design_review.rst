@@ -807,3 +807,62 @@ specification and the text of the change, and worked cases through it.
      - low
      - The interface gives chains of 1,131 or 1,132 flops.
      - the own scan check's lengths
+
+Review of revision 3
+--------------------
+
+Before the RTL was patched, one reviewer had only the requirements, the
+specification and the plan of the changes, and worked wake-up after idle, a
+flag change in mid-window, a core reset in mid-window with the gates closed,
+scan shift and capture, memory test and the drain of a window's last live
+path through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan priced each removed cycle at the unit's mean power per open
+       cycle, data included. Priced at clock power alone, the four gates save
+       about 0.25 mW at partial load, which leaves about 46.0% against the
+       target of 45.0%.
+     - high
+     - Revision 2's own breakdown settles the price: at partial load the
+       filter, transform and rotator draw 55.3%, 56.0% and 55.5% of their
+       full-load power above idle, while the branch is open in 56.3% of
+       cycles and 50% are live, so an open cycle without valid data costs
+       84% to 95% of a live one. Flop clock power dominates, and invalid data
+       keeps toggling through the transform's delay lines and into the
+       rotator's multipliers. The estimate stands at about 0.6 mW, with
+       little margin, and a second attempt is planned if the measured figure
+       misses.
+     - the own power check and the breakdown on revision 3's final netlist
+       (runs/rev3.rst)
+   * - 2
+     - The plan's own estimate adds about 0.02 mW at full load, against a
+       target of no rise, and the new synthesis and layout move the figure
+       by more than that. Paths between the four units now cross separate
+       subtrees below the root.
+     - medium
+     - The four gates stand in the root cluster, as the release's three do,
+       so each subtree starts beside the root and the tree is balanced as
+       one clock. Full-load power is measured against revision 2's result,
+       and the flow may recover power on paths with slack, with the run
+       record giving the reason. A parent front gate over the four was
+       weighed and not taken, because it keeps the front tree open over the
+       union of the spans.
+     - the own power check's full-load comparison, sign-off's power_mw goal
+       and hold at FF in every mode
+   * - 3
+     - With the wide types in alternate columns of a 25 um grid, a register
+       midway between two such columns is 28 um from the nearest of them.
+     - low
+     - The wide types stand in a checkerboard and then in the group nearest
+       any register still over 25 um away. The stage fails if any type is
+       farther than 25 um from a register.
+     - ``scripts/spare_reach.py --type-limit 25`` in the spare stage

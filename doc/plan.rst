@@ -747,7 +747,7 @@ the spares' tie nets are routed. The function is revision 1's. Speed grade
 Item                           Rule
 ============================== ==============================================
 Grid                           at most 25 um pitch over the core, 9 by 8
-                               points at 23.0 by 22.0 um, so that every
+                               points at 23.9 by 22.4 um, so that every
                                register lies within about 18 um of a group
 Points over a memory           moved 2 um beyond the nearest edge that faces
                                standard cells, and dropped within half a
@@ -862,3 +862,141 @@ The change adds no flop, so the chains are those of the spare-cell layout.
 Sign-off holds the base layers, ports, pins, pin order and outline of the
 spare-cell layout, and every layer from V5 up. Equivalence is proved
 against the synthesis of the patched RTL.
+
+Revision 3
+----------
+
+Revision 3 is the next full mask set of grade 1062. Its function is revision
+2's, cycle for cycle at every port, and its IDCODE is 0x3DA55001. It takes
+standard-cell power at partial load from 46.9% of full load in revision 2 to
+at most 45.0%, with 44.0% as the aim, and may draw no more than revision 2 at
+idle or at full load (section Power targets). The patches of ``rev3/`` are
+applied after revision 2's, and the patched RTL is synthesized at 941 ps and
+laid out anew in release 1.0's outline, pins, pin order and bump rails, with
+release 1.0's floorplan, grid and flow settings. Speed grade 1200 stays
+revision 1.
+
+Front branches
+~~~~~~~~~~~~~~
+
+Revision 2's front gate is open from the first filter read of a window until
+``FRONT_DRAIN`` (64) cycles after the last, over all four front units. The
+filter's last output leaves 8 cycles after its last read, the transform's 48
+and the rotator's 56, and the transform and the rotator have nothing to do for
+as long at the start of a window. Revision 3 gives each front unit a gate of
+its own beside the clock root, open over that unit's own busy span:
+
+================ =============== ==============================================
+Gate             Branch          Carries
+================ =============== ==============================================
+u_filter_gate    clk_filter      the filter's arithmetic (the registers that
+                                 revision 2 clocks from the front branch)
+u_transform_gate clk_transform   ``fft32``
+u_rotator_gate   clk_rotator     the rotator's datapath and clip count, and its
+                                 input registers (below)
+u_transpose_gate clk_transpose   the transpose stage above its 24 entry gates,
+                                 and the corner turn's path state (below)
+================ =============== ==============================================
+
+The gates stand in the root cluster with the back and BIST gates, and each
+enable is a flop beside its gate that samples the unit's request or the core
+reset, as the release's are. A unit requests its branch from three terms: its
+input valid one cycle early (``in_next``, a register of the unit upstream),
+its input valid, and a drain counter on its own branch, loaded whenever the
+input valid is high and counted down to 0. The counter stands still while
+the branch is closed, so it draws nothing at idle.
+
+========= ================================ ================ ===== ==============
+Unit      One cycle early                  Input valid      Drain Edges taken
+========= ================================ ================ ===== ==============
+filter    ``slot_live``                    ``read_valid``   6     R0+1 to R1+8
+transform the filter's ``valid_delay[6]``  filter output    39    R0+8 to R1+48
+rotator   the transform's ``delay5_valid`` transform output 7     R0+48 to R1+56
+transpose the rotator's ``valid_delay[6]`` rotator output   none  R0+56 to R1+56
+========= ================================ ================ ===== ==============
+
+R0 and R1 are the first and last cycles of a run of live reads
+(``slot_live``). Each branch takes its first edge in the cycle that loads the
+unit's first input and its last where the unit's last valid marker falls
+back to 0, so a closed branch holds nothing valid. Live runs are whole pairs
+of slots, at least 64 cycles long, and the runs of back-to-back windows with
+no flags merge. At partial load the four branches are open for 519, 552, 520
+and 512 cycles of each 1,024, against 576 for revision 2's front branch.
+
+Registers off the always-on branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotator's input registers (``valid0``, ``sop0``, ``position0``,
+``next_position``, ``path0``, ``tag_hold`` and ``fetched``, 43 flops) and
+the corner turn's path state (``position`` and the ``path_*`` registers, 17
+flops) load only with their unit's input valid, yet revision 2 clocks them
+on the always-on branch. They move onto clk_rotator and clk_transpose. The
+weight memory's port and the store's write request stay on the always-on
+branch and read these registers only in cycles with the input valid, and
+``fetch`` is 0 while the rotator's branch is closed, so ring transfers take
+the weight port as before.
+
+Closed branches
+~~~~~~~~~~~~~~~
+
+Every register of a new branch satisfies one of two rules, and an assertion
+in ``dassie_corr`` checks both at every core edge outside reset and test mode:
+
+* the valid markers of the filter, transform and rotator pipelines, the
+  rotator's input registers and the corner turn's path state hold what they
+  would load, because the unit's input valid and every marker are 0 whenever
+  its enable is;
+* the pipeline data registers are not read before they are loaded again,
+  because a value reaches a register of the next unit only with a valid
+  marker. The transform's free-running position counters stand still while
+  closed, and every path start sets its stage's position to 0.
+
+Every new enable is forced open while the core is in reset, so that the
+drains, the valid markers and the clip count are cleared, and each gate's
+test enable is test_mode, so that scan shift and capture clock every flop.
+No new gate stands over a memory or its wrapper, so the memory test (test
+mode 0) runs as before. The input stage still writes the samples of flagged
+paths, the filter history of an antenna that is cleared again, and CLIPPED
+counts their clipped samples.
+
+The enables meet the release's budget for root gates: 941 - 28 - 45 - 26 -
+90 less the insertion delay at the gate, about 420 ps with a 330 ps
+insertion.
+
+Power targets
+~~~~~~~~~~~~~
+
+================================== ===========================================
+Figure, own power check at TT      Target
+================================== ===========================================
+partial-load cell power            at most 45.0% of full load; 44.0% reported
+                                   as the aim
+idle cell power                    at most revision 2's, 1.9299 mW
+full-load cell power               at most revision 2's, 31.4729 mW
+full-load power, sign-off's model  at most 79.8 mW (a goal of the sign-off
+                                   configuration)
+================================== ===========================================
+
+Revision 2's figures are those of ``make power-breakdown`` on its final
+netlist, and the check compares the revision's results with revision 2's
+result files, unrounded. The specification's budgets (15% and 50%) stay the
+limits.
+
+Spares placed by the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 carries its spare cells from placement. ``flow/place_spares.tcl``
+runs after placement and scan stitching, before the clock tree, and places
+the groups as fixed cells into the free sites nearest the points of a 9 by 8
+grid (23.9 by 22.4 um). Points over a memory move beyond its nearest edge
+that faces standard cells, as in the spare-cell layout. Every group holds the
+flop (SDFHx1), INVx1, NAND2x1, NOR2x1 and the two tie cells. The other nine
+types (AOI21x1, XOR2x1, BUFx2, OAI21x1, XNOR2x1, BUFx4, AO22x1, HB1xp67,
+INVx3) stand in the groups where row plus column is even, and then in the
+group nearest any register that is still more than 25 um from one of them.
+Every input of a spare is tied to its group's tie-low cell, so the spare
+flops are outside the clock tree and the chains. The stage marks the spares
+and their tie nets dont_touch, so that the repair never resizes or removes
+them, and a later metal-only change must lift that mark before rewiring one.
+It writes the spare list that the own scan check reads, and fails if a
+register lies more than 25 um from a spare of any type.

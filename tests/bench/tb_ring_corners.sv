@@ -549,8 +549,8 @@ module tb_ring_corners;
     if (!$value$plusargs("revision=%d", revision)) begin
       revision = 1;
     end
-    if (revision < 1 || revision > 2) begin
-      fail($sformatf("run %s knows revisions 1 and 2, not %0d", test_name, revision));
+    if (revision < 1 || revision > 3) begin
+      fail($sformatf("run %s knows revisions 1 to 3, not %0d", test_name, revision));
       $finish;
     end
 
