@@ -151,9 +151,28 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/final_timing.txt
 gds: $(BUILD)/6_final.gds
 
+# Spare groups as fixed cells between placement and the clock tree, for a layout that carries them from
+# its placement (revision 3): with PLACED_SPARES = 1 the tree reads 3_spares, and the constraint checks
+# of the tree and the finish accept the spare flops' tied clocks. The placement itself runs without the
+# list, which names flops that it does not have yet.
+PLACED_SPARES ?= 0
+SPARE_LIST = $(BUILD)/spare_cells.txt
+PLACED_STAGE = $(if $(filter 1,$(PLACED_SPARES)),3_spares,3_place)
+SPARES_PLACED = $(if $(filter 1,$(PLACED_SPARES)),FLOW_PLACED=3_spares FLOW_SPARES=$(SPARE_LIST))
+
+.PHONY: place-spares
+place-spares: $(BUILD)/3_spares.odb
+
+$(BUILD)/3_spares.odb: $(BUILD)/3_place.odb flow/place_spares.tcl flow/setup.tcl flow/checks.tcl scripts/spare_reach.py
+	$(call layout_step,flow/place_spares.tcl,place_spares)
+	cat $(BUILD)/spares_summary.txt
+	python3 scripts/spare_reach.py $(BUILD)/3_spares.def $(SPARE_LIST) --type-limit 25 > $(BUILD)/spare_reach.txt || \
+	  { cat $(BUILD)/spare_reach.txt; exit 1; }
+	cat $(BUILD)/spare_reach.txt
+
 # func first, then each other mode on the result of the one before
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/mode_repair.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
-	$(call layout_step,flow/cts.tcl,cts)
+$(BUILD)/4_cts.odb: $(BUILD)/$(PLACED_STAGE).odb flow/cts.tcl flow/mode_repair.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
+	$(SPARES_PLACED) $(call layout_step,flow/cts.tcl,cts)
 	FLOW_STAGE=cts FLOW_MODE=mbist FLOW_IN=4_1_cts FLOW_OUT=4_2_cts $(call layout_step,flow/mode_repair.tcl,cts_mbist)
 	FLOW_STAGE=cts FLOW_MODE=capture FLOW_IN=4_2_cts FLOW_OUT=4_3_cts $(call layout_step,flow/mode_repair.tcl,cts_capture)
 	FLOW_STAGE=cts FLOW_MODE=shift FLOW_IN=4_3_cts FLOW_OUT=4_cts $(call layout_step,flow/mode_repair.tcl,cts_shift)
@@ -177,7 +196,7 @@ endif
 # fill, checks, the final DEF and parasitics, then the timing of every mode, whose summary comes last
 $(BUILD)/final_timing.txt: $(BUILD)/5_2_route.odb flow/finish.tcl flow/final_timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 	rm -f $@
-	$(call layout_step,flow/finish.tcl,finish)
+	$(if $(filter 1,$(PLACED_SPARES)),FLOW_SPARES=$(SPARE_LIST)) $(call layout_step,flow/finish.tcl,finish)
 	cat $(BUILD)/finish_summary.txt
 	for mode in $(MODES); do \
 	  FLOW_MODE=$$mode $(call layout_step,flow/final_timing.tcl,final_$$mode) || exit 1; \
@@ -290,8 +309,8 @@ power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(BUILD)/3_place.def $(SIGNOFF_CONFIG)
 
 # from a clean checkout to the GDS of the release, of revision 1, of speed grade 1200, of the spare-cell
-# layout and of revision 2, then for each its sign-off configuration and the project's own checks; only
-# SIGNOFF PASS of all five and passing own checks pass. SIGNOFF_FLAGS=--release adds the release bars.
+# layout and of revisions 2 and 3, then for each its sign-off configuration and the project's own checks;
+# only SIGNOFF PASS of all six and passing own checks pass. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
@@ -304,18 +323,19 @@ sign_off_grade = signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D re
 	| tee $(GRADE_BUILD)/signoff.out
 sign_off_spares = signoff run $(SIGNOFF_SPARES_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SPARES_BUILD)/signoff.out
 sign_off_rev2 = signoff run $(SIGNOFF_REV2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV2_BUILD)/signoff.out
+sign_off_rev3 = signoff run $(SIGNOFF_REV3_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV3_BUILD)/signoff.out
 own_passed = tail -n 40 $(1)/own_signoff.out; [ "`cat $(1)/own_signoff.status`" = 0 ] || { echo "own checks on $(1) failed"; false; }
 # one layout's own checks into its folder, with their status
 own_into = $(MAKE) --no-print-directory $(1) > $(2)/own_signoff.out 2>&1; echo $$? > $(2)/own_signoff.status
 
-.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-spares signoff-rev2 own-signoff
-# the own checks of the five layouts run one after another beside the sign-off runs, which take turns
+.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-spares signoff-rev2 signoff-rev3 own-signoff
+# the own checks of the six layouts run one after another beside the sign-off runs, which take turns
 # for memory
-signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views rev2-views
+signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views rev2-views rev3-views
 	status=0; \
 	{ $(call own_into,own-signoff,$(BUILD)); $(call own_into,eco-own,$(ECO_BUILD)); \
 	  $(call own_into,grade-own,$(GRADE_BUILD)); $(call own_into,spares-own,$(SPARES_BUILD)); \
-	  $(call own_into,rev2-own,$(REV2_BUILD)); } & \
+	  $(call own_into,rev2-own,$(REV2_BUILD)); $(call own_into,rev3-own,$(REV3_BUILD)); } & \
 	own=$$!; \
 	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
@@ -327,12 +347,15 @@ signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views
 	$(call signoff_passed,$(SPARES_BUILD)/signoff.out) || status=1; \
 	$(sign_off_rev2); \
 	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
+	$(sign_off_rev3); \
+	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
 	wait $$own; \
 	$(call own_passed,$(BUILD)) || status=1; \
 	$(call own_passed,$(ECO_BUILD)) || status=1; \
 	$(call own_passed,$(GRADE_BUILD)) || status=1; \
 	$(call own_passed,$(SPARES_BUILD)) || status=1; \
 	$(call own_passed,$(REV2_BUILD)) || status=1; \
+	$(call own_passed,$(REV3_BUILD)) || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD)/6_final.gds views
@@ -368,6 +391,13 @@ signoff-rev2: rev2-views
 	$(sign_off_rev2); \
 	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory rev2-own || status=1; \
+	exit $$status
+
+signoff-rev3: rev3-views
+	status=0; \
+	$(sign_off_rev3); \
+	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory rev3-own || status=1; \
 	exit $$status
 
 # every own check of one layout, each run even when one before it failed
@@ -450,6 +480,24 @@ own-power:
 	python3 scripts/power_ratio.py --full $(OWN_BUILD)/power/workload.power --idle $(OWN_BUILD)/power/idle.power \
 		--partial $(OWN_BUILD)/power/partial.power
 
+# A revision's own power targets: the partial share, and full-load and idle power at most those of
+# POWER_REFERENCE's results, compared unrounded. The comparison is then seen failing against the run's
+# own partial result taken as the reference of full load.
+POWER_REFERENCE ?=
+PARTIAL_TARGET_PCT ?= 50
+PARTIAL_AIM_PCT ?=
+power_targets = python3 scripts/power_ratio.py --full $(OWN_BUILD)/power/workload.power --idle $(OWN_BUILD)/power/idle.power \
+	--partial $(OWN_BUILD)/power/partial.power --partial-max-pct $(PARTIAL_TARGET_PCT) \
+	$(if $(PARTIAL_AIM_PCT),--partial-aim-pct $(PARTIAL_AIM_PCT))
+
+.PHONY: power-targets
+power-targets:
+	test -n "$(POWER_REFERENCE)" || { echo "power-targets: no POWER_REFERENCE"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 $(foreach run,$(POWER_RUNS),$(OWN_BUILD)/power/$(run).power)
+	$(power_targets) --reference-full $(POWER_REFERENCE)/workload.power --reference-idle $(POWER_REFERENCE)/idle.power
+	$(call expect_failure,$(power_targets) --reference-full $(OWN_BUILD)/power/partial.power,\
+		$(OWN_BUILD)/power_targets_test.log,FAIL: full)
+
 # standard-cell power of the three runs by unit, clock branch and group, for the run record
 $(OWN_BUILD)/power/%.instances: $(OWN_BUILD)/power/%.saif $(OWN_DEF) scripts/power_units.tcl
 	env POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_SCOPE=tb_power/bench/dut POWER_ACTIVITY=$< \
@@ -465,8 +513,10 @@ own-slvt:
 	python3 scripts/slvt_share.py $(OWN_NETLIST)
 
 # control registers and outputs known after reset, in four states
-$(OWN_BUILD)/reset_probes.sv: $(OWN_BUILD)/cells.sv tests/netlist/control_registers.txt scripts/reset_probes.py
-	python3 scripts/reset_probes.py $(OWN_NETLIST) tests/netlist/control_registers.txt \
+CONTROL_REGISTERS ?= tests/netlist/control_registers.txt
+
+$(OWN_BUILD)/reset_probes.sv: $(OWN_BUILD)/cells.sv $(CONTROL_REGISTERS) scripts/reset_probes.py
+	python3 scripts/reset_probes.py $(OWN_NETLIST) $(CONTROL_REGISTERS) \
 		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --output $@
 
 $(OWN_BUILD)/reset.f: $(OWN_BUILD)/reset_probes.sv $(BENCH_SOURCES) tests/netlist/tb_reset_x.sv scripts/netlist_files.py
@@ -532,7 +582,7 @@ self-tests: $(OWN_BUILD)/cells.sv $(OWN_BUILD)/scan/chains.txt $(OWN_BUILD)/benc
 		--extra tests/netlist/tb_scan.sv
 	$(call expect_failure,$(call OWN_SIM,$(SELF_TEST)/scan.f,tb_scan) +chains=$(OWN_BUILD)/scan/chains,\
 		$(SELF_TEST)/scan.log,bits wrong after)
-	python3 scripts/reset_probes.py $(SELF_TEST)/reset_open.v tests/netlist/control_registers.txt \
+	python3 scripts/reset_probes.py $(SELF_TEST)/reset_open.v $(CONTROL_REGISTERS) \
 		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --output $(SELF_TEST)/reset_probes.sv
 	$(call netlist_files,$(SELF_TEST)/reset_open.v,$(SELF_TEST)/reset.f) \
 		--bench tb_sample_source.sv tb_ring_host.sv tb_tap_host.sv --extra $(SELF_TEST)/reset_probes.sv tests/netlist/tb_reset_x.sv
@@ -591,6 +641,25 @@ $(REV2_SRC)/applied: $(ECO_SRC)/applied $(REV2_PATCHES)
 	rm $(REV2_SRC)/applied
 	for patch in $(REV2_PATCHES); do patch -s -d $(REV2_SRC) -p1 < $$patch || exit 1; done
 	python3 $(REV2_SRC)/tests/cases/gen_cases.py
+	touch $@
+
+# revision 3: revision 2's patched sources with the patches of rev3/ applied after those of rev2/, and the
+# bench cases of the model so patched; rev3/design.json names the copy
+REV3_BUILD = build/rev3
+REV3_SRC = $(REV3_BUILD)/src
+REV3_PATCHES = $(sort $(wildcard rev3/*.patch))
+
+.PHONY: rev3-sources
+rev3-sources: $(REV3_SRC)/applied
+
+$(REV3_SRC)/applied: $(REV2_SRC)/applied $(REV3_PATCHES)
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_BUILD)
+	cp -r $(REV2_SRC) $(REV3_SRC)
+	rm $(REV3_SRC)/applied
+	for patch in $(REV3_PATCHES); do patch -s -d $(REV3_SRC) -p1 < $$patch || exit 1; done
+	python3 $(REV3_SRC)/tests/model/test_registers.py
+	python3 $(REV3_SRC)/tests/cases/gen_cases.py
 	touch $@
 
 # revision 1 on the release's routed layout: the patched RTL synthesized, the cones of its new and changed
@@ -807,13 +876,60 @@ grade-picture: grade
 	$(MAKE) --no-print-directory unit-picture PICTURE_DEF=$(GRADE_BUILD)/6_final.def PICTURE=runs/grade1200.png
 endif
 
-# checksums of the five layouts' final DEF and netlist, as a release's record; it builds nothing and
+# revision 3: the patched RTL of rev3/ synthesized at 941 ps and laid out anew by the release's flow in
+# release 1.0's outline, pins and bump rails, with the spare groups placed after placement; its power
+# targets are held against revision 2's figures of the same check
+SIGNOFF_REV3_CONFIG = signoff/dassie_corr_rev3.toml
+REV2_POWER = build/own/rev2/power
+REV3_MAKE = $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) DESIGN=rev3/design.json PLACED_SPARES=1 \
+	SIGNOFF_CONFIG=$(SIGNOFF_REV3_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
+	OWN_PLUSARGS=+cases=$(REV3_SRC)/tests/cases OWN_SPARES=$(REV3_BUILD)/spare_cells.txt \
+	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="53 56" \
+	POWER_REFERENCE=$(REV2_POWER) PARTIAL_TARGET_PCT=45.0 PARTIAL_AIM_PCT=44.0
+
+ifeq ($(filter $(BUILD),$(REV3_BUILD) $(REV2_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GRADE_BUILD)),)
+.PHONY: rev3 rev3-place rev3-ci-flow rev3-views rev3-own rev3-views-commit rev3-chain-tails rev3-picture \
+	rev3-breakdown
+rev3: rev3-sources
+	$(REV3_MAKE) $(REV3_BUILD)/6_final.gds
+
+# placement with the spares, and the worst slack of each unit
+rev3-place: rev3-sources
+	$(REV3_MAKE) $(REV3_BUILD)/3_spares.odb unit-slack
+
+rev3-ci-flow: rev3-sources
+	$(REV3_MAKE) synth floorplan place place-spares equivalence constraints check-floorplan
+
+rev3-views: rev3
+	$(REV3_MAKE) views
+
+# revision 2's power results are the reference of revision 3's targets
+rev3-own: rev3 rev2
+	$(REV2_MAKE) $(REV2_POWER)/workload.power $(REV2_POWER)/idle.power
+	$(REV3_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails power-targets" RAILS_REFERENCE=$(BUILD)
+
+rev3-breakdown: rev3
+	$(REV3_MAKE) power-breakdown
+
+rev3-views-commit: rev3-views
+	mkdir -p views/rev3
+	cp $(REV3_BUILD)/views/* views/rev3/
+
+rev3-chain-tails: rev3
+	python3 scripts/chain_tails.py $(REV3_BUILD)/scan_chains.txt $(SIGNOFF_REV3_CONFIG)
+
+rev3-picture: rev3
+	python3 scripts/unit_picture.py $(REV3_BUILD)/6_final.def runs/rev3.png --lef $(GDS_LEFS) \
+		--spares $(REV3_BUILD)/spare_cells.txt
+endif
+
+# checksums of the six layouts' final DEF and netlist, as a release's record; it builds nothing and
 # fails if a file is missing. The GDS carries the time it was written, so its sum changes with each build.
 LAYOUT_SUMS ?= build/layout_sums.txt
 .PHONY: layout-sums
 layout-sums:
 	{ echo "# generated by make layout-sums: sha256 of each layout's final DEF and netlist"; \
-	  for b in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(REV2_BUILD); do \
+	  for b in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(REV2_BUILD) $(REV3_BUILD); do \
 	    for f in 6_final.def 6_final.v; do \
 	      test -s $$b/$$f || { echo "layout-sums: $$b/$$f missing" >&2; exit 1; }; \
 	      sha256sum $$b/$$f || exit 1; \

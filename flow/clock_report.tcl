@@ -70,7 +70,8 @@ proc trace_branch {pin} {
 }
 
 proc branch_name {root gates} {
-  foreach {pattern branch} {*u_front_gate* front *u_back_gate* back *u_bist_gate* bist} {
+  foreach {pattern branch} {*u_front_gate* front *u_filter_gate* filter *u_transform_gate* transform
+                            *u_rotator_gate* rotator *u_transpose_gate* transpose *u_back_gate* back *u_bist_gate* bist} {
     if {[lsearch -glob $gates $pattern] >= 0} {
       return $branch
     }

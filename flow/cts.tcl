@@ -43,16 +43,35 @@ if {[llength $blocked]} {
   error "ports on supply straps: [join [lsort -unique $blocked] {, }]"
 }
 
-# root cluster at the centre of the core_clk registers
-set root_cells {
-  u_clock_ctrl.u_core_mux.u_mux         0.0   0.0
-  u_clock_ctrl.u_core_mux.u_select_inv -1.0   0.0
-  u_clock_ctrl.u_front_gate.g_cell.u_icg -3.0  0.27
-  u_clock_ctrl.front_open$_DFF_P_       -6.0  0.27
-  u_clock_ctrl.u_back_gate.g_cell.u_icg  3.0  0.27
-  u_clock_ctrl.back_open$_DFF_P_         6.0  0.27
-  u_clock_ctrl.u_bist_gate.g_cell.u_icg  3.0 -0.27
-  u_clock_ctrl.bist_open$_DFF_P_         6.0 -0.27
+# root cluster at the centre of the core_clk registers; revision 3 has four front gates in place of one
+if {[$block findInst u_clock_ctrl.u_front_gate.g_cell.u_icg] ne "NULL"} {
+  set root_cells {
+    u_clock_ctrl.u_core_mux.u_mux         0.0   0.0
+    u_clock_ctrl.u_core_mux.u_select_inv -1.0   0.0
+    u_clock_ctrl.u_front_gate.g_cell.u_icg -3.0  0.27
+    u_clock_ctrl.front_open$_DFF_P_       -6.0  0.27
+    u_clock_ctrl.u_back_gate.g_cell.u_icg  3.0  0.27
+    u_clock_ctrl.back_open$_DFF_P_         6.0  0.27
+    u_clock_ctrl.u_bist_gate.g_cell.u_icg  3.0 -0.27
+    u_clock_ctrl.bist_open$_DFF_P_         6.0 -0.27
+  }
+} else {
+  set root_cells {
+    u_clock_ctrl.u_core_mux.u_mux             0.0   0.0
+    u_clock_ctrl.u_core_mux.u_select_inv     -1.0   0.0
+    u_clock_ctrl.u_filter_gate.g_cell.u_icg    -3.0   0.27
+    u_clock_ctrl.filter_open$_DFF_P_           -6.0   0.27
+    u_clock_ctrl.u_transform_gate.g_cell.u_icg -3.0  -0.27
+    u_clock_ctrl.transform_open$_DFF_P_        -6.0  -0.27
+    u_clock_ctrl.u_rotator_gate.g_cell.u_icg   -3.0   0.81
+    u_clock_ctrl.rotator_open$_DFF_P_          -6.0   0.81
+    u_clock_ctrl.u_transpose_gate.g_cell.u_icg -3.0  -0.81
+    u_clock_ctrl.transpose_open$_DFF_P_        -6.0  -0.81
+    u_clock_ctrl.u_back_gate.g_cell.u_icg      3.0   0.27
+    u_clock_ctrl.back_open$_DFF_P_             6.0   0.27
+    u_clock_ctrl.u_bist_gate.g_cell.u_icg      3.0  -0.27
+    u_clock_ctrl.bist_open$_DFF_P_             6.0  -0.27
+  }
 }
 set dbu [$block getDbUnitsPerMicron]
 set sum_x 0.0

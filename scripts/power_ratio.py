@@ -46,6 +46,9 @@ def main():
     parser.add_argument("--partial", required=True)
     parser.add_argument("--idle-max-pct", type=float, default=LIMITS["idle"])
     parser.add_argument("--partial-max-pct", type=float, default=LIMITS["partial"])
+    parser.add_argument("--partial-aim-pct", type=float, help="a lower share that is reported, not required")
+    parser.add_argument("--reference-full", help="a result whose full-load cell power this one must not exceed")
+    parser.add_argument("--reference-idle", help="a result whose idle cell power this one must not exceed")
     args = parser.parse_args()
 
     try:
@@ -75,6 +78,23 @@ def main():
         failed |= verdict == "FAIL"
         print(f"power ratio: {verdict}: {name} {power * 1e3:.2f} mW, {share:.1f}% of full load against "
               f"{limit:g}%{window(path)}")
+        if name == "partial" and args.partial_aim_pct is not None:
+            reached = "reached" if share <= args.partial_aim_pct else "not reached"
+            print(f"power ratio: aim {args.partial_aim_pct:g}% {reached}: partial {share:.3f}%")
+
+    # the reference's figures are compared unrounded
+    for name, path in (("full", args.reference_full), ("idle", args.reference_idle)):
+        if path is None:
+            continue
+        try:
+            reference = cell_power(read_result(path)[0])
+        except (OSError, ValueError) as problem:
+            print(f"power ratio: FAIL: {problem}")
+            return 1
+        power = cell_power(results[name][0])
+        verdict = "ok" if power <= reference else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"power ratio: {verdict}: {name} {power * 1e3:.4f} mW against {reference * 1e3:.4f} mW of {path}")
     return 1 if failed else 0
 
 

@@ -35,6 +35,10 @@ UNITS = [
 # clock tree cells take the branch of the nearest gate or mux above them
 BRANCHES = [
     (r"u_clock_ctrl\.u_front_gate\.", "front"),
+    (r"u_clock_ctrl\.u_filter_gate\.", "filter"),
+    (r"u_clock_ctrl\.u_transform_gate\.", "transform"),
+    (r"u_clock_ctrl\.u_rotator_gate\.", "rotator"),
+    (r"u_clock_ctrl\.u_transpose_gate\.", "transpose"),
     (r"u_clock_ctrl\.u_back_gate\.", "back"),
     (r"u_clock_ctrl\.u_bist_gate\.", "BIST"),
     (r"u_clock_ctrl\.u_core_mux\.", "always-on"),
@@ -46,8 +50,8 @@ BRANCHES = [
     (r".*\.g_cell\.", "unit gates"),
 ]
 ROOT_PORTS = {"core_clk": "always-on", "ring_clk": "ring", "tck": "test"}
-BRANCH_ORDER = ["always-on", "front", "back", "BIST", "cmac operand gates", "cmac accumulate gates",
-                "cmac dump gates", "unit gates", "ring", "test"]
+BRANCH_ORDER = ["always-on", "front", "filter", "transform", "rotator", "transpose", "back", "BIST",
+                "cmac operand gates", "cmac accumulate gates", "cmac dump gates", "unit gates", "ring", "test"]
 UNIT_ORDER = ["in_stage", "pfb", "fft32", "rotator", "corner_turn", "crossbar", "cmac cells", "dump_packer",
               "ring_node", "tap_ctrl", "mbist", "clock_ctrl and resets", "memory wrappers, pfb",
               "memory wrappers, rotator", "memory wrappers, corner_turn", "top-level buffers"]

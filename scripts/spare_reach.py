@@ -26,6 +26,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spares")
     parser.add_argument("--limit", type=float, default=18.0, help="largest register-to-group distance in um")
+    parser.add_argument("--type-limit", type=float, help="largest register-to-type distance in um, for every type")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -66,11 +67,16 @@ def main():
           f"median {distances[len(distances) // 2][0]:.1f} um, over {args.limit:.1f} um: "
           f"{sum(1 for distance, _ in distances if distance > args.limit)}")
     print(f"{'type':24s} {'count':>5s} {'worst um':>9s}")
+    far_types = []
     for master in sorted(by_type):
         reach = max(nearest(point, by_type[master]) for _, point in registers)
         print(f"{master:24s} {len(by_type[master]):5d} {reach:9.1f}")
+        if args.type_limit is not None and reach > args.type_limit:
+            far_types.append(f"{master} {reach:.1f} um")
     if worst > args.limit:
         sys.exit(f"register {worst_name} lies {worst:.1f} um from the nearest spare group, over {args.limit:.1f} um")
+    if far_types:
+        sys.exit(f"types farther than {args.type_limit:.1f} um from a register: {', '.join(far_types)}")
 
 
 if __name__ == "__main__":
