@@ -48,19 +48,19 @@ $(BUILD)/synth_reports/units.txt: $(BUILD)/1_synth.v scripts/unit_cells.py
 	python3 scripts/unit_cells.py $(BUILD)/synth_reports/cells_by_unit.txt $< | tee $@
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOOR_SCRIPTS) $(CONSTRAINTS)
-	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
+	$(BEFORE_SPARES) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
 	! $(CONSTRAINT_WARNINGS) $(BUILD)/floorplan.log
 	grep -E "^(outline|utilization|scan swap)" $(BUILD)/floorplan.log
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS)
-	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
+	$(BEFORE_SPARES) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 	! $(CONSTRAINT_WARNINGS) $(BUILD)/place.log
 	cat $(BUILD)/place_wns.txt
 
 # every mode's constraints on the placed design
 constraints: $(BUILD)/3_place.odb
 	for mode in $(MODES); do \
-	  FLOW_MODE=$$mode $(LAYOUT) flow/mode_check.tcl > $(BUILD)/mode_$$mode.log 2>&1 || \
+	  FLOW_MODE=$$mode $(BEFORE_SPARES) $(LAYOUT) flow/mode_check.tcl > $(BUILD)/mode_$$mode.log 2>&1 || \
 	    { tail -20 $(BUILD)/mode_$$mode.log; exit 1; }; \
 	  ! $(CONSTRAINT_WARNINGS) $(BUILD)/mode_$$mode.log || exit 1; \
 	  echo "$$mode: `tail -2 $(BUILD)/mode_$$mode.txt | tr '\n' ' '`"; \
@@ -153,12 +153,13 @@ gds: $(BUILD)/6_final.gds
 
 # Spare groups as fixed cells between placement and the clock tree, for a layout that carries them from
 # its placement (revision 3): with PLACED_SPARES = 1 the tree reads 3_spares, and the constraint checks
-# of the tree and the finish accept the spare flops' tied clocks. The placement itself runs without the
-# list, which names flops that it does not have yet.
+# of every later stage accept the spare flops' tied clocks (FLOW_SPARES, set by the caller). The
+# floorplan and the placement run without the list, which names flops that they do not have yet.
 PLACED_SPARES ?= 0
 SPARE_LIST = $(BUILD)/spare_cells.txt
 PLACED_STAGE = $(if $(filter 1,$(PLACED_SPARES)),3_spares,3_place)
-SPARES_PLACED = $(if $(filter 1,$(PLACED_SPARES)),FLOW_PLACED=3_spares FLOW_SPARES=$(SPARE_LIST))
+SPARES_PLACED = $(if $(filter 1,$(PLACED_SPARES)),FLOW_PLACED=3_spares)
+BEFORE_SPARES = $(if $(filter 1,$(PLACED_SPARES)),env -u FLOW_SPARES)
 
 .PHONY: place-spares
 place-spares: $(BUILD)/3_spares.odb
@@ -196,7 +197,7 @@ endif
 # fill, checks, the final DEF and parasitics, then the timing of every mode, whose summary comes last
 $(BUILD)/final_timing.txt: $(BUILD)/5_2_route.odb flow/finish.tcl flow/final_timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 	rm -f $@
-	$(if $(filter 1,$(PLACED_SPARES)),FLOW_SPARES=$(SPARE_LIST)) $(call layout_step,flow/finish.tcl,finish)
+	$(call layout_step,flow/finish.tcl,finish)
 	cat $(BUILD)/finish_summary.txt
 	for mode in $(MODES); do \
 	  FLOW_MODE=$$mode $(call layout_step,flow/final_timing.tcl,final_$$mode) || exit 1; \
@@ -881,7 +882,8 @@ endif
 # targets are held against revision 2's figures of the same check
 SIGNOFF_REV3_CONFIG = signoff/dassie_corr_rev3.toml
 REV2_POWER = build/own/rev2/power
-REV3_MAKE = $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) DESIGN=rev3/design.json PLACED_SPARES=1 \
+REV3_MAKE = FLOW_SPARES=$(REV3_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) \
+	DESIGN=rev3/design.json PLACED_SPARES=1 \
 	SIGNOFF_CONFIG=$(SIGNOFF_REV3_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
 	OWN_PLUSARGS=+cases=$(REV3_SRC)/tests/cases OWN_SPARES=$(REV3_BUILD)/spare_cells.txt \
 	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="53 56" \
