@@ -40,8 +40,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The slice is built in two speed grades with the same ports, pins and
-function. The table above gives grade 1062 (release 1.0, revision 1 and
-revision 2). Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz
+function. The table above gives grade 1062 (release 1.0 and revisions 1 to
+3). Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz
 coarse band, and differs only in the timing of the core clock and its ports
 and in the revision:
 
@@ -54,16 +54,15 @@ Sample rate a path   33.2 MS/s             37.5 MS/s
 ``out_*`` delay      515 ps                458 ps
 Dumps a second       1,129 million         1,275 million
 Latency              2.97 us               2.63 us
-IDCODE               0x2DA55001            0x1DA55001
+IDCODE               0x3DA55001            0x1DA55001
 ==================== ===================== ==================
 
 Every figure given in cycles holds in both grades: the input's four-sample
 buffer, the throughput of 17 dumps every 16 cycles, the latency of 3,160
 cycles (section Latency) and the transfer handshake, which counts ring and
 core cycles. ring_clk and tck are the same in both. Grade 1062 is revision
-2 on the spare-cell layout and grade 1200 stays revision 1, so the grades
-differ in IDCODE's version field as well as in the clock that the host
-supplies.
+3, its next mask set, and grade 1200 stays revision 1, so the grades differ
+in IDCODE's version field as well as in the clock that the host supplies.
 
 Sample input
 ------------
@@ -243,10 +242,10 @@ Address      Name    Access Content
 0x01         FLAGS   R/W    antenna flags, bit a = antenna a flagged
 0x02         STATUS  R      [0] transfer pending, [1] last transfer refused,
                             [2] core in reset, [3] memory test running
-                            (revision 2; reads 0 before)
+                            (from revision 2; reads 0 before)
 0x03         SKIPPED R      blocks skipped since the core's reset, saturating
 0x04         CLIPPED R      requantized samples clipped since the core's
-                            reset, saturating (revision 1 only)
+                            reset, saturating (from revision 1)
 0x10..0x17   WDATA   R      weight word of the last weight read,
                             0x10 = bits [127:112]
 ============ ======= ====== ===============================================
@@ -269,8 +268,8 @@ count stops at 0xFFFF, and only a core reset clears it. A ring reset, a
 realignment, a FLAGS write, memory test and a TAP reset leave it alone. After
 a scan the count is undefined until a core reset.
 
-The slice exists in three revisions, which differ only in CLIPPED, in
-STATUS bit 3 and in the IDCODE version field:
+The slice exists in four revisions, which differ at the ports only in
+CLIPPED, in STATUS bit 3 and in the IDCODE version field:
 
 ======== =========== =========================================================
 Revision IDCODE      Read of ring address 0x04
@@ -278,6 +277,8 @@ Revision IDCODE      Read of ring address 0x04
 1.0      0x0DA55001  status 0x03 (unknown address), data bytes unchanged
 1        0x1DA55001  CLIPPED, status 0x01
 2        0x2DA55001  CLIPPED, status 0x01; STATUS bit 3 shows memory test
+3        0x3DA55001  as revision 2; a mask set of its own with less power at
+                     partial load, the same cycle for cycle at every port
 ======== =========== =========================================================
 
 The ID register reads 0xDA55 in every revision, and a ring host learns the
@@ -287,7 +288,7 @@ the slice it carries. STATUS bit 1 is set when an accepted transfer ends refused
 when the next transfer is accepted. A transfer packet is refused if a
 transfer was pending at any of its bytes from the address on.
 
-STATUS bit 3 (revision 2) is the ring node's copy of the memory test's
+STATUS bit 3 (from revision 2) is the ring node's copy of the memory test's
 running flag (``u_mbist.active_q``, core clock) through the two-flop
 synchronizer ``u_ring.u_bist_sync`` on the ring clock, the copy that refuses
 transfer packets at the ring (status 0x02). A register read takes its value
@@ -339,8 +340,8 @@ Capture-IR loads 0b0001. The TAP launches ``tdo`` on the rising edge of
 ============ ====== ===========================================================
 Instruction  Code   Data register
 ============ ====== ===========================================================
-IDCODE       0001   32 bits, 0x2DA55001 (revision 1: 0x1DA55001, release
-                    1.0: 0x0DA55001); selected
+IDCODE       0001   32 bits, 0x3DA55001 (revision 2: 0x2DA55001, revision
+                    1: 0x1DA55001, release 1.0: 0x0DA55001); selected
                     after Test-Logic-Reset
 SCAN         0010   all 8 scan chains in series, chain 0 first
 CHAIN        0011   the one scan chain that TESTCTRL selects
@@ -357,7 +358,7 @@ Update-DR it passes one or two ``core_clk`` pulses, counted on the raw
 The scan flops are swapped in after the floorplan and stitched by placement
 into 8 chains whose lengths differ by at most one (1,131 or 1,132 flops in
 revision 1 and 2), none ending on a synchronizer's first stage. The spare
-flops of the spare-cell layout stand outside the chains.
+flops of the spare-cell layout and of revision 3 stand outside the chains.
 After a scan every flop holds what the chains shifted into it, so
 ``out_valid``, ``out_data`` and the ring's output are undefined from the first
 Shift-DR under SCAN or CHAIN until a core reset and a ring reset have acted.
