@@ -10,11 +10,13 @@ Those that rest on the memories' typical-only views are estimates.
 Revision
 --------
 
-In grade 1062 the chip takes revision 2 on the spare-cell layout; in grade
-1200 it takes revision 1 (grade1), which has no spare cells. Revision 2
-differs from revision 1 only at the ring's STATUS bit 3 and in the IDCODE
-version field (the dassie-corr specification, sections Spare cells and
-Revision 2). The spare-cell layout carries revision 1's function.
+In grade 1062 the chip takes revision 3 (rev3), a full mask set of its own;
+in grade 1200 it takes revision 1 (grade1), which has no spare cells.
+Revision 3 is revision 2 cycle for cycle at every port, with IDCODE
+0x3DA55001 and less power at partial load, and revision 2 differs from
+revision 1 only at the ring's STATUS bit 3 and in the IDCODE version field
+(the dassie-corr specification, sections Spare cells, Revision 2 and
+Revision 3). The spare-cell layout carries revision 1's function.
 
 ============ ============ ========== ============== ===========================
 Layout       Grade        Function   IDCODE         Views
@@ -24,13 +26,32 @@ run14        1062         release    0x0DA55001     ``views/``
 eco1         1062         revision 1 0x1DA55001     ``views/eco1/``
 spares1      1062         revision 1 0x1DA55001     ``views/spares/``
 rev2         1062         revision 2 0x2DA55001     ``views/rev2/``
+rev3         1062         revision 3 0x3DA55001     ``views/rev3/``
 grade1       1200         revision 1 0x1DA55001     ``views/1200/``
 ============ ============ ========== ============== ===========================
 
 Masks
 ~~~~~
 
-The mask set that the chip tapes out for grade 1062 is spares1's: revision
+The mask set that the chip tapes out for grade 1062 is revision 3's, laid
+out anew from its own RTL in release 1.0's outline, pins, pin order and bump
+rails. Nothing changes for the chip: the abstract is byte for byte release
+1.0's, the constraints of every mode are the same files, and the bump pads
+and their M8 and M9 rails equal release 1.0's (the own bump-rail check on
+rev3). Its 681 spare cells stand in 61 groups, placed by the flow as fixed
+cells on a 9 by 8 grid of 23.9 by 22.4 um. Every group holds a scan flop,
+INVx1, NAND2x1, NOR2x1 and the tie cells, and 35 groups also hold AOI21x1,
+XOR2x1, BUFx2, OAI21x1, XNOR2x1, BUFx4, AO22x1, HB1xp67 and INVx3, so that
+every register lies within 16.8 um of a group and within 24.6 um of every
+type (``build/rev3/spare_reach.txt``). ``build/rev3/spare_cells.txt``
+lists them. The spares and their tie nets are marked dont_touch in the
+layout database, and a metal-only change lifts that mark before it rewires
+one.
+
+Revision 2's masks
+~~~~~~~~~~~~~~~~~~
+
+The mask set before revision 3 was spares1's: revision
 1's routed layout with 549 spare cells in 61 groups placed into its free
 sites and their tie nets routed, every other shape as in eco1. Revision 2
 is made on it with metal alone, so the base layers (wells, implants,
@@ -78,7 +99,7 @@ TAP                 IDCODE 0x2DA55001; scan chains as revision 1's (9,053
 A ring host cannot tell the revisions apart on the ring while no memory
 test runs. It learns the revision from IDCODE through the TAP, or from the
 chip's own record of the slices it carries, and treats STATUS bit 3 as
-unknown unless the version field is 2. On a refused transfer it reads STATUS
+unknown unless the version field is 2 or more. On a refused transfer it reads STATUS
 once more: bit 3 set means memory test, bit 2 set means a core reset, and
 neither means that the cause has passed (the dassie-corr interface, section
 Registers).
@@ -87,14 +108,13 @@ Speed grades
 ------------
 
 The chip takes one of two speed grades, by the width of its coarse band:
-revision 2 on the spare-cell layout in grade 1062, and revision 1 in grade
-1200. Both stand in the same place with the same abstract, bump pads and
+revision 3 in grade 1062, and revision 1 in grade 1200. Both stand in the same place with the same abstract, bump pads and
 rails, so the chip's floorplan, bump map and ring routing serve either.
 
 =============== ================= ================= =========================
 Coarse band     Grade             Core clock        Views
 =============== ================= ================= =========================
-33.2 MHz        1062 (rev2)       1.0625 GHz        ``views/rev2/``
+33.2 MHz        1062 (rev3)       1.0625 GHz        ``views/rev3/``
 37.5 MHz        1200 (grade1)     1.2 GHz           ``views/1200/``
 =============== ================= ================= =========================
 
@@ -102,7 +122,7 @@ Grade 1200 is a layout of its own, synthesized and placed at 833 ps, so its
 cells and timing arcs differ from revision 1's, while its function, its
 registers, its scan lengths (9,053 flops in chains of 1,131 or 1,132) and
 its IDCODE (0x1DA55001) do not. It reads a different IDCODE from grade
-1062's revision 2 (0x2DA55001). The abstract's pins equal revision 1's, and an own check
+1062's revision 3 (0x3DA55001). The abstract's pins equal revision 1's, and an own check
 (``scripts/bump_rails.py``) finds its M8 and M9 rails, their vias and its
 supply pins equal to release 1.0's, shape for shape.
 
@@ -339,7 +359,7 @@ are that pattern twelve times, least significant bit first.
 ============ ========================= =============================
 Instruction  Data register per slice   Chain of twelve
 ============ ========================= =============================
-IDCODE       32 bits, 0x2DA55001       384 bits
+IDCODE       32 bits, 0x3DA55001       384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits
@@ -347,9 +367,10 @@ SCAN         9,053 bits (eco1)         108,636 bits (eco1)
 CHAIN        1,131 or 1,132 (eco1)     by TESTCTRL of each slice
 ============ ========================= =============================
 
-The IDCODE is grade 1062's revision 2; grade 1200 reads 0x1DA55001. The
+The IDCODE is grade 1062's revision 3; grade 1200 reads 0x1DA55001. The
 scan figures hold for eco1, spares1 (whose 61 spare flops stand outside the
-chains), rev2 and grade1 alike.
+chains), rev2 and grade1 alike. Revision 3 has 9,058 bits under SCAN, in
+chains of 1,132 or 1,133, and its 61 spare flops stand outside them.
 
 To reach one slice the others are put in BYPASS, which adds one bit each to
 its data register. The scan lengths are those of the revision 1 layout
