@@ -1,0 +1,143 @@
+Revision 3, rev3a
+=================
+
+Revision 3 is grade 1062's next full mask set: revision 2's function with
+four front gates in place of one, 60 input registers off the always-on
+branch and IDCODE 0x3DA55001, synthesized at 941 ps and laid out anew in
+release 1.0's outline with spare cells placed by the flow (the dassie-corr
+specification, section Revision 3). rev3a is ``make rev3`` at 1e8d14b with
+8 layout threads, followed by ``make rev3-views`` and the own checks. It met
+every power target of the revision at the first attempt, and the partial
+share is 44.87% against 45.0%, which leaves 0.13 points. The aim of 44.0%
+was not reached.
+
+Power by unit and branch
+------------------------
+
+``make power-breakdown`` on revision 2's final netlist (rev2, release13's
+build) and on rev3a's, with the own power check's activity, at TT. Every
+figure rests on the memories' typical-only views and is an estimate.
+
+================================= ======= ======= ======= ======= ====== ======
+Unit or branch                    Full            Partial         Idle
+--------------------------------- --------------- --------------- -------------
+(mW)                              rev2    rev3a   rev2    rev3a   rev2   rev3a
+================================= ======= ======= ======= ======= ====== ======
+in_stage                          0.515   0.463   0.513   0.462   0.310  0.305
+pfb                               4.178   4.066   2.395   2.196   0.188  0.176
+fft32                             5.593   5.513   3.149   2.936   0.034  0.033
+rotator                           4.106   3.914   2.321   2.015   0.091  0.028
+corner_turn                       1.843   1.855   0.791   0.762   0.222  0.199
+crossbar                          1.073   1.090   0.340   0.346   0.003  0.003
+cmac cells                        8.313   8.309   1.903   1.902   0.024  0.024
+dump_packer                       0.390   0.400   0.201   0.205   0.001  0.001
+ring_node                         0.156   0.149   0.139   0.138   0.121  0.125
+memory wrappers                   0.334   0.372   0.195   0.231   0.089  0.091
+other units and buffers           0.043   0.063   0.035   0.049   0.025  0.029
+clock tree, always-on             0.780   0.826   0.780   0.826   0.780  0.826
+clock tree, front                 2.068           1.164           0.001
+clock tree, filter                        0.623           0.316          0.001
+clock tree, transform                     0.788           0.425          0.001
+clock tree, rotator                       0.518           0.263          0.001
+clock tree, transpose                     0.225           0.113          0.001
+clock tree, back and CMAC gates   1.688   1.675   0.673   0.681   0.001  0.001
+clock tree, unit, ring and test   0.393   0.403   0.152   0.156   0.036  0.037
+total                             31.473  31.252  14.752  14.022  1.930  1.881
+share of full load                                46.87%  44.87%  6.13%  6.02%
+================================= ======= ======= ======= ======= ====== ======
+
+The four front trees together draw 2.154 mW at full load against the front
+tree's 2.068, since each gate starts a trunk of its own from the root
+cluster. The always-on tree rose by 0.046 mW with the new placement. The
+rotator's idle power fell from 0.091 to 0.028 mW with its input registers
+off the always-on branch.
+
+Estimates and measured savings
+------------------------------
+
+The estimate of each change priced a removed cycle at 84% to 95% of a live
+one, from revision 2's breakdown (the design review, section Review of
+revision 3, finding 1). The measured savings are the differences of the
+table above at partial load, so they include what the new layout moved.
+
+=============================================== ========= =========
+Change, partial load                            Estimate  rev3a
+                                                (mW)      (mW)
+=============================================== ========= =========
+filter gate, edges R0+1 to R1+8                 0.19      0.20
+transform gate, edges R0+8 to R1+48             0.12      0.21
+rotator gate and its input registers            0.24      0.31
+transpose gate and the corner turn's path state 0.03      0.03
+front trees                                     0.10      0.05
+all changes                                     0.68      0.79
+rest of the layout (in_stage, memories, trees)            -0.06
+total                                                     0.73
+=============================================== ========= =========
+
+At full load revision 3 draws 0.221 mW less than revision 2 and at idle
+0.049 mW less, so no recovery of power by the router was needed and the
+flow's settings are release 1.0's.
+
+The aim of 44.0% needs about 0.27 mW more at partial load. The filter,
+transform and rotator now run 519, 552 and 520 of every 1,024 cycles at
+partial load, against 512 live cycles, and the extra cycles carry each
+pipeline's own latency, so the gates leave little more to take. The rest of the partial figure runs at every load (the input
+stage, which must take the flagged paths' samples, the always-on tree and
+the ring node, 1.43 mW together) or scales with the live products (the
+CMAC cells, the crossbar and the corner turn).
+
+Layout
+------
+
+==================== ========= ========= ========== ======== ==========
+Stage                Setup SS  Hold FF   Overflow   Markers  Utilization
+                     (ps)      (ps)      (gcells)
+==================== ========= ========= ========== ======== ==========
+floorplan                                                    54.10%
+placement            +27.9                                   55%
+spares (681 cells)                                           
+clock tree, func     +16.7     +5.0                          56%
+global route, func   +16.7     +6.8      0, 0
+route                                               0
+final, func          +18.3     +6.1                 0        56%
+final, shift         +471.4    +6.1
+==================== ========= ========= ========== ======== ==========
+
+The worst setup path at SS is inside the transform's second twiddle
+multiply (``u_fft.rotated_im[7]`` to ``u_fft.twiddle2_im[16]``, +18.3 ps),
+and the worst hold path at FF runs from the filter's marker pipeline into
+the transform's tag queue (``u_pfb.sop_delay[4]`` to ``u_fft.tags[1][11]``,
++6.1 ps), one of the paths between two of the new branches. Setup is
+thinner than revision 2's +63.7 ps because the layout is new, not because
+of the gates: the four new enables meet setup at SS with 543 to 589 ps
+and hold at FF with 133 to 155 ps, where the back gate's has 540 and 157 ps
+(a timing session on the final layout, reading the slack at each gate's
+enable pin).
+
+The chains hold 9,058 flops in 8 chains of 1,132 or 1,133, and the 61 spare
+flops are outside them.
+
+Spare reach
+-----------
+
+``scripts/spare_reach.py`` on ``3_spares.def``, 9,154 registers:
+
+=========================== ===== ===============
+Type                        Count Worst distance
+=========================== ===== ===============
+group (any)                 61    16.8 um
+INVx1, NAND2x1, NOR2x1      61    16.4 to 16.7 um
+SDFHx1, tie cells           61    16.6 to 16.9 um
+the nine wide types         35    23.5 to 24.6 um
+=========================== ===== ===============
+
+The checkerboard alone put 30 groups of the wide mix and left a register
+34.8 um from the nearest AO22x1, along the memory rows where points are
+moved or dropped. Five more groups took the wide mix until every type lay
+within 25 um. The 681 spares are 1.44% of the 47,131 placed logic cells,
+above the 1 to 1.2% that was asked, because of those five groups and the
+wide mix in half of all groups.
+
+.. image:: rev3.png
+   :width: 600
+   :alt: rev3a, standard cells by unit, the memories, the pin sides and the 61 spare groups framed
