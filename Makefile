@@ -125,7 +125,7 @@ bench: eco-sources
 
 # With make -j, the bench starts first and the flow beside it, and the short checks fill the
 # remaining slots. .ci/run gives the job count.
-ci: bench ci-flow model unit bench-proofs grade-ci-flow splice-test
+ci: bench ci-flow model unit bench-proofs grade-ci-flow rev3-ci-flow splice-test
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl
