@@ -78,6 +78,19 @@ plusargs = ["+test=wdata +revision=3", "+test=request_race +revision=3", "+test=
             "+test=memory_test +cases=tests/cases/ring_corners +revision=3"]
 timescale = "1ps/1ps"
 
+# the four front gates' edges counted against each unit's input valid: an edge with no valid input in
+# the unit's span is wasted, and a span with no edge is missing; none of either is allowed; RTL only
+[[extra_bench]]
+top = "tb_front_probe"
+files = ["$build/src/tb/models/sram_fault_pkg.sv", "$build/src/tb/tb_dassie_pkg.sv", "$build/src/tb/tb_sample_source.sv",
+         "$build/src/tb/tb_out_check.sv", "$build/src/tb/tb_ring_host.sv", "$build/src/tb/tb_tap_host.sv",
+         "$build/src/tb/tb_dassie_corr.sv", "tests/bench/tb_front_probe.sv"]
+plusargs = ["+test=workload +cases=$build/src/tests/cases", "+test=idle +cases=$build/src/tests/cases",
+            "+test=partial +cases=$build/src/tests/cases", "+test=resets +cases=$build/src/tests/cases",
+            "+test=align +cases=$build/src/tests/cases", "+test=flags +cases=$build/src/tests/cases",
+            "+test=clipped +cases=$build/src/tests/cases"]
+timescale = "1ps/1ps"
+
 # hand-off views, written by make views from the final layout
 [[rebuilt]]
 committed = "views/rev3/*"
