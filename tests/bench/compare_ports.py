@@ -217,7 +217,8 @@ def masks(steps):
 
 
 def first_difference(reference, other):
-    """(time, port, reference value, other value) of the earliest unmasked difference, or None."""
+    """The earliest difference outside the masks as (time, port, reference value, other value), or
+    None, and the earliest one inside them as (time, port), or None."""
     steps, end = read_trace(reference)
     if end is None:
         stop(f"the revision 2 run of {reference} did not end")
@@ -225,25 +226,27 @@ def first_difference(reference, other):
     if other_end is None:
         other_end = max(other_steps, default=0)
     spans = masks(steps)
-    found = None
+    found = hidden = None
     for port in PORTS:
         times = sorted({time for time, change in steps.items() if port in change}
                        | {time for time, change in other_steps.items() if port in change}
                        | {to for _, to in spans[port]})
         mine = theirs = None
         for time in times:
-            if found is not None and time >= found[0]:
-                break
-            if time > min(end, other_end):
+            if time > min(end, other_end) or (found is not None and time >= found[0]):
                 break
             mine = steps.get(time, {}).get(port, mine)
             theirs = other_steps.get(time, {}).get(port, theirs)
-            if mine != theirs and not any(start <= time < stop for start, stop in spans[port]):
+            if mine == theirs:
+                continue
+            if not any(start <= time < until for start, until in spans[port]):
                 found = (time, port, mine, theirs)
                 break
+            if hidden is None or time < hidden[0]:
+                hidden = (time, port)
     if found is None and end != other_end:
         found = (min(end, other_end), "end of run", f"ends at {end} ps", f"ends at {other_end} ps")
-    return found
+    return found, hidden
 
 
 def core_edge(trace, time):
@@ -286,10 +289,11 @@ def compare(reference_rtl, other_rtl, folder, jobs, wanted, keep, benches):
         plusargs = runs[number - 1]
         name = plusargs.split()[0].removeprefix("+test=")
         traces = [folder / f"run{number}.{side}.trace" for side in ("reference", "other")]
-        found = first_difference(*traces)
+        found, hidden = first_difference(*traces)
         sides = f"revision 2 {verdicts[number, 'reference']}; other {verdicts[number, 'other']}"
         if found is None:
-            say(f"run {number} ({name}): same ports ({sides})")
+            inside = f", {hidden[1]} differs inside a mask from {hidden[0]} ps" if hidden else ""
+            say(f"run {number} ({name}): same ports{inside} ({sides})")
             if not keep:
                 for trace in traces:
                     trace.unlink()
