@@ -338,6 +338,8 @@ signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views
 	  $(call own_into,grade-own,$(GRADE_BUILD)); $(call own_into,spares-own,$(SPARES_BUILD)); \
 	  $(call own_into,rev2-own,$(REV2_BUILD)); $(call own_into,rev3-own,$(REV3_BUILD)); } & \
 	own=$$!; \
+	{ $(MAKE) --no-print-directory bench-checks > $(BENCH_CHECKS).out 2>&1; echo $$? > $(BENCH_CHECKS).status; } & \
+	bench=$$!; \
 	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
 	$(sign_off_eco); \
@@ -351,6 +353,8 @@ signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views
 	$(sign_off_rev3); \
 	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
 	wait $$own; \
+	wait $$bench; \
+	tail -n 30 $(BENCH_CHECKS).out; [ "`cat $(BENCH_CHECKS).status`" = 0 ] || { echo "bench checks failed"; status=1; }; \
 	$(call own_passed,$(BUILD)) || status=1; \
 	$(call own_passed,$(ECO_BUILD)) || status=1; \
 	$(call own_passed,$(GRADE_BUILD)) || status=1; \
@@ -399,6 +403,24 @@ signoff-rev3: rev3-views
 	$(sign_off_rev3); \
 	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory rev3-own || status=1; \
+	exit $$status
+
+# The revisions' own bench checks, outside sign-off's draw of mutants: the hand mutants of revision 2's and
+# revision 3's changes, revision 3's port traces against revision 2's over every bench run with the
+# comparison seen failing on a changed enable, and the planted errors of the front gate probe. They run
+# on the RTL beside the sign-off runs of make signoff.
+BENCH_CHECKS = build/bench_checks
+BENCH_CHECK_LIST = tests/bench/rev2_mutants.sh \
+	"python3 tests/bench/compare_ports.py $(REV3_SRC)/rtl" "python3 tests/bench/compare_ports.py --self-test" \
+	tests/bench/rev3_mutants.sh "tests/bench/run_front_probe.sh --errors"
+
+.PHONY: bench-checks
+bench-checks: rev2-sources rev3-sources
+	status=0; \
+	for check in $(BENCH_CHECK_LIST); do \
+	  echo "== $$check"; \
+	  $$check || { echo "bench check $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # every own check of one layout, each run even when one before it failed
