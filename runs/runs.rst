@@ -43,6 +43,9 @@ so_spares_full 7b939c9 sign-off    +65.4     0     +7.3     0        0     21,72
 rev2           ca5bc55 metal-only  +40.8     0     +7.5     0        0     21,728     rev2.rst
 so_rev2_full   ca5bc55 sign-off    +63.7     0     +7.3     0        0     21,728     rev2.rst
 release13      a9ee4f4 release     +63.7     0     +7.3     0        0     21,728     rev2.rst
+rev3a          c02e405 routed      +18.3     0     +6.1     0        0     21,728     rev3.rst
+so_rev3a       ee633af sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
+so_rev3rec     dfacb90 sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -117,6 +120,12 @@ and ended in SIGNOFF PASS for each; its row gives revision 2's figures. Every
 view it wrote equals the committed one byte for byte. The builds of earlier
 releases were no longer on the machine, so its DEFs were compared with none;
 ``make layout-sums`` wrote their sums to runs/release13_sums.txt.
+
+rev3a is revision 3's layout, ``make rev3`` with the spare stage after
+placement, and its row gives the flow's final timing (runs/rev3.rst).
+so_rev3a is its whole sign-off, which passed every check but the record,
+and so_rev3rec the same run again with `--record`, which wrote revision 3's
+rows of runs/signoff.csv.
 
 release1, release11, release12 and release13 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and

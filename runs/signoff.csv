@@ -55,6 +55,20 @@ dassie_corr_rev2,setup_slack_ns,0.063671
 dassie_corr_rev2,synth_cells,44448
 dassie_corr_rev2,timed_endpoints,79998
 dassie_corr_rev2,wire_length_um,345489
+dassie_corr_rev3,bench_dumps_per_kcycle,1062.5
+dassie_corr_rev3,cell_area_um2,7919.61
+dassie_corr_rev3,core_area_um2,38569.6
+dassie_corr_rev3,die_area_um2,38569.6
+dassie_corr_rev3,excepted_endpoints,2342
+dassie_corr_rev3,exceptions,26
+dassie_corr_rev3,hold_slack_ns,0.006412
+dassie_corr_rev3,max_delays_ns,40.941
+dassie_corr_rev3,period_ns,0.941
+dassie_corr_rev3,power_mw,79.6215
+dassie_corr_rev3,setup_slack_ns,0.02747
+dassie_corr_rev3,synth_cells,44419
+dassie_corr_rev3,timed_endpoints,80062
+dassie_corr_rev3,wire_length_um,339430
 dassie_corr_spares,bench_dumps_per_kcycle,1062.5
 dassie_corr_spares,cell_area_um2,7919.62
 dassie_corr_spares,core_area_um2,38569.6
