@@ -141,3 +141,81 @@ wide mix in half of all groups.
 .. image:: rev3.png
    :width: 600
    :alt: rev3a, standard cells by unit, the memories, the pin sides and the 61 spare groups framed
+
+Sign-off
+--------
+
+so_rev3a is the whole sign-off of rev3a at ee633af. It passed every check
+but the record, which had no row for the new configuration yet:
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dassie_corr_rev3: run once with --record, and commit it
+    SIGNOFF FAIL dassie_corr_rev3 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+so_rev3rec ran it again with ``--record`` at dfacb90 and wrote the rows:
+
+::
+
+    figures: bench_dumps_per_kcycle=1062.5 synth_cells=44419 die_area_um2=38570 core_area_um2=38570 cell_area_um2=7919.6
+      wire_length_um=3.3943e+05 power_mw=79.621 period_ns=0.941 setup_slack_ns=0.02747 hold_slack_ns=0.006412
+      timed_endpoints=80062 exceptions=26 excepted_endpoints=2342 max_delays_ns=40.941
+    SIGNOFF PASS dassie_corr_rev3: 30 passed; not applicable: antenna, levels, faults, record
+
+Among its items: the frozen check against release 1.0's final DEF (ports,
+pins, pin order and outline unchanged), the power_mw goal (79.621 of at
+most 79.8 mW), the drop at 1.57% on VSS and 1.20% on VDD, the port
+registers within 11.7 ps of 47.1 ps of the mean arrival, 17 bench items
+with the back-branch bench, the corner bench at revision 3 and the front
+gate probe, coverage of 99.4% of lines and 96.9% of branches, and mutants
+29 of 30 and 20 of 20 (93.3% and 95.0% by the design's own bench alone,
+which binds at a release). Its draw took one line that revision 3 changes,
+``rotator_request`` stuck at 0 in the rotator's enable, and caught it.
+
+Own checks
+----------
+
+Every own check passed on rev3a (``make rev3-own``'s list, run on the built
+layout):
+
+::
+
+    power ratio: ok: idle 1.88 mW, 6.0% of full load against 15%
+    power ratio: ok: partial 14.02 mW, 44.9% of full load against 45%
+    power ratio: aim 44% not reached: partial 44.868%
+    power ratio: ok: full 31.2516 mW against 31.4729 mW of build/own/rev2/power/workload.power
+    power ratio: ok: idle 1.8811 mW against 1.9299 mW of build/own/rev2/power/idle.power
+    slvt share: ok: 5.3% of 53174 cells (50332 L, 2842 SL), limit 35%
+    reset: 451 control flops, out_valid, ring_out_frame and tdo known throughout
+    utilization: ok: 56.33% (7920 um2 of cells, 162 of taps and 13645.8 of macros in a core of 215.136 x 179.280 um)
+    scan: 9058 flops shifted through SCAN and each CHAIN, 75 captures checked
+    bump rails: ok: VDD M8 36 shapes, M9 59 shapes, V7 1440 vias, V8 1420 vias equal
+
+The power target check was then seen failing against the run's own partial
+result taken as the reference of full load, and the other own checks on
+their usual planted faults.
+
+Ports and gates
+---------------
+
+``tests/bench/compare_ports.py`` ran every one of the 12 bench runs of the
+design on revision 2's RTL and on a copy of revision 3's whose IDCODE is set
+back to revision 2's value (tests/bench/README.rst), and found every port
+trace equal; with a front drain
+of 40 in a copy of revision 2 it found 8 of the 12 runs differing. The front
+gate probe (``tests/bench/tb_front_probe.sv``) counted no wasted and no
+missing edge on any of the four branches in workload, idle, partial, resets,
+align, flags and clipped, and failed in idle on each of the 15 planted
+errors of ``tests/bench/front_errors.txt``. The closed-branch assertions of
+``dassie_corr`` held in all 17 runs of the bench, and fired in partial on a
+transform drain one short.
+
+Not checked
+-----------
+
+The breakdown assigns cells without a unit's name to the unit that takes
+most of their outputs, so neighbouring rows can trade a few hundredths of a
+milliwatt. The estimates of the changes were made from revision 2's layout,
+and the measured savings include what the new placement moved. Every power,
+drop and memory timing figure rests on typical-only memory views.
