@@ -602,8 +602,9 @@ The first is split by mutant below.
      - The README gave the CI time as about 7 minutes in one place and
        12.4 minutes in another.
      - low
-     - Stated once, in the section Use, with the run that measured it.
-     - reading of the README
+     - Stated once, with the run that measured it, now in the record of
+       releases (section CI times).
+     - reading of the README and the record of releases
    * - 3
      - The README's opening must say which grade and revision the chip
        takes, also once the speed grade is released.
