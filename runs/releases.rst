@@ -221,4 +221,6 @@ CI times
 
 ``bash .ci/run`` in a clean clone of 1e98347 with an empty HOME took 8
 minutes on this machine (ci15), and 16.3 minutes at 303bc99 beside a whole
-sign-off run (ci13).
+sign-off run (ci13). With revision 3's flow through placement added, it
+took 10.4 minutes in a clean clone of 0fe256e, beside the layout builds of
+release 1.4 (ci16).
