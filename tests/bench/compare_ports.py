@@ -125,6 +125,9 @@ def run(program, plusargs, trace, log):
     failed = [line for line in lines if line.startswith("BENCH FAIL")]
     if failed:
         return failed[0]
+    stopped = [line for line in lines if "%Error" in line]
+    if stopped:
+        return f"stopped (exit {status}): {stopped[0]}"
     if status or not lines or lines[-1] != "BENCH PASS":
         return f"no verdict (exit {status})"
     return "BENCH PASS"
@@ -300,7 +303,7 @@ def compare(reference_rtl, other_rtl, folder, jobs, wanted, keep, benches):
             continue
         differences += 1
         time, port, mine, theirs = found
-        edge = core_edge(traces[0], time) if port in PORTS else 0
+        edge = core_edge(traces[0], time)
         say(f"run {number} ({name}): first difference at {time} ps (core_clk edge {edge}) in {port}: "
               f"revision 2 {mine}, other {theirs} ({sides})")
     say(f"{len(chosen) - differences} runs the same, {differences} differ")
