@@ -66,6 +66,9 @@ module tb_front_probe;
   bit     reset_last = 1'b1;
   bit     test_last = 1'b0;
   longint falling_edges = 0;
+  int     held_open [UNITS] = '{default: 0};
+  bit     core_reset_1 = 1'b0;
+  bit     core_reset_2 = 1'b0;
 
   function automatic void note(input int unit, input string message);
     if (wasted[unit] <= WASTED_LIMIT + REPORTED) begin
@@ -90,6 +93,16 @@ module tb_front_probe;
       need = (history[u] & HISTORY'((64'd2 << SPAN[u]) - 1)) != '0;
       if (falling_edges == 1) begin
         continue;
+      end
+      // The enable samples the core reset, so a cycle in reset opens every gate for the edge that
+      // ends the cycle after it, whatever the unit holds.
+      if (core_reset_2 && !test_span && !test_last) begin
+        held_open[u]++;
+        if (!pulsed) begin
+          summary();
+          fail($sformatf("front gate %s: edge at %0t ps missing, the core was in reset in the cycle before",
+                         UNIT_NAMES[u], edge_time));
+        end
       end
       if (reset_span || reset_last || test_span || test_last) begin
         skipped[u] += int'(pulsed);
@@ -120,6 +133,8 @@ module tb_front_probe;
     test_last = test_span;
     reset_now = bench.dut.core_rst === 1'b1;
     test_now = bench.dut.test_mode === 1'b1;
+    core_reset_2 = core_reset_1;
+    core_reset_1 = bench.dut.core_rst === 1'b1;
   end
 
   function automatic int last_valid(input logic [HISTORY-1:0] bits);
@@ -133,8 +148,8 @@ module tb_front_probe;
 
   function automatic void summary();
     for (int u = 0; u < UNITS; u++) begin
-      $display("front gate %-9s %0d edges, %0d needed, %0d wasted, %0d missing, %0d in reset or test mode",
-               UNIT_NAMES[u], taken[u], needed[u], wasted[u], missing[u], skipped[u]);
+      $display("front gate %-9s %0d edges, %0d needed, %0d wasted, %0d missing, %0d in reset or test mode, %0d forced by reset",
+               UNIT_NAMES[u], taken[u], needed[u], wasted[u], missing[u], skipped[u], held_open[u]);
     end
   endfunction
 
