@@ -15,6 +15,8 @@ Release   Commit  Configurations                                   Run
 1.2       b62c7ce release 1.0, revision 1, speed grade 1200        release12
 1.3       a9ee4f4 release 1.0, revision 1, speed grade 1200,       release13
                   spares1, revision 2
+1.4       0fe256e release 1.0, revision 1, speed grade 1200,       release14
+                  spares1, revision 2, revision 3
 ========= ======= ================================================ =========
 
 Release 1.0
@@ -211,6 +213,90 @@ Misses that stand, each within its bar:
   in the others) count as survivors, though the back-branch bench catches
   both in every other run.
 - Mutant 2 survives every bench, and the enumeration of
+  ``tests/bench/slot_compare.py`` shows that no reachable state tells it
+  apart.
+- The rtl points in the table rest on 20,000 random cycles.
+- Power, drop and memory timing are estimates.
+
+Release 1.4
+-----------
+
+======================================= ============================================
+Item                                    Value
+======================================= ============================================
+Commit                                  0fe256e (later commits change the front
+                                        gate probe, the hand mutants and documents)
+Run                                     release14: ``make signoff THREADS=8
+                                        SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+                                        in a clean checkout with an empty build
+                                        folder and an empty HOME, 149 minutes
+Verdicts                                SIGNOFF PASS with the release bars in all
+                                        six configurations, record 16 of 16 in
+                                        each: release 1.0 30 passed (frozen,
+                                        antenna, levels and faults not
+                                        applicable), the other five 31 passed
+                                        (antenna, levels and faults not
+                                        applicable)
+Revision 3                              frozen against release 1.0 (ports, pins,
+                                        pin order, outline) and its power_mw goal
+                                        (79.621 mW, at most 79.8) met; the front
+                                        gate probe among its 17 bench items
+Layouts                                 the final DEF and netlist of release 1.0,
+                                        revision 1, the grade, spares1 and revision
+                                        2 equal release13's byte for byte (the sums
+                                        of runs/release13_sums.txt), and revision
+                                        3's equal rev3a's; every view equals the
+                                        committed one; runs/release14_sums.txt
+                                        gives the sums of all six
+Own checks                              pass on all six layouts, revision 3's with
+                                        its power targets (partial 44.868% of at
+                                        most 45.0%, full 31.2516 mW and idle
+                                        1.8811 mW against revision 2's 31.4729 and
+                                        1.9299 mW)
+Bench checks                            pass (``make bench-checks``): revision 2's
+                                        five hand mutants and revision 3's 16
+                                        caught, revision 3's port traces equal
+                                        revision 2's in all 12 runs, the compare's
+                                        self-test, and the probe's 15 planted
+                                        errors caught
+======================================= ============================================
+
+The figures of each configuration in release14:
+
+==================================== ============= ============= ============= ============= ============= =============
+Figure (release14)                   Release 1.0   Revision 1    Grade 1200    spares1       Revision 2    Revision 3
+==================================== ============= ============= ============= ============= ============= =============
+Setup, worst mode and corner         +65.6 ps      +65.4 ps      +30.7 ps      +65.4 ps      +63.7 ps      +27.5 ps
+Hold, worst mode and corner          +7.3 ps       +7.3 ps       +7.9 ps       +7.3 ps       +7.3 ps       +6.4 ps
+Port registers' clock arrival, worst 8.3 ps        8.6 ps        9.8 ps        8.6 ps        8.7 ps        11.7 ps
+Drop VSS, VDD (estimate)             1.86%, 1.23%  1.86%, 1.23%  1.75%, 1.15%  1.86%, 1.23%  1.86%, 1.23%  1.57%, 1.20%
+Power at TT (estimate)               79.7 mW       79.8 mW       91.0 mW       79.8 mW       79.8 mW       79.6 mW
+Coverage, lines and branches         99.3%, 96.5%  99.4%, 96.7%  99.4%, 96.7%  99.4%, 96.7%  99.4%, 96.8%  99.4%, 96.9%
+Mutants under the release bars       28 of 30,     28 of 30,     28 of 30,     28 of 30,     28 of 30,     28 of 30,
+                                     19 of 20      19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
+rtl points on random cycles          598 of 28,964 85 of 29,111  90 of 29,111  595 of 29,111 85 of 29,111  86 of 29,135
+==================================== ============= ============= ============= ============= ============= =============
+
+The chip takes revision 3 in grade 1062 and revision 1 (grade1) in speed
+grade 1200. Every figure of the first five configurations is release13's but
+the rtl check's, whose count of points left to random cycles changes from run
+to run (595 and 593 in release13 for revision 1 and 2). Revision 3's figures
+are so_rev3rec's but that one.
+
+After release14, the front gate probe gained a check that every gate passes
+the edge after a cycle in core reset, because the four hand mutants of an
+enable without its reset term had not been in the list and three of them
+survived every run (the rotator's fails clipped). With the check all four are
+caught in every run (20 of 20), and the probe passes its seven runs on
+revision 3. release14 ran the probe and the mutant list of 0fe256e.
+
+Misses that stand, each within its bar:
+
+- Revision 3's partial share is 0.13 points inside its target, and its aim
+  of 44.0% is not reached (runs/rev3.rst).
+- At a release only the design's own bench counts for mutants, so the
+  back-branch request's mutants count as survivors, though the back-branch
+  bench catches them in every other run. Mutant 2 survives every bench, and
   ``tests/bench/slot_compare.py`` shows that no reachable state tells it
   apart.
 - The rtl points in the table rest on 20,000 random cycles.

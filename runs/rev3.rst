@@ -211,6 +211,33 @@ errors of ``tests/bench/front_errors.txt``. The closed-branch assertions of
 ``dassie_corr`` held in all 17 runs of the bench, and fired in partial on a
 transform drain one short.
 
+Release 1.4
+-----------
+
+release14 rebuilt rev3a byte for byte from a clean checkout of 0fe256e and
+signed off revision 3 with the release bars beside the other five
+configurations: 31 passed, record 16 of 16, mutants 28 of 30 and 19 of 20 by
+the design's own bench (the survivors are mutant 2 and the back-branch
+request's 19 and 99, as in the other configurations). Its own checks and the
+bench checks passed: the 16 hand mutants of that commit caught, the port
+traces equal in all 12 runs and the probe's 15 planted errors caught.
+
+Reset term of the enables
+-------------------------
+
+The hand mutants of 0fe256e left out an enable without its ``|| core_rst``
+term. Run afterwards, the filter's, the transform's and the transpose
+stage's survived every run, the probe and the port compare, and the
+rotator's failed clipped only (``CLIPPED after the second core reset: got
+200, expected 0``). In those three units every register that a reset clears
+is either empty when the branch is closed or cleared by the first edge of
+the reset while the branch is still open, so no port shows the missing term.
+The enable must still be forced open in reset, which is the plan's rule, so
+the probe now requires every gate to pass the edge that ends the cycle after
+a cycle in reset. With that check all four mutants fail every run (mutants
+17 to 20 of rev3_mutants.txt, 4 caught), and the probe passes its seven runs
+on revision 3 with 436 forced edges on each gate in clipped.
+
 Not checked
 -----------
 

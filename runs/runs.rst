@@ -46,6 +46,7 @@ release13      a9ee4f4 release     +63.7     0     +7.3     0        0     21,72
 rev3a          c02e405 routed      +18.3     0     +6.1     0        0     21,728     rev3.rst
 so_rev3a       ee633af sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
 so_rev3rec     dfacb90 sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
+release14      0fe256e release     +27.5     0     +6.4     0        0     21,728     releases.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -127,6 +128,15 @@ so_rev3a is its whole sign-off, which passed every check but the record,
 and so_rev3rec the same run again with `--record`, which wrote revision 3's
 rows of runs/signoff.csv.
 
-release1, release11, release12 and release13 are recorded together in
+release14 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of 0fe256e with an empty build folder and an empty HOME
+(149 minutes). It built all six layouts, ran the six configurations with the
+release bars, the own checks of every layout and the bench checks of
+revisions 2 and 3, and ended in SIGNOFF PASS for each; its row gives revision
+3's figures. The final DEF and netlist of the five earlier layouts equal
+release13's sums, revision 3's equal rev3a's, and runs/release14_sums.txt
+gives all six.
+
+release1, release11, release12, release13 and release14 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and
 the misses that each release left standing.

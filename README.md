@@ -61,14 +61,14 @@ configuration, and runs/runs.rst lists every run.
 
 ## Closed and open
 
-Release 1.3 (release13) signed off release 1.0, revision 1, speed grade 1200,
-spares1 and revision 2 with the release bars from a clean checkout of
-a9ee4f4. Revision 3 meets every target of its own: so_rev3rec ended in
-SIGNOFF PASS, after so_rev3a had passed every check but the record, and
-every own check passed on rev3a, the power targets among them. Release 1.4, `make
-signoff` over all six configurations with the release bars from a clean
-checkout, is the step that signs it off with the rest (runs/releases.rst).
-Open and thin:
+Release 1.4 (release14) signed off all six configurations (release 1.0,
+revision 1, speed grade 1200, spares1, revision 2 and revision 3) with the
+release bars from a clean checkout of 0fe256e in 149 minutes. The own checks
+passed on every layout, revision 3's power targets among them, and so did the
+bench checks of revisions 2 and 3. The five earlier layouts rebuilt byte for
+byte against release 1.3's sums, and every view equals the committed one
+(runs/releases.rst). Revision 3 had first been signed off alone by
+so_rev3rec. Open and thin:
 
 - The partial-load share of revision 3 is 44.87%, 0.13 points inside its
   target of 45.0%, and the aim of 44.0% is not reached. The front units now
@@ -94,11 +94,16 @@ Open and thin:
 - Six mutants of the rotator and ring node draws count as survivors in
   sign-off's draw, since they rest on the proofs of `make bench-proofs`, not
   on a failing run (the design review, section Review of release 1.1).
-- Sign-off's draw of mutants lands on no line that revision 2 or 3 changes.
-  Their hand mutants (tests/bench/rev2_mutants.sh and rev3_mutants.sh), the
-  port comparison of revision 3 with revision 2 and the front gate probe's
-  planted errors run in `make signoff` beside the sign-off runs
-  (`make bench-checks`), not in CI.
+- Sign-off's draw of mutants lands on no line that revision 2 changes and on
+  one of revision 3's. Their hand mutants (tests/bench/rev2_mutants.sh, 5, and
+  rev3_mutants.sh, 20), the port comparison of revision 3 with revision 2 and
+  the front gate probe's planted errors run in `make signoff` beside the
+  sign-off runs (`make bench-checks`), not in CI. Four of revision 3's
+  mutants, an enable without its reset term, joined after release14, when
+  the probe gained the check that catches three of them.
+- Release14's sign-off of revision 3 ran the front gate probe of 0fe256e,
+  before that reset check. The later probe passes its seven runs on revision
+  3, but no sign-off run has carried it yet.
 - The spare types of a third of spares1's groups are 34 to 56 um from the
   farthest register, so revision 2 used only the types that every group
   holds.
