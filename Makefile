@@ -412,7 +412,7 @@ signoff-rev3: rev3-views
 BENCH_CHECKS = build/bench_checks
 BENCH_CHECK_LIST = tests/bench/rev2_mutants.sh \
 	"python3 tests/bench/compare_ports.py $(REV3_SRC)/rtl" "python3 tests/bench/compare_ports.py --self-test" \
-	tests/bench/rev3_mutants.sh "tests/bench/run_front_probe.sh --errors"
+	tests/bench/rev3_mutants.sh tests/bench/run_front_probe.sh "tests/bench/run_front_probe.sh --errors"
 
 .PHONY: bench-checks
 bench-checks: rev2-sources rev3-sources

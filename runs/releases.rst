@@ -239,8 +239,9 @@ Verdicts                                SIGNOFF PASS with the release bars in al
                                         applicable)
 Revision 3                              frozen against release 1.0 (ports, pins,
                                         pin order, outline) and its power_mw goal
-                                        (79.621 mW, at most 79.8) met; the front
-                                        gate probe among its 17 bench items
+                                        (79.621 mW, at most 79.8) met; its extra
+                                        benches, the front gate probe among them,
+                                        count toward coverage and mutants only
 Layouts                                 the final DEF and netlist of release 1.0,
                                         revision 1, the grade, spares1 and revision
                                         2 equal release13's byte for byte (the sums

@@ -166,11 +166,13 @@ so_rev3rec ran it again with ``--record`` at dfacb90 and wrote the rows:
 Among its items: the frozen check against release 1.0's final DEF (ports,
 pins, pin order and outline unchanged), the power_mw goal (79.621 of at
 most 79.8 mW), the drop at 1.57% on VSS and 1.20% on VDD, the port
-registers within 11.7 ps of 47.1 ps of the mean arrival, 17 bench items
-with the back-branch bench, the corner bench at revision 3 and the front
-gate probe, coverage of 99.4% of lines and 96.9% of branches, and mutants
-29 of 30 and 20 of 20 (93.3% and 95.0% by the design's own bench alone,
-which binds at a release). Its draw took one line that revision 3 changes,
+registers within 11.7 ps of 47.1 ps of the mean arrival, the design's 12
+bench runs, coverage of 99.4% of lines and 96.9% of branches, and mutants 29
+of 30 and 20 of 20 (93.3% and 95.0% by the design's own bench alone, which
+binds at a release). Sign-off counts its extra benches (the back-branch
+bench, the corner bench at revision 3 and the front gate probe) toward
+coverage and mutants only, outside a release, so the probe's own verdict
+comes from ``tests/bench/run_front_probe.sh`` in ``make bench-checks``. Its draw took one line that revision 3 changes,
 ``rotator_request`` stuck at 0 in the rotator's enable, and caught it.
 
 Own checks

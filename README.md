@@ -53,7 +53,7 @@ configuration, and runs/runs.rst lists every run.
 | Ports against revision 2 | revision 2's behaviour cycle for cycle, IDCODE apart | every port trace equal over all 12 bench runs (tests/bench/compare_ports.py) | (revision 1) |
 | Spare cells | about 1 to 1.2%, every type within about 25 um of every register | 681 in 61 groups, 1.44% of the placed logic cells; every register within 16.8 um of a group and 24.6 um of every type (rev3a) | none |
 | Equivalence, final netlist to synthesis and RTL | pass | pass; 593 of 29,135 RTL points on random runs (so_rev3rec) | pass; 597 of 29,111 RTL points on random runs (g1full) |
-| Bench, on RTL and on both netlists | all runs pass | 12 runs, the back-branch bench, the corner bench and the front gate probe; gatesim 24 of 24 (so_rev3rec) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
+| Bench, on RTL and on both netlists | all runs pass | 12 runs; the back-branch bench, the corner bench and the front gate probe count toward coverage and mutants; gatesim 24 of 24 (so_rev3rec); the probe's own seven runs pass under the hand-mutant script's unchanged build (release14) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
 | Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev3rec) | 99.4%, 96.7% (g1full) |
 | Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; 93.3% and 95.0% by the design's own bench, which binds at a release (so_rev3rec) | 29 of 30 and 20 of 20 (g1full) |
 | DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev3rec) | 0 violations, 0 opens or shorts (g1full) |
@@ -101,9 +101,11 @@ so_rev3rec. Open and thin:
   sign-off runs (`make bench-checks`), not in CI. Four of revision 3's
   mutants, an enable without its reset term, joined after release14, when
   the probe gained the check that catches three of them.
-- Release14's sign-off of revision 3 ran the front gate probe of 0fe256e,
-  before that reset check. The later probe passes its seven runs on revision
-  3, but no sign-off run has carried it yet.
+- Release14 ran the front gate probe of 0fe256e, before that reset check.
+  The later probe passes its seven runs on revision 3
+  (tests/bench/run_front_probe.sh), outside a release run. Sign-off counts
+  an extra bench only toward coverage and mutants, so the probe's verdict is
+  that script's.
 - The spare types of a third of spares1's groups are 34 to 56 um from the
   farthest register, so revision 2 used only the types that every group
   holds.
