@@ -407,7 +407,7 @@ signoff-rev3: rev3-views
 
 # The revisions' own bench checks, outside sign-off's draw of mutants: the hand mutants of revision 2's and
 # revision 3's changes, revision 3's port traces against revision 2's over every bench run with the
-# comparison seen failing on a changed enable, and the planted errors of the front gate probe. They run
+# comparison seen failing on a changed enable, and the front gate probe with its planted errors. They run
 # on the RTL beside the sign-off runs of make signoff.
 BENCH_CHECKS = build/bench_checks
 BENCH_CHECK_LIST = tests/bench/rev2_mutants.sh \
