@@ -310,4 +310,5 @@ CI times
 minutes on this machine (ci15), and 16.3 minutes at 303bc99 beside a whole
 sign-off run (ci13). With revision 3's flow through placement added, it
 took 10.4 minutes in a clean clone of 0fe256e, beside the layout builds of
-release 1.4 (ci16).
+release 1.4 (ci16), and 7.0 minutes in a clean clone of 2eecf59 beside the
+bench check of a sign-off run (ci17).
