@@ -77,11 +77,17 @@ $(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 # the placed utilization, in percent: the starting 54% with the placement's repair
 PLACED_UTILIZATION ?= 53 55
 
+# the compact outline gives its size and the memory with a channel of its own (FLOORPLAN_OPTIONS), and the
+# fault of a turned memory takes one that shares its channel (FLOORPLAN_TURNED)
+FLOORPLAN_OPTIONS ?=
+FLOORPLAN_TURNED ?= u_rotator.u_weights.u_macro
+
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --platform $(PLATFORM_DIR) \
-		--avoided $(BUILD)/scan_avoided_ends.txt --utilization $(PLACED_UTILIZATION)
+		--avoided $(BUILD)/scan_avoided_ends.txt --utilization $(PLACED_UTILIZATION) $(FLOORPLAN_OPTIONS)
 	python3 scripts/test_check_floorplan.py $(BUILD)/3_place.def --platform $(PLATFORM_DIR) \
-		--avoided $(BUILD)/scan_avoided_ends.txt --scratch $(BUILD)/check_test
+		--avoided $(BUILD)/scan_avoided_ends.txt --scratch $(BUILD)/check_test --turned $(FLOORPLAN_TURNED) \
+		-- --utilization $(PLACED_UTILIZATION) $(FLOORPLAN_OPTIONS)
 	$(LAYOUT) scripts/flow_faults.tcl > $(BUILD)/flow_faults.log 2>&1 || (tail -20 $(BUILD)/flow_faults.log; exit 1)
 	grep -E "^ok|passed" $(BUILD)/flow_faults.log
 
@@ -164,10 +170,14 @@ BEFORE_SPARES = $(if $(filter 1,$(PLACED_SPARES)),env -u FLOW_SPARES)
 .PHONY: place-spares
 place-spares: $(BUILD)/3_spares.odb
 
+# the farthest that a register may lie from its nearest group, in um
+SPARE_GROUP_LIMIT ?= 18.0
+
 $(BUILD)/3_spares.odb: $(BUILD)/3_place.odb flow/place_spares.tcl flow/setup.tcl flow/checks.tcl scripts/spare_reach.py
 	$(call layout_step,flow/place_spares.tcl,place_spares)
 	cat $(BUILD)/spares_summary.txt
-	python3 scripts/spare_reach.py $(BUILD)/3_spares.def $(SPARE_LIST) --type-limit 25 > $(BUILD)/spare_reach.txt || \
+	python3 scripts/spare_reach.py $(BUILD)/3_spares.def $(SPARE_LIST) --limit $(SPARE_GROUP_LIMIT) --type-limit 25 \
+	  > $(BUILD)/spare_reach.txt || \
 	  { cat $(BUILD)/spare_reach.txt; exit 1; }
 	cat $(BUILD)/spare_reach.txt
 
@@ -945,6 +955,45 @@ rev3-chain-tails: rev3
 rev3-picture: rev3
 	python3 scripts/unit_picture.py $(REV3_BUILD)/6_final.def runs/rev3.png --lef $(GDS_LEFS) \
 		--spares $(REV3_BUILD)/spare_cells.txt
+endif
+
+# the compact derivative: revision 3 laid out anew in an outline 168.048 um wide for a 200 um slice
+# pitch, with release 1.0's west and east pin heights and a floorplan of its own (FLOW_OUTLINE)
+COMPACT_BUILD = build/compact
+SIGNOFF_COMPACT_CONFIG = signoff/dassie_corr_compact.toml
+REV3_POWER = build/own/rev3/power
+COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
+	FLOW_SPARE_PATTERN=full FLOW_SPARE_PITCH=29 FLOW_SPARE_SERVED=1 $(MAKE) --no-print-directory \
+	BUILD=$(COMPACT_BUILD) DESIGN=rev3/design.json PLACED_SPARES=1 SPARE_GROUP_LIMIT=25 \
+	SIGNOFF_CONFIG=$(SIGNOFF_COMPACT_CONFIG) POWER_LIMITS=signoff/dassie_corr_compact.limits.toml \
+	OWN_PLUSARGS=+cases=$(REV3_SRC)/tests/cases OWN_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
+	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="69 73" \
+	FLOOR_SCRIPTS="$(FLOOR_SCRIPTS) flow/compact_pins.tcl flow/compact_edge_pins.txt" \
+	FLOORPLAN_OPTIONS="--outline 168.048 179.280 --own-channel u_corner_turn.u_store2.u_macro" \
+	FLOORPLAN_TURNED=u_corner_turn.u_store3.u_macro
+
+ifeq ($(filter $(BUILD),$(COMPACT_BUILD) $(REV3_BUILD) $(REV2_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GRADE_BUILD)),)
+.PHONY: compact compact-place compact-ci-flow compact-views compact-views-commit compact-picture
+compact: rev3-sources
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/6_final.gds
+
+# placement with the spares, the worst slack of each unit and the drop with cell power
+compact-place: rev3-sources
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/3_spares.odb unit-slack ir
+
+compact-ci-flow: rev3-sources
+	$(COMPACT_MAKE) synth floorplan place place-spares equivalence constraints check-floorplan
+
+compact-views: compact
+	$(COMPACT_MAKE) views
+
+compact-views-commit: compact-views
+	mkdir -p views/compact
+	cp $(COMPACT_BUILD)/views/* views/compact/
+
+compact-picture: compact
+	python3 scripts/unit_picture.py $(COMPACT_BUILD)/6_final.def runs/compact.png --lef $(GDS_LEFS) \
+		--spares $(COMPACT_BUILD)/spare_cells.txt
 endif
 
 # checksums of the six layouts' final DEF and netlist, as a release's record; it builds nothing and

@@ -30,10 +30,16 @@ set bump_rows [bump_lines $die_height]
 
 # {x y rail} of each bump. VSS takes the south-west one: a drop analysis of run8's placement read
 # 1.77% on VSS this way and 1.92% on VDD the other way, both at the filter memories in the north-west.
+# FLOW_SOUTH_WEST_RAIL gives that bump to the other rail, for an outline that wants it.
+set south_west_rail [expr {[info exists ::env(FLOW_SOUTH_WEST_RAIL)] ? $::env(FLOW_SOUTH_WEST_RAIL) : "VSS"}]
+if {$south_west_rail ni {VDD VSS}} {
+  error "bumps: FLOW_SOUTH_WEST_RAIL is $south_west_rail, not VDD or VSS"
+}
+set other_rail [expr {$south_west_rail eq "VSS" ? "VDD" : "VSS"}]
 set bumps {}
 for {set column 0} {$column < [llength $bump_columns]} {incr column} {
   for {set row 0} {$row < [llength $bump_rows]} {incr row} {
-    set bump_rail [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
+    set bump_rail [expr {($column + $row) % 2 ? $other_rail : $south_west_rail}]
     lappend bumps [list [lindex $bump_columns $column] [lindex $bump_rows $row] $bump_rail]
   }
 }

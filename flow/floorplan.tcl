@@ -42,8 +42,13 @@ foreach inst [$block getInsts] {
 
 # The outline was frozen with the RTL, when sizing the scan-inserted cells, the taps and the
 # memories to 54% of the core, at a width of 1.2 times the height, gave 215.136 x 179.280 um.
-# Later changes keep it, so utilization moves instead.
-set core_width 215.136
+# Later changes keep it, so utilization moves instead. The compact outline keeps the height and is
+# the narrowest width (3,112 sites) that still holds four bump columns, for a 200 um slice pitch.
+set outline_name [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "release"}]
+if {$outline_name ni {release compact}} {
+  error "floorplan: FLOW_OUTLINE is $outline_name, not release or compact"
+}
+set core_width [expr {$outline_name eq "compact" ? 168.048 : 215.136}]
 set core_height 179.280
 puts [format "outline %.3f x %.3f um, cells %.1f um2, memories %.1f um2" $core_width $core_height $cell_area $memory_area]
 set outline [list 0 0 $core_width $core_height]
@@ -52,7 +57,11 @@ initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 source flow/macros.tcl
-source flow/pins.tcl
+if {$outline_name eq "compact"} {
+  source flow/compact_pins.tcl
+} else {
+  source flow/pins.tcl
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y

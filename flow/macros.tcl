@@ -10,22 +10,46 @@ set south_pin_gap 24.3
 # edge need more spacing than the 0.02 um that snapping to sites leaves
 set back_gap 0.216
 
-set north_row {
-  u_pfb/g_block[0]/u_block/u_macro  east
-  u_pfb/g_block[1]/u_block/u_macro  west
-  u_pfb/g_block[2]/u_block/u_macro  east
-  u_pfb/g_block[3]/u_block/u_macro  west
-  u_pfb/g_block[4]/u_block/u_macro  east
-  u_rotator/u_weights/u_macro       west
-}
-set south_row {
-  u_corner_turn/u_store0/u_macro    east
-  u_corner_turn/u_store1/u_macro    west
-  u_corner_turn/u_store2/u_macro    east
-  u_corner_turn/u_store3/u_macro    west
-  u_corner_turn/u_operand0/u_macro  east
-  gap                               -
-  u_corner_turn/u_operand1/u_macro  west
+if {$outline_name eq "compact"} {
+  # Only P0 to P4 and two 84 um memories fit along the north edge, and no two 84 um memories may
+  # share a column, so C3 stands north, facing P4 across their channel, and W stands east of it with
+  # its pins toward the rotator in the north-east. C2 keeps a channel of its own ahead of O0.
+  set north_row {
+    u_pfb/g_block[0]/u_block/u_macro  east
+    u_pfb/g_block[1]/u_block/u_macro  west
+    u_pfb/g_block[2]/u_block/u_macro  east
+    u_pfb/g_block[3]/u_block/u_macro  west
+    u_pfb/g_block[4]/u_block/u_macro  east
+    u_corner_turn/u_store3/u_macro    west
+    u_rotator/u_weights/u_macro       east
+  }
+  set south_row {
+    u_corner_turn/u_store0/u_macro    east
+    u_corner_turn/u_store1/u_macro    west
+    u_corner_turn/u_store2/u_macro    east
+    channel                           -
+    u_corner_turn/u_operand0/u_macro  east
+    gap                               -
+    u_corner_turn/u_operand1/u_macro  west
+  }
+} else {
+  set north_row {
+    u_pfb/g_block[0]/u_block/u_macro  east
+    u_pfb/g_block[1]/u_block/u_macro  west
+    u_pfb/g_block[2]/u_block/u_macro  east
+    u_pfb/g_block[3]/u_block/u_macro  west
+    u_pfb/g_block[4]/u_block/u_macro  east
+    u_rotator/u_weights/u_macro       west
+  }
+  set south_row {
+    u_corner_turn/u_store0/u_macro    east
+    u_corner_turn/u_store1/u_macro    west
+    u_corner_turn/u_store2/u_macro    east
+    u_corner_turn/u_store3/u_macro    west
+    u_corner_turn/u_operand0/u_macro  east
+    gap                               -
+    u_corner_turn/u_operand1/u_macro  west
+  }
 }
 
 # north row flipped so that the clock pin, at the master's top, faces the logic
@@ -76,6 +100,12 @@ foreach {row layout} [list north $north_row south $south_row] {
   set x $core_left
   set previous ""
   foreach {path facing} $layout {
+    if {$path eq "channel"} {
+      set channel_start $x
+      set x [expr {$x + $channel}]
+      set previous ""
+      continue
+    }
     if {$path eq "gap"} {
       set gap_start $x
       set x [expr {$x + $south_pin_gap}]

@@ -15,14 +15,16 @@ set wide_cells {
   mux AO22x1 delay HB1xp67 inverter_strong INVx3
 }
 set flavour L
-set pitch_limit 25.0
+set pitch_limit [expr {[info exists ::env(FLOW_SPARE_PITCH)] ? double($::env(FLOW_SPARE_PITCH)) : 25.0}]
 
-# The wide groups stand where (row + column) is even, or in the even columns, and then where a
-# register is still farther than the reach limit from a type of the wide mix (0 turns that off).
+# The wide groups stand where (row + column) is even, or in the even columns, or everywhere, and then
+# where a register is still farther than the reach limit from a type of the wide mix (0 turns that off).
 set pattern [expr {[info exists ::env(FLOW_SPARE_PATTERN)] ? $::env(FLOW_SPARE_PATTERN) : "checkerboard"}]
-if {$pattern ni {checkerboard columns}} {
-  error "spares: FLOW_SPARE_PATTERN is $pattern, not checkerboard or columns"
+if {$pattern ni {checkerboard columns full}} {
+  error "spares: FLOW_SPARE_PATTERN is $pattern, not checkerboard, columns or full"
 }
+# with FLOW_SPARE_SERVED = 1 a group stands only where it is the nearest group of some register
+set served_only [expr {[info exists ::env(FLOW_SPARE_SERVED)] && $::env(FLOW_SPARE_SERVED) eq "1"}]
 set reach_limit [expr {[info exists ::env(FLOW_SPARE_REACH)] ? $::env(FLOW_SPARE_REACH) : 25.0}]
 
 # registers as the reach check finds them, by master, before the spare flops join them
@@ -96,11 +98,38 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     if {$pattern eq "checkerboard"} {
       set wide [expr {($row + $column) % 2 == 0}]
-    } else {
+    } elseif {$pattern eq "columns"} {
       set wide [expr {$column % 2 == 0}]
+    } else {
+      set wide 1
     }
     lappend targets [list r${row}c${column} $x $y $wide]
   }
+}
+
+if {$served_only} {
+  set serving {}
+  foreach point $registers {
+    lassign $point register_x register_y
+    set best ""
+    foreach target $targets {
+      lassign $target group x y
+      set distance [expr {hypot($x - $register_x, $y - $register_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $group]
+      }
+    }
+    dict incr serving [lindex $best 1]
+  }
+  set kept {}
+  foreach target $targets {
+    if {[dict exists $serving [lindex $target 0]]} {
+      lappend kept $target
+    } else {
+      puts "spares: group [lindex $target 0] is no register's nearest and is left out"
+    }
+  }
+  set targets $kept
 }
 
 # rows are cut by the memories, so a level of the core holds one or more row segments

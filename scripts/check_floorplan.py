@@ -107,7 +107,7 @@ def macro_boxes(components, sizes, blocks):
     return boxes
 
 
-def check_macros(components, boxes, sizes, blocks, die, halo_x, halo_y, channel, failures):
+def check_macros(components, boxes, sizes, blocks, die, halo_x, halo_y, channel, own_channels, failures):
     west, south, east, north = die
     for name, (x1, y1, x2, y2, orient, status, master) in boxes.items():
         if status not in ("FIXED", "FIRM"):
@@ -133,7 +133,8 @@ def check_macros(components, boxes, sizes, blocks, die, halo_x, halo_y, channel,
             gap = x1 - u2 if side == "W" else u1 - x2
             if -1e-6 <= gap < channel - 0.5:
                 fail("memory %s has its pins %.2f um from %s" % (name, gap, other), failures)
-            elif channel - 0.5 <= gap <= channel + 0.5 and PIN_EDGE.get(other_orient) == side:
+            elif channel - 0.5 <= gap <= channel + 0.5 and PIN_EDGE.get(other_orient) == side \
+                    and name not in own_channels:
                 fail("memories %s and %s share a channel but %s turns its pins away" % (name, other, other), failures)
 
     # two tall memories never share a column
@@ -265,6 +266,10 @@ def main():
     parser.add_argument("--avoided", help="registers that a chain may not end on, one a line")
     parser.add_argument("--utilization", nargs=2, type=float, default=UTILIZATION, metavar=("LOW", "HIGH"),
                         help="bounds of the placed utilization in percent")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline in um, in place of the width of 1.2 times the height")
+    parser.add_argument("--own-channel", action="append", default=[], metavar="MEMORY",
+                        help="a memory whose pin channel is its own, facing the back of the next one")
     args = parser.parse_args()
 
     floorplan = open(os.path.join(args.flow, "floorplan.tcl")).read()
@@ -293,14 +298,21 @@ def main():
     width = die[2] - die[0]
     height = die[3] - die[1]
     print("outline %.3f x %.3f um, aspect %.3f" % (width, height, width / height))
-    if abs(width / height - 1.2) > 0.01:
+    if args.outline:
+        if abs(width - args.outline[0]) > 1e-3 or abs(height - args.outline[1]) > 1e-3:
+            fail("the outline is %.3f x %.3f um, not %.3f x %.3f" % (width, height, *args.outline), failures)
+    elif abs(width / height - 1.2) > 0.01:
         fail("the outline is %.3f times as wide as high, not 1.2" % (width / height), failures)
 
     check_utilization(components, sizes, die, args.utilization, failures)
     boxes = macro_boxes(components, sizes, blocks)
     if len(boxes) != 12:
         fail("%d memories, not 12" % len(boxes), failures)
-    check_macros(components, boxes, sizes, blocks, die, halo_x, halo_y, channel, failures)
+    own_channels = {name.replace("/", ".") for name in args.own_channel}
+    missing = own_channels - set(boxes)
+    if missing:
+        fail("no memory %s for an own channel" % sorted(missing)[0], failures)
+    check_macros(components, boxes, sizes, blocks, die, halo_x, halo_y, channel, own_channels, failures)
     check_pins(pins, boxes, die, failures)
     avoided = set()
     if args.avoided:

@@ -13,7 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 def move_pin(text, pin):
     # onto the east edge, at the same height
     east = int(re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text).group(1))
-    pattern = re.compile(r"(- %s \+ NET .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )\w+" % re.escape(pin), re.S)
+    pattern = re.compile(r"(- %s \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )\w+" % re.escape(pin), re.S)
     return pattern.sub(lambda m: m.group(1) + str(east) + m.group(3) + "W", text, count=1)
 
 
@@ -29,11 +29,12 @@ def break_chain(text):
     return re.sub(r"\( (\S+) SI \) ", "", text, count=1)
 
 
-FAULTS = [
-    ("pin moved", lambda text: move_pin(text, "in_valid"), "pin in_valid is on the E edge"),
-    ("memory turned", lambda text: turn_memory(text, "u_rotator.u_weights.u_macro"), "turns its pins away"),
-    ("chain broken", break_chain, "chain"),
-]
+def faults(turned):
+    return [
+        ("pin moved", lambda text: move_pin(text, "in_valid"), "pin in_valid is on the E edge"),
+        ("memory turned", lambda text: turn_memory(text, turned), "turns its pins away"),
+        ("chain broken", break_chain, "chain"),
+    ]
 
 
 def main():
@@ -42,12 +43,17 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--avoided")
     parser.add_argument("--scratch", required=True)
-    args = parser.parse_args()
+    parser.add_argument("--turned", default="u_rotator.u_weights.u_macro",
+                        help="the memory that the fault turns, one that shares its channel")
+    # after --, options that the check takes for this floorplan
+    arguments = sys.argv[1:]
+    options = arguments[arguments.index("--") + 1:] if "--" in arguments else []
+    args = parser.parse_args(arguments[:arguments.index("--")] if "--" in arguments else arguments)
 
     os.makedirs(args.scratch, exist_ok=True)
     original = open(args.def_file).read()
     passed = failed = 0
-    for name, fault, expected in FAULTS:
+    for name, fault, expected in faults(args.turned):
         broken = fault(original)
         if broken == original:
             print("FAIL %s: the fault could not be made" % name)
@@ -58,6 +64,7 @@ def main():
         command = [sys.executable, os.path.join(HERE, "check_floorplan.py"), path, "--platform", args.platform]
         if args.avoided:
             command += ["--avoided", args.avoided]
+        command += options
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0 and expected in result.stdout:
             print("ok %s" % name)
