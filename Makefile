@@ -473,7 +473,7 @@ netlist_files = python3 scripts/netlist_files.py --design $(DESIGN) --config $(S
 	--cells $(OWN_BUILD)/cells.sv --output $(2)
 
 .PHONY: own-checks own-power power-breakdown own-slvt own-reset own-floorplan scan-sim netlist-sim self-tests own-lint \
-	bump-rails
+	bump-rails pin-heights
 
 own-checks:
 	status=0; \
@@ -574,6 +574,14 @@ bump-rails:
 		--lef $(BUILD)/views/dassie_corr.lef --reference-lef views/dassie_corr.lef
 	python3 scripts/test_bump_rails.py $(OWN_DEF) --lef $(BUILD)/views/dassie_corr.lef --scratch $(OWN_BUILD)/rails_test
 	rm -rf $(OWN_BUILD)/rails_test
+
+# every west and east pin on the edge, layer and height of release 1.0's, and the check seen failing on
+# altered copies of release 1.0's layout
+PINS_REFERENCE ?= build/flow
+pin-heights:
+	python3 scripts/pin_heights.py $(OWN_DEF) --reference $(PINS_REFERENCE)/6_final.def
+	python3 scripts/test_pin_heights.py $(PINS_REFERENCE)/6_final.def --scratch $(OWN_BUILD)/pins_test
+	rm -rf $(OWN_BUILD)/pins_test
 
 # scan shift and capture through the TAP
 $(OWN_BUILD)/scan/chains.txt: $(OWN_BUILD)/cells.sv scripts/scan_chains.py $(OWN_SPARES)
