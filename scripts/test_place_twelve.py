@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the placement check on the reference arrangement and on broken ones; each must end as expected."""
+"""Runs the placement check on a row's reference arrangement and on broken ones; each must end as expected."""
 
 import argparse
 import filecmp
@@ -12,6 +12,20 @@ HERE = Path(__file__).resolve().parent
 CASES = HERE.parent / "tests" / "cases"
 CHECKS = ("lef", "placement", "bumps", "ring", "overlap")
 UNREAD = {"bumps", "ring", "overlap"}
+
+# each row's reference and the broken placements made from it by hand
+ROWS = {
+    "release": ("placement_reference.txt", [
+        ("shifted", "placement_shifted.txt", {"bumps"}),
+        ("all upright", "placement_all_upright.txt", {"bumps"}),
+        ("overlap", "placement_overlap.txt", {"ring", "overlap"}),
+    ]),
+    "compact": ("placement_compact.txt", [
+        ("shifted", "placement_compact_shifted.txt", {"bumps"}),
+        ("alternating at 200 um", "placement_alternate_200.txt", {"bumps"}),
+        ("overlap", "placement_compact_overlap.txt", {"ring", "overlap"}),
+    ]),
+}
 
 
 def run(lef, placement, *options):
@@ -31,6 +45,8 @@ def without_pin(text, pattern):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="the block's abstract")
+    parser.add_argument("--row", choices=sorted(ROWS), default="release",
+                        help="the row whose reference and broken placements are run")
     parser.add_argument("--scratch", required=True)
     args = parser.parse_args()
 
@@ -41,14 +57,16 @@ def main():
     except OSError as error:
         print("FAIL cannot read %s (%s)" % (args.lef, error.strerror))
         return 1
-    reference = CASES / "placement_reference.txt"
+    reference_name, placed_cases = ROWS[args.row]
+    reference = CASES / reference_name
 
     # broken inputs made from the good ones
     broken = {
         "no_ring_out.lef": without_pin(abstract, r"ring_out_\S+"),
         "no_vss.lef": without_pin(abstract, "VSS"),
         "bad_size.lef": re.sub(r"SIZE (\S+) BY", r"SIZE \1", abstract, count=1),
-        "placement_turned.txt": reference.read_text().replace("u_slice3 750.000 0.000 MX", "u_slice3 750.000 0.000 R90"),
+        "placement_turned.txt": re.sub(r"^(u_slice3 \S+ \S+) \S+$", r"\1 R90", reference.read_text(),
+                                       count=1, flags=re.M),
     }
     for name, text in broken.items():
         original = reference.read_text() if name.endswith(".txt") else abstract
@@ -61,9 +79,7 @@ def main():
     cases = [
         ("reference", (args.lef, reference), set()),
         ("written reference", (args.lef, written, "--write-reference"), set()),
-        ("shifted", (args.lef, CASES / "placement_shifted.txt"), {"bumps"}),
-        ("all upright", (args.lef, CASES / "placement_all_upright.txt"), {"bumps"}),
-        ("overlap", (args.lef, CASES / "placement_overlap.txt"), {"ring", "overlap"}),
+        *[(name, (args.lef, CASES / placement), expected) for name, placement, expected in placed_cases],
         ("turned", (args.lef, scratch / "placement_turned.txt"), {"placement"} | UNREAD),
         ("no placement", (args.lef, scratch / "missing.txt"), {"placement"} | UNREAD),
         ("no ring_out", (scratch / "no_ring_out.lef", reference), {"lef"} | UNREAD),
