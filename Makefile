@@ -304,12 +304,17 @@ back-branch:
 latency:
 	tests/bench/run_latency.sh
 
-# the twelve slices on the chip's bump grid, then the check seen failing on broken placements and abstracts
+# the twelve slices on the chip's bump grid, then the check seen failing on broken placements and abstracts,
+# first the release's row on its abstract, then the compact layout's upright row at 200 um on the compact
+# abstract, which fails while that abstract is missing
 LEF ?= views/dassie_corr.lef
+COMPACT_LEF ?= views/compact/dassie_corr.lef
 .PHONY: twelve bench-proofs back-branch latency
 twelve:
 	python3 scripts/place_twelve.py $(LEF) tests/cases/placement_reference.txt
 	python3 scripts/test_place_twelve.py --lef $(LEF) --scratch $(BUILD)/twelve
+	python3 scripts/place_twelve.py $(COMPACT_LEF) tests/cases/placement_compact.txt
+	python3 scripts/test_place_twelve.py --lef $(COMPACT_LEF) --row compact --scratch $(BUILD)/twelve_compact
 
 # the scan chains' ends into tdo, for the sign-off configuration's crossing entry
 chain-tails: $(BUILD)/3_place.odb scripts/chain_tails.py
