@@ -298,6 +298,16 @@ abstracts that lack a rail or the ring pins. The abstract of run7,
 with the earlier bump pattern and ring ports, fails both the bump and the
 ring check.
 
+The compact layout is checked in the same way with its own abstract
+(``views/compact/dassie_corr.lef``, ``COMPACT_LEF=`` names another). Its
+reference row has the twelve slices upright at a 200 um pitch, a move of
+``m`` = 4 that keeps every pad on a bump of its own rail. ``make twelve`` runs
+it after the release's row and shows it failing on the release's alternation
+of R0 and MX at 200 um, whose MX slices meet bumps of the other rail, and, as
+for the release, on a slice moved 25 um off the grid, on overlapping slices
+and on broken abstracts. While the compact abstract is missing, ``make
+twelve`` fails.
+
 Register ring
 -------------
 
