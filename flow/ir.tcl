@@ -76,12 +76,47 @@ foreach rail {VDD VSS} {
     foreach strap [lsort -real -unique $straps] {
       foreach dy {-6.0 0.0 6.0} {
         lappend entries [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        dict lappend feed_points $rail $strap [expr {$y + $dy}]
       }
     }
   }
   puts $points "sources.$rail = \[\n  [join $entries ",\n  "],\n\]"
 }
 close $points
+
+# Sign-off's drop check gives every layer and cut a sheet resistance of its own (ohm per square) and
+# feeds each rail at 1.5 um points along the M9 straps under its pads, where the flow's estimate uses
+# the platform's wire values and whole pads. FLOW_DROP_MODEL = signoff analyses the placement that way,
+# to choose a grid or a bump's rail before routing.
+set drop_model [expr {[info exists ::env(FLOW_DROP_MODEL)] ? $::env(FLOW_DROP_MODEL) : "flow"}]
+if {$drop_model ni {flow signoff}} {
+  error "ir: FLOW_DROP_MODEL is $drop_model, not flow or signoff"
+}
+if {$drop_model eq "signoff"} {
+  set sheet_resistance {
+    M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+    M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+  }
+  dict for {layer ohms} $sheet_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set point_half [expr {int(0.75 * $dbu)}]
+  foreach rail {VDD VSS} {
+    set net [[ord::get_db_block] findNet $rail]
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq ""} {
+      set port [odb::dbBTerm_create $net ${rail}_feed]
+    }
+    set pin [odb::dbBPin_create $port]
+    foreach {strap y} [dict get $feed_points $rail] {
+      set x [expr {int(round($strap * $dbu))}]
+      set y [expr {int(round($y * $dbu))}]
+      odb::dbBox_create $pin $m9_layer [expr {$x - $point_half}] [expr {$y - $point_half}] \
+        [expr {$x + $point_half}] [expr {$y + $point_half}]
+    }
+    $pin setPlacementStatus FIRM
+  }
+}
 
 set summary [open $build/ir_drop.txt w]
 foreach rail {VDD VSS} {
@@ -96,7 +131,11 @@ foreach rail {VDD VSS} {
   close $file
   set_pdnsim_net_voltage -net $rail -voltage [expr {$rail eq "VDD" ? $supply : 0.0}]
   with_output_to_variable result {
-    analyze_power_grid -net $rail -vsrc $sources -voltage_file $build/ir_$rail.csv
+    if {$drop_model eq "signoff"} {
+      analyze_power_grid -net $rail -voltage_file $build/ir_$rail.csv
+    } else {
+      analyze_power_grid -net $rail -vsrc $sources -voltage_file $build/ir_$rail.csv
+    }
   }
   puts $result
   puts $summary $result

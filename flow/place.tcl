@@ -8,7 +8,8 @@ read_sdc $sdc_dir/func.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set placement_density 0.62
+# the compact outline packs its units closer (FLOW_PLACE_DENSITY), to shorten the gated clock trees
+set placement_density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.62}]
 
 # first placement
 buffer_ports
