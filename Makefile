@@ -131,7 +131,7 @@ bench: eco-sources
 
 # With make -j, the bench starts first and the flow beside it, and the short checks fill the
 # remaining slots. .ci/run gives the job count.
-ci: bench ci-flow model unit bench-proofs grade-ci-flow rev3-ci-flow splice-test
+ci: bench ci-flow model unit bench-proofs grade-ci-flow rev3-ci-flow compact-ci-flow splice-test
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl
@@ -528,11 +528,14 @@ power_targets = python3 scripts/power_ratio.py --full $(OWN_BUILD)/power/workloa
 	--partial $(OWN_BUILD)/power/partial.power --partial-max-pct $(PARTIAL_TARGET_PCT) \
 	$(if $(PARTIAL_AIM_PCT),--partial-aim-pct $(PARTIAL_AIM_PCT))
 
+# with REFERENCE_PARTIAL = 1 partial load is held to the reference's figure in mW as well
+REFERENCE_PARTIAL ?= 0
 .PHONY: power-targets
 power-targets:
 	test -n "$(POWER_REFERENCE)" || { echo "power-targets: no POWER_REFERENCE"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 $(foreach run,$(POWER_RUNS),$(OWN_BUILD)/power/$(run).power)
-	$(power_targets) --reference-full $(POWER_REFERENCE)/workload.power --reference-idle $(POWER_REFERENCE)/idle.power
+	$(power_targets) --reference-full $(POWER_REFERENCE)/workload.power --reference-idle $(POWER_REFERENCE)/idle.power \
+		$(if $(filter 1,$(REFERENCE_PARTIAL)),--reference-partial $(POWER_REFERENCE)/partial.power)
 	$(call expect_failure,$(power_targets) --reference-full $(OWN_BUILD)/power/partial.power,\
 		$(OWN_BUILD)/power_targets_test.log,FAIL: full)
 
@@ -566,9 +569,12 @@ own-reset: $(OWN_BUILD)/reset.f
 	$(call bench_passed,$(OWN_BUILD)/reset.log)
 	tail -n 2 $(OWN_BUILD)/reset.log | head -n 1
 
+# the starting utilization in percent: 54% at RTL freeze, and the compact outline's own
+UTILIZATION_TARGET ?= 54.0
+
 own-floorplan:
-	python3 scripts/utilization.py $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF)
-	python3 scripts/utilization.py $(OWN_DEF) --first $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF)
+	python3 scripts/utilization.py $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF) --target-pct $(UTILIZATION_TARGET)
+	python3 scripts/utilization.py $(OWN_DEF) --first $(OWN_FIRST_DEF) --lef $(LAYOUT_LEF) --target-pct $(UTILIZATION_TARGET)
 	python3 scripts/bump_sources.py $(OWN_DEF) --sources $(SIGNOFF_CONFIG)
 
 # the bump pads, their M8 and M9 rails and the abstract's supply pins as release 1.0's, and the check
@@ -622,6 +628,7 @@ expect_failure = ! $(1) > $(2) 2>&1 && grep -m 1 "$(3)" $(2)
 
 self-tests: $(OWN_BUILD)/cells.sv $(OWN_BUILD)/scan/chains.txt $(OWN_BUILD)/bench.f $(OWN_BUILD)/power.f
 	python3 scripts/test_own_checks.py --netlist $(OWN_NETLIST) --def $(OWN_DEF) --first-def $(OWN_FIRST_DEF) \
+		--utilization-target $(UTILIZATION_TARGET) \
 		--models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --scratch $(SELF_TEST) \
 		$(if $(OWN_SPARES),--spares $(OWN_SPARES))
 	$(call netlist_files,$(SELF_TEST)/scan_enable_tied.v,$(SELF_TEST)/scan.f) --bench tb_tap_host.sv \
@@ -975,7 +982,7 @@ endif
 COMPACT_BUILD = build/compact
 SIGNOFF_COMPACT_CONFIG = signoff/dassie_corr_compact.toml
 REV3_POWER = build/own/rev3/power
-COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
+COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_PLACE_DENSITY=0.74 FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
 	FLOW_SPARE_PATTERN=full FLOW_SPARE_PITCH=29 FLOW_SPARE_SERVED=1 $(MAKE) --no-print-directory \
 	BUILD=$(COMPACT_BUILD) DESIGN=rev3/design.json PLACED_SPARES=1 SPARE_GROUP_LIMIT=25 \
 	SIGNOFF_CONFIG=$(SIGNOFF_COMPACT_CONFIG) POWER_LIMITS=signoff/dassie_corr_compact.limits.toml \
@@ -983,10 +990,12 @@ COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt
 	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="69 73" \
 	FLOOR_SCRIPTS="$(FLOOR_SCRIPTS) flow/compact_pins.tcl flow/compact_edge_pins.txt" \
 	FLOORPLAN_OPTIONS="--outline 168.048 179.280 --own-channel u_corner_turn.u_store2.u_macro" \
-	FLOORPLAN_TURNED=u_corner_turn.u_store3.u_macro
+	FLOORPLAN_TURNED=u_corner_turn.u_store3.u_macro \
+	POWER_REFERENCE=$(REV3_POWER) REFERENCE_PARTIAL=1 PARTIAL_TARGET_PCT=50.0 UTILIZATION_TARGET=69.2
 
 ifeq ($(filter $(BUILD),$(COMPACT_BUILD) $(REV3_BUILD) $(REV2_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GRADE_BUILD)),)
-.PHONY: compact compact-place compact-ci-flow compact-views compact-views-commit compact-picture
+.PHONY: compact compact-place compact-ci-flow compact-views compact-views-commit compact-picture compact-own \
+	compact-breakdown compact-chain-tails
 compact: rev3-sources
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/6_final.gds
 
@@ -999,6 +1008,17 @@ compact-ci-flow: rev3-sources
 
 compact-views: compact
 	$(COMPACT_MAKE) views
+
+# revision 3's power results are the reference of the compact layout's targets in mW at every load
+compact-own: compact rev3
+	$(REV3_MAKE) $(REV3_POWER)/workload.power $(REV3_POWER)/idle.power $(REV3_POWER)/partial.power
+	$(COMPACT_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) power-targets pin-heights" PINS_REFERENCE=$(BUILD)
+
+compact-breakdown: compact
+	$(COMPACT_MAKE) power-breakdown
+
+compact-chain-tails: compact
+	python3 scripts/chain_tails.py $(COMPACT_BUILD)/scan_chains.txt $(SIGNOFF_COMPACT_CONFIG)
 
 compact-views-commit: compact-views
 	mkdir -p views/compact

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--partial-aim-pct", type=float, help="a lower share that is reported, not required")
     parser.add_argument("--reference-full", help="a result whose full-load cell power this one must not exceed")
     parser.add_argument("--reference-idle", help="a result whose idle cell power this one must not exceed")
+    parser.add_argument("--reference-partial", help="a result whose partial-load cell power this one must not exceed")
     args = parser.parse_args()
 
     try:
@@ -83,7 +84,8 @@ def main():
             print(f"power ratio: aim {args.partial_aim_pct:g}% {reached}: partial {share:.3f}%")
 
     # the reference's figures are compared unrounded
-    for name, path in (("full", args.reference_full), ("idle", args.reference_idle)):
+    references = {}
+    for name, path in (("full", args.reference_full), ("idle", args.reference_idle), ("partial", args.reference_partial)):
         if path is None:
             continue
         try:
@@ -91,10 +93,14 @@ def main():
         except (OSError, ValueError) as problem:
             print(f"power ratio: FAIL: {problem}")
             return 1
+        references[name] = reference
         power = cell_power(results[name][0])
         verdict = "ok" if power <= reference else "FAIL"
         failed |= verdict == "FAIL"
         print(f"power ratio: {verdict}: {name} {power * 1e3:.4f} mW against {reference * 1e3:.4f} mW of {path}")
+    if "full" in references and "partial" in references:
+        print(f"power ratio: partial share {100.0 * cell_power(results['partial'][0]) / full:.3f}% against the "
+              f"reference's {100.0 * references['partial'] / references['full']:.3f}%, reported only")
     return 1 if failed else 0
 
 

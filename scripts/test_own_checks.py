@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files")
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--spares", help="list of spare cells, for a layout that has them")
+    parser.add_argument("--utilization-target", default="54.0", help="the starting utilization in percent")
     args = parser.parse_args()
 
     scratch = Path(args.scratch)
@@ -104,16 +105,19 @@ def main():
 
     # utilization: the first placement, then one with every memory twice, then a moved core
     first = Path(args.first_def).read_text()
-    cases.expect("utilization of the first placement", run("utilization.py", args.first_def, "--lef", *args.lef), False)
+    cases.expect("utilization of the first placement", run("utilization.py", args.first_def, "--lef", *args.lef,
+                                                            "--target-pct", args.utilization_target), False)
     doubled = re.sub(r"^(\s*-\s+\S+\s+fakeram\S*.*?;)$", r"\1\n\1", first, flags=re.M | re.S)
     (scratch / "memories_twice.def").write_text(doubled)
     cases.expect("utilization with every memory twice", run("utilization.py", scratch / "memories_twice.def",
-                                                             "--lef", *args.lef), True, r"FAIL: \d+\.\d+%")
+                                                             "--lef", *args.lef, "--target-pct", args.utilization_target),
+                 True, r"FAIL: \d+\.\d+%")
     shifted = re.sub(r"^(ROW\s+\S+\s+\S+\s+)(-?\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 540), first,
                      flags=re.M)
     (scratch / "core_moved.def").write_text(shifted)
     cases.expect("utilization against a moved core", run("utilization.py", scratch / "core_moved.def",
-                                                          "--first", args.first_def, "--lef", *args.lef),
+                                                          "--first", args.first_def, "--lef", *args.lef,
+                                                          "--target-pct", args.utilization_target),
                  True, "core has moved")
 
     # bump sources: the straps' centre lines under every pad, then one point on the other rail's pad
