@@ -1,0 +1,327 @@
+include = "signoff/dassie_corr_compact.limits.toml"
+design = "rev3/design.json"
+
+[vars]
+release = "build/flow"
+build = "build/compact"
+# revision 3's patched sources and bench cases
+sources = "build/rev3"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# The compact layout is revision 3 laid out anew in a narrower outline, so it keeps release 1.0's ports
+# and pin order; the west and east pin heights are held by the own pin height check.
+[frozen]
+start = "$release/6_final.def"
+keep = ["ports", "pin_order"]
+
+# full-load power at most 79.8 mW, as sign-off prints it (revision 3: 79.621 mW in so_rev3rec)
+[[goal]]
+figure = "power_mw"
+max = 79.8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# the kit's models OR writes together, and fakeram7_64x256 ships none
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# the back clock branch check reads clock gate cells and memories inside the design, so it
+# runs on RTL only, beside the design's own bench
+[[extra_bench]]
+top = "tb_back_branch"
+files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_branch_probe.sv",
+         "$sources/src/tb/tb_sample_source.sv", "$sources/src/tb/tb_out_check.sv", "$sources/src/tb/tb_ring_host.sv",
+         "$sources/src/tb/tb_tap_host.sv", "$sources/src/tb/tb_dassie_corr.sv", "$sources/src/tb/tb_back_branch.sv"]
+plusargs = ["+test=workload +cases=$sources/src/tests/cases", "+test=idle +cases=$sources/src/tests/cases",
+            "+test=partial +cases=$sources/src/tests/cases", "+test=resets +cases=$sources/src/tests/cases",
+            "+test=align +cases=$sources/src/tests/cases", "+test=flags +cases=$sources/src/tests/cases"]
+timescale = "1ps/1ps"
+
+# corners of the ring node, the rotator and the input stage on revision 3, whose STATUS bit 3 shows
+# memory test as revision 2's does: core edges placed against ring edges, a random power-up state,
+# WDATA after other transfers, odd antennas flagged alone, a core reset in mid-frame and input through
+# memory test; RTL only
+[[extra_bench]]
+top = "tb_ring_corners"
+files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_sample_source.sv",
+         "$sources/src/tb/tb_out_check.sv", "$sources/src/tb/tb_ring_host.sv", "$sources/src/tb/tb_tap_host.sv",
+         "tests/bench/tb_ring_corners.sv"]
+plusargs = ["+test=wdata +revision=3", "+test=request_race +revision=3", "+test=ack_race +revision=3",
+            "+test=reset_hold +revision=3", "+test=power_up +verilator+rand+reset+2 +revision=3",
+            "+test=odd_flags +cases=tests/cases/ring_corners +revision=3",
+            "+test=frame_reset +cases=tests/cases/ring_corners +revision=3",
+            "+test=memory_test +cases=tests/cases/ring_corners +revision=3"]
+timescale = "1ps/1ps"
+
+# the four front gates' edges counted against each unit's input valid: an edge with no valid input in
+# the unit's span is wasted, and a span with no edge is missing; none of either is allowed; RTL only
+[[extra_bench]]
+top = "tb_front_probe"
+files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_sample_source.sv",
+         "$sources/src/tb/tb_out_check.sv", "$sources/src/tb/tb_ring_host.sv", "$sources/src/tb/tb_tap_host.sv",
+         "$sources/src/tb/tb_dassie_corr.sv", "tests/bench/tb_front_probe.sv"]
+plusargs = ["+test=workload +cases=$sources/src/tests/cases", "+test=idle +cases=$sources/src/tests/cases",
+            "+test=partial +cases=$sources/src/tests/cases", "+test=resets +cases=$sources/src/tests/cases",
+            "+test=align +cases=$sources/src/tests/cases", "+test=flags +cases=$sources/src/tests/cases",
+            "+test=clipped +cases=$sources/src/tests/cases"]
+timescale = "1ps/1ps"
+
+# hand-off views, written by make views from the final layout
+[[rebuilt]]
+committed = "views/compact/*"
+built = "$build/views/*"
+
+[[inserted]]
+hold = { "SDFH*/SE" = 0 }
+ports = ["tdo"]
+stage = "layout"
+reason = "scan flops, their enable and the chains are added after the floorplan; tdo shows the end of a chain in Shift-DR under SCAN and CHAIN, so it differs from the netlist without chains"
+
+# clock-domain crossings (doc/interface.rst, the transfer handshake and the resets)
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset asserts its domain's two-flop reset synchroniser asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "the ring domain's synchronised reset reaches the core only through the core-side synchroniser of the ring node"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode both reset synchronisers are held inactive and clocked by the capture pulses of core_clk; the tester holds the raw resets high through a capture"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST is asynchronous to TCK by IEEE 1149.1; every TAP register is cleared by it, and with TMS held high at its release, as the standard asks, the first TCK edge leaves the TAP in Test-Logic-Reset with every register unchanged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_ring.ack_toggle", "u_ring.core_reset_hold", "u_tap.bist_start_q", "u_tap.capture_toggle_q"]
+reason = "single-bit toggles and levels of the transfer handshake, the core reset seen by the ring, the memory test start and the capture request, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_flags"]
+reason = "the flags change only with a FLAGS transfer, in the core cycle of its acknowledge toggle, which the ring side accepts only after two more cycles beyond its own synchroniser, so a read after the acknowledge sees the settled copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q", "u_pfb.g_block[0].u_block.bist_fail", "u_pfb.g_block[1].u_block.bist_fail", "u_pfb.g_block[2].u_block.bist_fail", "u_pfb.g_block[3].u_block.bist_fail", "u_pfb.g_block[4].u_block.bist_fail", "u_rotator.u_weights.bist_fail", "u_corner_turn.u_store0.bist_fail", "u_corner_turn.u_store1.bist_fail", "u_corner_turn.u_store2.bist_fail", "u_corner_turn.u_store3.bist_fail", "u_corner_turn.u_operand0.bist_fail", "u_corner_turn.u_operand1.bist_fail"]
+reason = "memory-test status: the fail bits are sticky and are set before done rises; the TAP reads the status until done is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.held_data"]
+to = ["u_ring.cfg_flags"]
+modes = ["mbist"]
+reason = "with the memory test held active, the core acknowledges every transfer without writing the flags, so the flags hold their value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_address", "u_ring.held_data", "u_ring.held_kind"]
+reason = "held by the ring side from the request toggle until the acknowledge; the core side takes them only once its synchronised copy of the toggle has changed and held for two more cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.return_data", "u_ring.return_refused", "u_ring.return_skipped", "u_ring.return_clipped"]
+reason = "held by the core side from the acknowledge toggle until the next request; the ring side takes them only once its synchronised copy of the toggle has changed and held for two more cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.testctrl"]
+reason = "TESTCTRL is written in Update-DR before a scan and read by the capture counter only when the synchronised capture toggle changes"
+
+# generated by scripts/chain_tails.py (make chain-tails) from the stitched chains
+[[crossing]]
+scheme = "static"
+from = ["u_cmac[11].u_cell.acc_im[10]", "u_cmac[4].u_cell.sample_y[2]", "u_cmac[6].u_cell.path_y[3]", "u_corner_turn.g_hold_lane[0].g_hold_quad[2].g_entry[1].entry[1]", "u_cmac[2].u_cell.acc_re[7]", "u_fft.delay1_re[9][10]", "u_rotator.weights[37]", "u_pfb.g_block[0].u_block.check_odd"]
+to = ["tdo"]
+reason = "the last flop of each scan chain reaches tdo only under SCAN and CHAIN in Shift-DR, when test mode clocks it with tck"
+
+# generated by scripts/power_sources.py (make power-sources) from the feed points of the drop analysis,
+# along the M9 straps under each bump pad, for the outline 168.048 x 179.280 um
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 2.774, 58.640],
+  ["M9", 2.774, 64.640],
+  ["M9", 2.774, 70.640],
+  ["M9", 7.774, 58.640],
+  ["M9", 7.774, 64.640],
+  ["M9", 7.774, 70.640],
+  ["M9", 12.774, 58.640],
+  ["M9", 12.774, 64.640],
+  ["M9", 12.774, 70.640],
+  ["M9", 2.774, 158.640],
+  ["M9", 2.774, 164.640],
+  ["M9", 2.774, 170.640],
+  ["M9", 7.774, 158.640],
+  ["M9", 7.774, 164.640],
+  ["M9", 7.774, 170.640],
+  ["M9", 12.774, 158.640],
+  ["M9", 12.774, 164.640],
+  ["M9", 12.774, 170.640],
+  ["M9", 52.774, 8.640],
+  ["M9", 52.774, 14.640],
+  ["M9", 52.774, 20.640],
+  ["M9", 57.774, 8.640],
+  ["M9", 57.774, 14.640],
+  ["M9", 57.774, 20.640],
+  ["M9", 62.774, 8.640],
+  ["M9", 62.774, 14.640],
+  ["M9", 62.774, 20.640],
+  ["M9", 52.774, 108.640],
+  ["M9", 52.774, 114.640],
+  ["M9", 52.774, 120.640],
+  ["M9", 57.774, 108.640],
+  ["M9", 57.774, 114.640],
+  ["M9", 57.774, 120.640],
+  ["M9", 62.774, 108.640],
+  ["M9", 62.774, 114.640],
+  ["M9", 62.774, 120.640],
+  ["M9", 102.774, 58.640],
+  ["M9", 102.774, 64.640],
+  ["M9", 102.774, 70.640],
+  ["M9", 107.774, 58.640],
+  ["M9", 107.774, 64.640],
+  ["M9", 107.774, 70.640],
+  ["M9", 112.774, 58.640],
+  ["M9", 112.774, 64.640],
+  ["M9", 112.774, 70.640],
+  ["M9", 102.774, 158.640],
+  ["M9", 102.774, 164.640],
+  ["M9", 102.774, 170.640],
+  ["M9", 107.774, 158.640],
+  ["M9", 107.774, 164.640],
+  ["M9", 107.774, 170.640],
+  ["M9", 112.774, 158.640],
+  ["M9", 112.774, 164.640],
+  ["M9", 112.774, 170.640],
+  ["M9", 152.774, 8.640],
+  ["M9", 152.774, 14.640],
+  ["M9", 152.774, 20.640],
+  ["M9", 157.774, 8.640],
+  ["M9", 157.774, 14.640],
+  ["M9", 157.774, 20.640],
+  ["M9", 162.774, 8.640],
+  ["M9", 162.774, 14.640],
+  ["M9", 162.774, 20.640],
+  ["M9", 152.774, 108.640],
+  ["M9", 152.774, 114.640],
+  ["M9", 152.774, 120.640],
+  ["M9", 157.774, 108.640],
+  ["M9", 157.774, 114.640],
+  ["M9", 157.774, 120.640],
+  ["M9", 162.774, 108.640],
+  ["M9", 162.774, 114.640],
+  ["M9", 162.774, 120.640],
+]
+sources.VSS = [
+  ["M9", 5.274, 8.640],
+  ["M9", 5.274, 14.640],
+  ["M9", 5.274, 20.640],
+  ["M9", 10.274, 8.640],
+  ["M9", 10.274, 14.640],
+  ["M9", 10.274, 20.640],
+  ["M9", 15.274, 8.640],
+  ["M9", 15.274, 14.640],
+  ["M9", 15.274, 20.640],
+  ["M9", 5.274, 108.640],
+  ["M9", 5.274, 114.640],
+  ["M9", 5.274, 120.640],
+  ["M9", 10.274, 108.640],
+  ["M9", 10.274, 114.640],
+  ["M9", 10.274, 120.640],
+  ["M9", 15.274, 108.640],
+  ["M9", 15.274, 114.640],
+  ["M9", 15.274, 120.640],
+  ["M9", 55.274, 58.640],
+  ["M9", 55.274, 64.640],
+  ["M9", 55.274, 70.640],
+  ["M9", 60.274, 58.640],
+  ["M9", 60.274, 64.640],
+  ["M9", 60.274, 70.640],
+  ["M9", 65.274, 58.640],
+  ["M9", 65.274, 64.640],
+  ["M9", 65.274, 70.640],
+  ["M9", 55.274, 158.640],
+  ["M9", 55.274, 164.640],
+  ["M9", 55.274, 170.640],
+  ["M9", 60.274, 158.640],
+  ["M9", 60.274, 164.640],
+  ["M9", 60.274, 170.640],
+  ["M9", 65.274, 158.640],
+  ["M9", 65.274, 164.640],
+  ["M9", 65.274, 170.640],
+  ["M9", 105.274, 8.640],
+  ["M9", 105.274, 14.640],
+  ["M9", 105.274, 20.640],
+  ["M9", 110.274, 8.640],
+  ["M9", 110.274, 14.640],
+  ["M9", 110.274, 20.640],
+  ["M9", 115.274, 8.640],
+  ["M9", 115.274, 14.640],
+  ["M9", 115.274, 20.640],
+  ["M9", 105.274, 108.640],
+  ["M9", 105.274, 114.640],
+  ["M9", 105.274, 120.640],
+  ["M9", 110.274, 108.640],
+  ["M9", 110.274, 114.640],
+  ["M9", 110.274, 120.640],
+  ["M9", 115.274, 108.640],
+  ["M9", 115.274, 114.640],
+  ["M9", 115.274, 120.640],
+  ["M9", 155.274, 58.640],
+  ["M9", 155.274, 64.640],
+  ["M9", 155.274, 70.640],
+  ["M9", 160.274, 58.640],
+  ["M9", 160.274, 64.640],
+  ["M9", 160.274, 70.640],
+  ["M9", 165.274, 58.640],
+  ["M9", 165.274, 64.640],
+  ["M9", 165.274, 70.640],
+  ["M9", 155.274, 158.640],
+  ["M9", 155.274, 164.640],
+  ["M9", 155.274, 170.640],
+  ["M9", 160.274, 158.640],
+  ["M9", 160.274, 164.640],
+  ["M9", 160.274, 170.640],
+  ["M9", 165.274, 158.640],
+  ["M9", 165.274, 164.640],
+  ["M9", 165.274, 170.640],
+]
