@@ -557,6 +557,15 @@ $(OWN_BUILD)/power/%.instances: $(OWN_BUILD)/power/%.saif $(OWN_DEF) scripts/pow
 	env POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_SCOPE=tb_power/bench/dut POWER_ACTIVITY=$< \
 		POWER_RESULT=$@ $(POWER_BY_INSTANCE) > $(@D)/$*_units.log 2>&1 || { tail -20 $(@D)/$*_units.log; exit 1; }
 
+# the breakdown on a stage before routing (BREAKDOWN_STAGE, 4_cts by default), with the placement's wire
+# estimate, into an own folder of that stage
+BREAKDOWN_STAGE ?= 4_cts
+.PHONY: stage-breakdown
+stage-breakdown: $(BUILD)/$(BREAKDOWN_STAGE).odb flow/write_stage.tcl
+	FLOW_STAGE=$(BREAKDOWN_STAGE) $(call layout_step,flow/write_stage.tcl,write_$(BREAKDOWN_STAGE))
+	$(MAKE) --no-print-directory power-breakdown OWN_STAGE=$(BREAKDOWN_STAGE) OWN_SPEF= \
+		OWN_BUILD=build/own/$(notdir $(BUILD))_$(BREAKDOWN_STAGE)
+
 power-breakdown: $(OWN_BUILD)/cells.sv
 	$(MAKE) --no-print-directory -j 3 $(foreach run,$(POWER_RUNS),$(OWN_BUILD)/power/$(run).instances)
 	python3 scripts/power_units.py --netlist $(OWN_NETLIST) --models $(OWN_BUILD)/cells.sv $(MEMORY_MODELS) \

@@ -12,7 +12,14 @@ source flow/rc.tcl
 
 read_def $::env(POWER_DEF)
 read_sdc $sdc_dir/func.sdc
-read_spef $::env(POWER_SPEF)
+# placement estimate for a stage before routing, as the power check does
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  set parasitics "spef $::env(POWER_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
 
@@ -20,7 +27,7 @@ set corner [sta::cmd_corner]
 set result [open $::env(POWER_RESULT) w]
 puts $result "def $::env(POWER_DEF)"
 puts $result "activity $::env(POWER_ACTIVITY)"
-puts $result "parasitics spef $::env(POWER_SPEF)"
+puts $result "parasitics $parasitics"
 
 # group totals, for the sum check downstream
 set groups {total sequential combinational clock macro pad}
