@@ -867,3 +867,107 @@ path through it.
        any register still over 25 um away. The stage fails if any type is
        farther than 25 um from a register.
      - ``scripts/spare_reach.py --type-limit 25`` in the spare stage
+
+Review of the compact outline
+-----------------------------
+
+Before it was laid out, the plan of the compact derivative was worked
+through by one reviewer against the requirements, the released
+specification and integration notes, revision 3's run record and the
+floorplan scripts. The plan first had an outline of 165.132 um. Rows 6 to 9
+were found while the floorplan was derived and laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 165.132 um the first placement is 70.5% of the core. The free
+       site beside every cell adds about 1,370 um2, so the padded density
+       rises from about 36% to 58% against a placement target of 0.62.
+       The CMAC array loses most of its width, and the cells added after
+       placement find no room near the memory pins.
+     - high
+     - The outline widens to 168.048 um (row 2). The plan gives an area
+       budget and padded density for each region and the room in the pin
+       channels, and detailed routing starts only with no overflow at
+       global route.
+     - the region budgets and the first global route with its map
+       (runs/compact.rst); so_compact3rec
+   * - 2
+     - 165.132 um holds only 3 bump columns, 6 bumps a rail, so revision 3's
+       1.57% on VSS becomes about 2.09% and run14's 1.86% becomes 2.48%,
+       over the 2.4% limit.
+     - high
+     - 168.048 um (3,112 sites) is the narrowest outline with 4 bump
+       columns, each footprint 1.024 um inside the edges. The drop is
+       measured on the first placement, and the integration notes give the
+       chip's remaining share.
+     - the drop table in doc/plan.rst, section Compact outline; sign-off's
+       drop check (so_compact3rec)
+   * - 3
+     - A share target of 45.0% with full load at most revision 3's fails
+       when the CMAC array saves 0.25 mW at full load (13.956 / 31.002 =
+       45.02%), although every load draws less.
+     - medium
+     - The targets are in mW at each load, at most revision 3's, with the
+       specification's shares as limits and the partial share reported
+       beside revision 3's.
+     - the own power check with ``--reference-partial`` (compact3)
+   * - 4
+     - [frozen] keeps ports and pin order but sees no height, so in_* at
+       y = 110 um would pass while the chip's routes no longer meet them.
+     - medium
+     - Every west and east pin keeps release 1.0's layer and height, from
+       a table generated from release 1.0's final DEF, and an own check
+       compares them.
+     - ``make pin-heights`` in the own checks, seen failing on a moved pin
+       and on a pin on another layer
+   * - 5
+     - ``make twelve`` checks the release's row, alternately R0 and MX at
+       250 um, which the compact abstract also passes, so the upright row
+       at 200 um is never checked.
+     - medium
+     - A reference row of its own for the compact abstract, with the
+       release's alternating row at 200 um among its failing cases.
+     - ``make twelve`` with views/compact
+   * - 6
+     - With the south pins in the gap of the south row, their nets reach
+       the TAP in C2's channel across O0 on M6 along the die's edge, and
+       global routing overflowed there by one track (compact1).
+     - medium
+     - The south pins stand in C2's channel, beside the TAP, in their
+       order.
+     - compact2's and compact3's first global route, no overflow
+   * - 7
+     - At the release's placement density of 0.62 the narrower core spreads
+       each gated group wider, and the clock tree drew 0.466 mW more than
+       revision 3's at full load, so all three loads exceeded revision 3's
+       (compact2).
+     - high
+     - The placement density is 0.74, where the tree and the wires are
+       shorter than revision 3's.
+     - the own power check and the breakdown on compact3
+   * - 8
+     - Six types in every group and nine in half of them on a 25 um grid
+       put 1.4% of the placed cells into spares, and fewer groups leave a
+       register more than 18 um from its nearest group.
+     - low
+     - Every group holds all fifteen types on a 28 by 25.6 um grid, and a
+       group stands only where it is some register's nearest. A register
+       may lie up to 25 um from a group or a type.
+     - the spare stage and ``scripts/spare_reach.py`` (compact3: 495
+       spares, 1.05%, 21.4 um)
+   * - 9
+     - The flow's drop analysis of the placement, with sign-off's sheet
+       resistances too, reads VSS well below sign-off (0.84% against 1.57%
+       on revision 3), so it cannot choose the rail of the south-west bump.
+     - low
+     - Both choices were routed and judged by sign-off's drop check. VSS
+       keeps the south-west bump (1.47% against 1.66% on the worse rail).
+     - so_compact2a and the drop run of compact2v

@@ -10,8 +10,10 @@ Those that rest on the memories' typical-only views are estimates.
 Revision
 --------
 
-In grade 1062 the chip takes revision 3 (rev3), a full mask set of its own;
-in grade 1200 it takes revision 1 (grade1), which has no spare cells.
+In grade 1062 the chip takes revision 3, a full mask set of its own: in
+release 1.0's outline (rev3) for a row at a 250 um pitch, or in the compact
+outline (compact3) for a row at a 200 um pitch (section Compact layout). In
+grade 1200 it takes revision 1 (grade1), which has no spare cells.
 Revision 3 is revision 2 cycle for cycle at every port, with IDCODE
 0x3DA55001 and less power at partial load, and revision 2 differs from
 revision 1 only at the ring's STATUS bit 3 and in the IDCODE version field
@@ -27,6 +29,7 @@ eco1         1062         revision 1 0x1DA55001     ``views/eco1/``
 spares1      1062         revision 1 0x1DA55001     ``views/spares/``
 rev2         1062         revision 2 0x2DA55001     ``views/rev2/``
 rev3         1062         revision 3 0x3DA55001     ``views/rev3/``
+compact3     1062         revision 3 0x3DA55001     ``views/compact/``
 grade1       1200         revision 1 0x1DA55001     ``views/1200/``
 ============ ============ ========== ============== ===========================
 
@@ -307,6 +310,66 @@ of R0 and MX at 200 um, whose MX slices meet bumps of the other rail, and, as
 for the release, on a slice moved 25 um off the grid, on overlapping slices
 and on broken abstracts. While the compact abstract is missing, ``make
 twelve`` fails.
+
+Compact layout
+--------------
+
+The compact layout (compact3) is revision 3 laid out anew in an outline of
+168.048 x 179.280 um. It keeps the 4 x 4 bump field, release 1.0's ports and
+pin order, and every west and east pin at release 1.0's layer and height,
+so a chip that takes it keeps its routes and ring links at the same heights.
+Its twelve slices stand upright in one row at a 200 um pitch, 2,368.048 um
+in all against 2,965.136 um, and every chip bump in the row lands on a
+slice.
+
+=================== ============================ ============================
+Item                rev3                         compact3
+=================== ============================ ============================
+outline             215.136 x 179.280 um         168.048 x 179.280 um
+pitch in a row      250 um (``m`` = 5)           200 um (``m`` = 4)
+orientation         alternately R0 and MX        R0 throughout
+channel between     34.864 um                    31.952 um
+slices
+pad columns         x = 32.568 + 50i um          x = 9.024 + 50i um
+pad rows            y = 14.640 + 50j um          y = 14.640 + 50j um
+south-west pad      VSS                          VSS
+west and east pins  M4, release 1.0's heights    the same, the east pins on
+                                                 the edge at 168.048 um
+south pins          x = 118.86 to 119.44 um      x = 61.45 to 62.03 um
+                    (tck first, core_clk last)   (the same order)
+ring under MX       bus in reverse bit order     not used
+=================== ============================ ============================
+
+A move of 4 bump pitches is even, so every slice stands as laid out and the
+ring runs west to east with ``ring_out_*`` of each slice facing
+``ring_in_*`` of the next in the same bit order. The south pins of every
+slice face south. The channel holds about 94 wires: the western slice's
+``out_*``, the eastern slice's ``in_*``, the ring link, ``ring_clk`` and
+``ring_rst_n``.
+
+========== ============= ============= =========== =========
+Instance   Origin x (um) Origin y (um) Orientation Hop count
+========== ============= ============= =========== =========
+u_slice0   0             0             R0          0
+u_slice1   200           0             R0          1
+u_slice2   400           0             R0          2
+u_slice3   600           0             R0          3
+u_slice4   800           0             R0          4
+u_slice5   1,000         0             R0          5
+u_slice6   1,200         0             R0          6
+u_slice7   1,400         0             R0          7
+u_slice8   1,600         0             R0          8
+u_slice9   1,800         0             R0          9
+u_slice10  2,000         0             R0          10
+u_slice11  2,200         0             R0          11
+========== ============= ============= =========== =========
+
+The chip places ``u_slice0`` so that its south-west pad, at (9.024, 14.640)
+um from its origin, meets a VSS bump. ``tests/cases/placement_compact.txt``
+holds this row, and ``make twelve`` checks it against the compact abstract
+(section Checking a placement). The compact layout's views are those of
+the table in section Hand-off views, in ``views/compact/``, and its GDS,
+netlist and parasitics are ``build/compact/6_final.*``.
 
 Register ring
 -------------

@@ -1000,3 +1000,192 @@ and their tie nets dont_touch, so that the repair never resizes or removes
 them, and a later metal-only change must lift that mark before rewiring one.
 It writes the spare list that the own scan check reads, and fails if a
 register lies more than 25 um from a spare of any type.
+
+Compact outline
+---------------
+
+The compact layout is revision 3, cycle for cycle and with IDCODE
+0x3DA55001, laid out anew in an outline 168.048 um wide and 179.280 um high
+(3,112 sites by 664 rows, 30,127.6 um2, 78.1% of release 1.0's). Release
+1.0's outline is 215.136 um wide, and slices may only move by whole bump
+pitches, so the chip's twelve slices stand at a 250 um pitch, 2,965.136 um
+in all. The compact slice keeps its 4 x 4 bump field and stands at a 200 um
+pitch, which leaves a channel of 31.952 um between neighbours for the
+western slice's ``out_*``, the eastern slice's ``in_*``, the ring link,
+``ring_clk`` and ``ring_rst_n`` (about 94 wires), and shrinks the row to
+2,368.048 um. Four bump columns need 150 um between the outer pad centres
+and 16 um for the pads, and 168.048 um is the narrowest width on the site
+grid that leaves each footprint 1.024 um inside the west and east edges. A
+narrower outline holds three columns, 6 bumps a rail instead of 8. The height
+is release 1.0's. Revision 3 in release 1.0's outline and every other layout
+stay as they are.
+
+``make compact`` builds the layout from revision 3's sources with the flow's
+``FLOW_OUTLINE`` set to ``compact``. Synthesis, constraints, the clock tree,
+routing and the grid's straps are revision 3's. The floorplan below, the
+pins, the placement density and the spare pattern are the compact layout's
+own.
+
+With 7,057.9 um2 of scan-inserted cells, 135 um2 of taps and 13,645.8 um2 of
+memories, the first placement stands at 69.2% of the core, against 54.1% in
+release 1.0's outline. Standard cells lose about a third of their room
+(14,640 um2 outside the memories' keep-outs, against 23,080 um2), so the
+floorplan is derived afresh rather than scaled.
+
+Memories
+~~~~~~~~
+
+Release 1.0's two rows no longer fit. Its north row (P0 to P4 and W with
+their channels) is about 125 um wide, and its south row (C0 to C3, O0, the
+gap and O1) about 174 um. One 84 um memory therefore changes rows, and C3
+moves north. Two 84 um memories may not share a column, because together
+they leave 11 um of rows, so C3 and W stand east of C2, over the gap and O1.
+
+================ ================ ========== ======= =========================
+Memory           Master           x (um)     Edge    Pins face
+================ ================ ========== ======= =========================
+P0, P2, P4       fakeram_256x64   0, 41.796, north   east
+                                  83.592
+P1, P3           fakeram_256x64   24.84,     north   west
+                                  66.636
+C3               fakeram_256x128  108.432    north   west, P4's channel
+W                fakeram_256x128  125.388    north   east, the north-east strip
+C0, C2           fakeram_256x128  0, 41.796  south   east
+C1               fakeram_256x128  24.84      south   west
+O0               fakeram7_64x256  66.636     south   east, the gap
+O1               fakeram7_64x256  124.2      south   west, the gap
+================ ================ ========== ======= =========================
+
+* P0 to P4 keep their places in the north-west, in pairs that face a shared
+  channel, under which the input stage and the filter stand. P0 touches the
+  north-west corner, and its lower edge (137.256 um) stays 2 um above the
+  highest ``in_*`` pin.
+* C3 faces P4 across a shared channel. Below P4 the channel opens onto the
+  middle of the core, where the transpose and the fill stand between the
+  frame store's four memories.
+* W faces east into the strip of 25.9 um between it and the east edge, where
+  the rotator's weight path and the ring node stand. No memory touches the
+  east edge, so nothing stands in front of ``out_*`` (92.5 to 98.6 um) or
+  the ring pins.
+* C0 and C1 face a shared channel. C2 has a channel of its own, against
+  O0's back, which also holds the TAP and the south pins.
+* O0 and O1 face each other across the gap of 24.3 um, as in release 1.0, so
+  that the fill's 256-bit write bus and the crossbar's reads meet both from
+  the gap.
+
+The tallest column pairs are a 256x128 over a 256x64 (C0 to C2 under P0 to
+P3, 126 um, 53.3 um of rows between them) and C3 or W over O1 (130.8 um,
+48.5 um of rows). Every channel is 8.1 um wide and holds the hold buffers of
+the memory inputs that face it. At the first placement the pin channels hold
+4,159 um2, of which 1,359 um2 carry cells and 2,799 um2 are free, against
+199 um2 that the tree, the repair and the hold buffers add there (compact3).
+
+Regions
+~~~~~~~
+
+The logic follows the data flow around the memories: input stage and filter
+under the block memories, the transform in the west beside them, the rotator
+between the transform and W, the transpose and fill in the middle between
+the frame store's memories, the crossbar north of the gap and the CMAC array
+across the band between the operand buffers and C3 and W, and the dump
+packer and the ring node at the east edge beside the ring and output pins.
+Each region's budget counts the units' cells at revision 3's first
+placement, with a free site on each side of every cell (the placement's
+padding), against the room between the memories' keep-outs. The last
+columns give the first placement of compact3 (``scripts/region_budget.py``
+with ``flow/compact_regions.txt``).
+
+========================= ====== ======= ======== ====== ========
+Region                    Room   Planned Padded   Placed Padded
+                          (um2)  (um2)   density  (um2)  density
+========================= ====== ======= ======== ====== ========
+input and filter          1,618  1,027   75%      875    63%
+transform and rotator     4,914  1,936   47%      2,214  53%
+corner turn and fill      3,456  1,361   47%      1,629  56%
+crossbar and CMAC array   4,540  2,547   67%      2,293  60%
+dump packer and ring node 708    487     81%      403    67%
+========================= ====== ======= ======== ====== ========
+
+The filter and the dump packer overfill their regions, and the placement
+spreads them into the transform's and the array's, which have room. The
+CMAC array loses most of its width against release 1.0 (x = 133 to 211 um
+there) and stands in a band 48 um high, where its operand selects are the
+densest logic of the layout.
+
+Pins
+~~~~
+
+Every west and east pin keeps release 1.0's layer (M4) and height, so that
+the chip's routes and ring links keep theirs, and only the east edge moves
+in. ``flow/compact_edge_pins.txt`` holds release 1.0's west and east pins,
+generated from its final DEF by ``scripts/edge_pins.py``, and the floorplan
+places each pin at its height on the new edge. The own pin height check
+holds the layout to release 1.0's final DEF.
+
+======= ============================================ ===== ===================
+Edge    Pins                                         Layer Height or place
+======= ============================================ ===== ===================
+west    ``in_*``                                     M4    133.548 to
+                                                           135.180 um
+west    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  M4    89.388 to 90.348 um
+east    ``out_*``                                    M4    92.460 to
+                                                           98.604 um
+east    ``ring_out_*``                               M4    89.580 to 90.348 um
+south   ``tck``, ``trst_n``, ``tms``, ``tdi``,       M5    x = 61.452 to
+        ``tdo``, ``core_rst_n``, ``core_clk``              62.028 um, in C2's
+                                                           channel
+======= ============================================ ===== ===================
+
+The south pins keep their order. In the gap of the south row, where release
+1.0 has them, their nets crossed O0 on M6, the one free horizontal layer
+over it, along the die's edge to the TAP in C2's channel, and global routing
+overflowed there (compact1).
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The bumps keep the 50 um grid and release 1.0's rows, centred on the new
+outline: 4 columns at x = 9.024 + 50i um and 4 rows at y = 14.640 + 50j um,
+alternating VDD and VSS, 8 bumps a rail. The straps, their widths and pitch
+and the cut of the other rail's M9 straps under each footprint are release
+1.0's (section Power grid). Power per area rises by 28%, and so does the
+number of bumps per area, while the edge strips narrow from 32.6 to 9.0 um.
+
+VSS keeps the south-west bump. Both ways were routed and judged by
+sign-off's drop check on the same placement:
+
+================== ============= =============
+South-west bump    VDD           VSS
+================== ============= =============
+VSS (compact2)     1.47%         1.32%
+VDD                1.66%         1.23%
+================== ============= =============
+
+The flow's own analysis of the first placement (``make ir``, with the
+layout's cell power and the memories' loads of the specification) read
+1.65% on VDD and 0.91% on VSS for compact1, and with sign-off's layer
+resistances and feed points (``FLOW_DROP_MODEL=signoff``) 1.80% and 0.98%
+for compact2. It reads VSS low against sign-off on revision 3 as well (0.84%
+against 1.57%), so the choice rests on sign-off's figures.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement keeps a free site on each side of every cell, as the release
+does, and spreads cells to a density of 0.74 (0.62 in the release). At 0.62
+the cells spread evenly over all the room that the narrower core leaves, so
+the registers behind each clock gate stood farther apart, and the tree drew
+0.466 mW more than revision 3's at full load (compact2). At 0.74 each gated
+group packs closer, and the tree and the wires are shorter than revision
+3's (compact3).
+
+Spares
+~~~~~~
+
+Every group holds all fifteen types, and the groups stand on a 6 by 7 grid
+(28.0 by 25.6 um) where a group is the nearest group of some register. A
+group over a memory moves beyond its nearest edge that faces standard
+cells, as in revision 3. compact3 has 495 spares in 33 groups, 1.05% of its
+47,165 placed logic cells, and every register lies within 21.4 um of a spare
+of every type. The stage fails if a register lies more than 25 um from a
+group or from a type.
