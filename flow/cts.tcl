@@ -146,8 +146,10 @@ foreach port [all_inputs -no_clocks] {
   set pin [$terminal getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  # a bus bit's brackets in an instance name read as an index in the parasitics, so they become underscores
+  set base [string map {[ _ ] _} $name]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -location [list $x $y] \
-    -buffer_name ${name}_port -net_name ${name}_buffered
+    -buffer_name ${base}_port -net_name ${base}_buffered
   puts "port buffer on $name"
 }
 # timing repair would otherwise take a port buffer out again as a move (ring_rst_n in run6)

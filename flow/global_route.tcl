@@ -19,8 +19,14 @@ report_stage_timing $build/grt_before_repair.txt
 
 # repair on the routes, then route the changed nets again
 set hold_margin 5
+# the compact layout keeps a share of each slew limit in hand (FLOW_SLEW_MARGIN, in percent), because its
+# scan enable tree met the limit on the estimate and missed it by 3% once extracted (compact3)
+set design_margins {}
+if {[info exists ::env(FLOW_SLEW_MARGIN)]} {
+  set design_margins [list -slew_margin $::env(FLOW_SLEW_MARGIN)]
+}
 global_route -start_incremental
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
