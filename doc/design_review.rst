@@ -875,7 +875,8 @@ Before it was laid out, the plan of the compact derivative was worked
 through by one reviewer against the requirements, the released
 specification and integration notes, revision 3's run record and the
 floorplan scripts. The plan first had an outline of 165.132 um. Rows 6 to 9
-were found while the floorplan was derived and laid out.
+were found while the floorplan was derived and laid out, and rows 10 and 11
+by the first whole sign-off of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +899,7 @@ were found while the floorplan was derived and laid out.
        channels, and detailed routing starts only with no overflow at
        global route.
      - the region budgets and the first global route with its map
-       (runs/compact.rst); so_compact3rec
+       (runs/compact.rst); so_compact4rec
    * - 2
      - 165.132 um holds only 3 bump columns, 6 bumps a rail, so revision 3's
        1.57% on VSS becomes about 2.09% and run14's 1.86% becomes 2.48%,
@@ -909,7 +910,7 @@ were found while the floorplan was derived and laid out.
        measured on the first placement, and the integration notes give the
        chip's remaining share.
      - the drop table in doc/plan.rst, section Compact outline; sign-off's
-       drop check (so_compact3rec)
+       drop check (so_compact4rec)
    * - 3
      - A share target of 45.0% with full load at most revision 3's fails
        when the CMAC array saves 0.25 mW at full load (13.956 / 31.002 =
@@ -918,7 +919,7 @@ were found while the floorplan was derived and laid out.
      - The targets are in mW at each load, at most revision 3's, with the
        specification's shares as limits and the partial share reported
        beside revision 3's.
-     - the own power check with ``--reference-partial`` (compact3)
+     - the own power check with ``--reference-partial`` (compact4)
    * - 4
      - [frozen] keeps ports and pin order but sees no height, so in_* at
        y = 110 um would pass while the chip's routes no longer meet them.
@@ -943,7 +944,7 @@ were found while the floorplan was derived and laid out.
      - medium
      - The south pins stand in C2's channel, beside the TAP, in their
        order.
-     - compact2's and compact3's first global route, no overflow
+     - the first global route of compact2 and compact3, no overflow
    * - 7
      - At the release's placement density of 0.62 the narrower core spreads
        each gated group wider, and the clock tree drew 0.466 mW more than
@@ -952,7 +953,7 @@ were found while the floorplan was derived and laid out.
      - high
      - The placement density is 0.74, where the tree and the wires are
        shorter than revision 3's.
-     - the own power check and the breakdown on compact3
+     - the own power check and the breakdown on compact4
    * - 8
      - Six types in every group and nine in half of them on a 25 um grid
        put 1.4% of the placed cells into spares, and fewer groups leave a
@@ -961,7 +962,7 @@ were found while the floorplan was derived and laid out.
      - Every group holds all fifteen types on a 28 by 25.6 um grid, and a
        group stands only where it is some register's nearest. A register
        may lie up to 25 um from a group or a type.
-     - the spare stage and ``scripts/spare_reach.py`` (compact3: 495
+     - the spare stage and ``scripts/spare_reach.py`` (compact4: 495
        spares, 1.05%, 21.4 um)
    * - 9
      - The flow's drop analysis of the placement, with sign-off's sheet
@@ -971,3 +972,18 @@ were found while the floorplan was derived and laid out.
      - Both choices were routed and judged by sign-off's drop check. VSS
        keeps the south-west bump (1.47% against 1.66% on the worse rail).
      - so_compact2a and the drop run of compact2v
+   * - 10
+     - The compact placement gives ``ring_in_data[5]`` a port buffer, whose
+       name kept the bus bit's brackets. The parasitics read them as an
+       index, so two nets had none, and sign-off's power and drop checks
+       could not run (compact3).
+     - medium
+     - Port buffers and their nets take underscores for the brackets.
+     - sign-off's parasitics, power and drop checks (so_compact4rec)
+   * - 11
+     - The scan enable tree met the 0.32 ns slew limit on the estimate and
+       reached 0.329 ns once extracted (compact3).
+     - low
+     - The compact layout's repair at global route keeps 10% of each slew
+       limit in hand.
+     - sign-off's electrical check (so_compact4a, so_compact4rec)

@@ -12,7 +12,7 @@ Revision
 
 In grade 1062 the chip takes revision 3, a full mask set of its own: in
 release 1.0's outline (rev3) for a row at a 250 um pitch, or in the compact
-outline (compact3) for a row at a 200 um pitch (section Compact layout). In
+outline (compact4) for a row at a 200 um pitch (section Compact layout). In
 grade 1200 it takes revision 1 (grade1), which has no spare cells.
 Revision 3 is revision 2 cycle for cycle at every port, with IDCODE
 0x3DA55001 and less power at partial load, and revision 2 differs from
@@ -29,7 +29,7 @@ eco1         1062         revision 1 0x1DA55001     ``views/eco1/``
 spares1      1062         revision 1 0x1DA55001     ``views/spares/``
 rev2         1062         revision 2 0x2DA55001     ``views/rev2/``
 rev3         1062         revision 3 0x3DA55001     ``views/rev3/``
-compact3     1062         revision 3 0x3DA55001     ``views/compact/``
+compact4     1062         revision 3 0x3DA55001     ``views/compact/``
 grade1       1200         revision 1 0x1DA55001     ``views/1200/``
 ============ ============ ========== ============== ===========================
 
@@ -314,7 +314,7 @@ twelve`` fails.
 Compact layout
 --------------
 
-The compact layout (compact3) is revision 3 laid out anew in an outline of
+The compact layout (compact4) is revision 3 laid out anew in an outline of
 168.048 x 179.280 um. It keeps the 4 x 4 bump field, release 1.0's ports and
 pin order, and every west and east pin at release 1.0's layer and height,
 so a chip that takes it keeps its routes and ring links at the same heights.
@@ -323,7 +323,7 @@ in all against 2,965.136 um, and every chip bump in the row lands on a
 slice.
 
 =================== ============================ ============================
-Item                rev3                         compact3
+Item                rev3                         compact4
 =================== ============================ ============================
 outline             215.136 x 179.280 um         168.048 x 179.280 um
 pitch in a row      250 um (``m`` = 5)           200 um (``m`` = 4)

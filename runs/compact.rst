@@ -1,13 +1,13 @@
-Compact layout, compact1 to compact3
+Compact layout, compact1 to compact4
 ====================================
 
 The compact layout is revision 3 in an outline of 168.048 x 179.280 um for
 a 200 um slice pitch (the dassie-corr specification, section Compact
 outline). Its sources are revision 3's (``make rev3-sources``), synthesized
 at 941 ps by the release's script, and every run below starts from that
-netlist. compact3 is the layout that ships, ``make compact`` at the
-placement density of 0.74, followed by ``make compact-views`` and the own
-checks.
+netlist. compact4 is the layout that ships, ``make compact`` at the
+placement density of 0.74 with a slew margin at global route, followed by
+``make compact-views`` and the own checks.
 
 Runs
 ----
@@ -23,7 +23,10 @@ compact2    south pins in C2's channel; no overflow, routed clean, sign-off's
 compact2v   compact2 with VDD on the south-west bump, routed, for the drop
 trials      compact2's floorplan placed at 0.70, 0.74, 0.78 and 0.86 and
             judged after the tree and at global route
-compact3    compact2's floorplan at 0.74; every own check passes
+compact3    compact2's floorplan at 0.74; every own check passes, and sign-off
+            (so_compact3rec) failed parasitics, slew and power
+compact4    compact3's placement, the port buffer named without brackets and
+            10% of each slew limit kept at global route
 =========== =================================================================
 
 Floorplan and first placement
@@ -49,6 +52,48 @@ compact3's placement:
 
 The same count on rev3a reads 487 um2 added after placement, 129 um2 of it
 in the pin channels.
+
+Layout
+------
+
+compact4's stages, the flow's own timing at SS and FF:
+
+==================== ========= ========= ========== ======== ==========
+Stage                Setup SS  Hold FF   Overflow   Markers  Utilization
+                     (ps)      (ps)      (gcells)
+==================== ========= ========= ========== ======== ==========
+floorplan                                                    69.17%
+placement            +29.3                                   70%
+spares (495 cells)
+clock tree, func     +20.2     +5.5                          71%
+global route, func   +27.2     +8.7      0, 0
+route                                               0
+final, func          +29.3     +7.6                 0        72%
+final, shift         +456.4    +7.6
+==================== ========= ========= ========== ======== ==========
+
+The worst setup path at SS runs inside the rotator's complex multiply
+(``u_rotator.ii[3]`` to ``u_rotator.p_re[31]``, +29.3 ps), and the worst
+hold path at FF inside the filter's block register (``u_pfb.block_q[4][36]``
+to ``u_pfb.block_q[4][47]``, +7.6 ps), followed by the crossbar's select
+registers (+8.3 ps). The chains hold 9,058 flops in 8 chains of 1,132 or
+1,133, and the 495 spare flops are outside them.
+
+.. image:: compact.png
+   :width: 600
+   :alt: compact4, standard cells by unit, the memories, the pin sides and the 33 spare groups framed (make compact-picture)
+
+Spare reach
+-----------
+
+``scripts/spare_reach.py`` on compact4's ``3_spares.def``, 9,154 registers:
+495 spares in 33 groups, every group of all fifteen types on a 6 by 7 grid
+(28.0 by 25.6 um). Of the 42 points, 7 fell over a memory with no free
+edge near or within half a pitch of another group, and 2 (over C0) were no
+register's nearest. The worst register lies 20.9 um from its nearest group
+and 21.4 um from a HB1xp67, the farthest type, and the stage fails above
+25 um. The 495 spares are 1.05% of the 47,165 placed
+logic cells.
 
 First global route
 ------------------
@@ -150,53 +195,56 @@ compact3           29.791 13.274  1.662
 ================== ====== ======= ======
 
 Routing took 0.17 mW of that margin at full load, most of it in the
-crossbar's wires. ``make compact-breakdown`` on compact3's final netlist
+crossbar's wires. ``make compact-breakdown`` on compact4's final netlist
 against rev3a's table, in mW:
 
 ================================= ====== ====== ====== ====== ====== ======
 Unit or branch                    Full          Partial       Idle
 --------------------------------- ------------- ------------- -------------
-(mW)                              rev3a  comp3  rev3a  comp3  rev3a  comp3
+(mW)                              rev3a  comp4  rev3a  comp4  rev3a  comp4
 ================================= ====== ====== ====== ====== ====== ======
-in_stage                          0.463  0.473  0.462  0.465  0.305  0.314
-pfb                               4.066  4.116  2.196  2.221  0.176  0.176
+in_stage                          0.463  0.472  0.462  0.464  0.305  0.314
+pfb                               4.066  4.116  2.196  2.220  0.176  0.176
 fft32                             5.513  5.436  2.936  2.895  0.033  0.029
-rotator                           3.914  3.876  2.015  1.996  0.028  0.028
-corner_turn                       1.855  1.810  0.762  0.746  0.199  0.199
-crossbar                          1.090  1.256  0.346  0.369  0.003  0.004
-cmac cells                        8.309  8.266  1.902  1.892  0.024  0.025
-dump_packer                       0.400  0.385  0.205  0.198  0.001  0.001
+rotator                           3.914  3.877  2.015  1.996  0.028  0.028
+corner_turn                       1.855  1.811  0.762  0.746  0.199  0.199
+crossbar                          1.090  1.255  0.346  0.368  0.003  0.004
+cmac cells                        8.309  8.263  1.902  1.892  0.024  0.025
+dump_packer                       0.400  0.386  0.205  0.198  0.001  0.001
 ring_node                         0.149  0.147  0.138  0.133  0.125  0.126
 memory wrappers                   0.372  0.400  0.231  0.255  0.091  0.091
-other units and buffers           0.063  0.048  0.049  0.040  0.029  0.029
-clock tree, always-on             0.826  0.774  0.826  0.774  0.826  0.774
+other units and buffers           0.063  0.048  0.049  0.039  0.029  0.029
+clock tree, always-on             0.826  0.773  0.826  0.773  0.826  0.773
 clock tree, filter                0.623  0.596  0.316  0.302  0.001  0.001
 clock tree, transform             0.788  0.791  0.425  0.427  0.001  0.001
 clock tree, rotator               0.518  0.518  0.263  0.263  0.001  0.001
 clock tree, transpose             0.225  0.210  0.113  0.105  0.001  0.001
-clock tree, back and CMAC gates   1.675  1.659  0.681  0.653  0.001  0.001
+clock tree, back and CMAC gates   1.675  1.658  0.681  0.653  0.001  0.001
 clock tree, unit, ring and test   0.403  0.416  0.156  0.160  0.037  0.038
-total                             31.252 31.176 14.022 13.892 1.881  1.837
+total                             31.252 31.169 14.022 13.890 1.881  1.835
 share of full load                              44.87% 44.56% 6.02%  5.89%
 ================================= ====== ====== ====== ====== ====== ======
 
-The crossbar draws 0.166 mW more at full load than in rev3a, because its
+The crossbar draws 0.165 mW more at full load than in rev3a, because its
 spine now spans the band between the operand buffers and C3 and W rather
-than a block beside them, and the always-on tree 0.052 mW less, which
-lowers every load. The full-load margin is 0.076 mW.
+than a block beside them, and the always-on tree 0.053 mW less, which
+lowers every load. The full-load margin is 0.083 mW. compact3 read 31.1764,
+13.8920 and 1.8371 mW, so compact4's slew margin and port buffer moved
+nothing that counts.
 
-Own checks on compact3 (``make compact-own``):
+Own checks on compact4 (``make compact-own``):
 
 ::
 
     power ratio: ok: idle 1.84 mW, 5.9% of full load against 15%, 4000 cycles from 110.699 us
     power ratio: ok: partial 13.89 mW, 44.6% of full load against 50%, 16384 cycles from 83.417 us
-    power ratio: ok: full 31.1764 mW against 31.2516 mW of build/own/rev3/power/workload.power
-    power ratio: ok: idle 1.8371 mW against 1.8811 mW of build/own/rev3/power/idle.power
-    power ratio: ok: partial 13.8920 mW against 14.0220 mW of build/own/rev3/power/partial.power
-    power ratio: partial share 44.559% against the reference's 44.868%, reported only
-    slvt share: ok: 5.3% of 53333 cells (50488 L, 2845 SL), limit 35%
+    power ratio: ok: full 31.1695 mW against 31.2516 mW of build/own/rev3/power/workload.power
+    power ratio: ok: idle 1.8354 mW against 1.8811 mW of build/own/rev3/power/idle.power
+    power ratio: ok: partial 13.8897 mW against 14.0220 mW of build/own/rev3/power/partial.power
+    power ratio: partial share 44.561% against the reference's 44.868%, reported only
+    slvt share: ok: 5.3% of 53327 cells (50482 L, 2845 SL), limit 35%
     utilization: ok: 69.17% (7058 um2 of cells, 135 of taps and 13645.8 of macros in a core of 168.048 x 179.280 um), target 69.2% within 0.5%
+    utilization: ok: 72.06% (7929 um2 of cells, 135 of taps and 13645.8 of macros in a core of 168.048 x 179.280 um), +2.89% over the first placement's 69.17%
     pin heights: PASS: 29 west and 74 east pins on the edge, layer and height of build/flow/6_final.def
 
 Every figure rests on the memories' typical-only views and is an estimate.

@@ -47,6 +47,13 @@ rev3a          c02e405 routed      +18.3     0     +6.1     0        0     21,72
 so_rev3a       ee633af sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
 so_rev3rec     dfacb90 sign-off    +27.5     0     +6.4     0        0     21,728     rev3.rst
 release14      0fe256e release     +27.5     0     +6.4     0        0     21,728     releases.rst
+compact1       20692c2 global rte  +13.5     0     +7.4     1        n/a   21,700     compact.rst
+compact2       20692c2 routed      +24.1     0     +7.0     0        0     21,728     compact.rst
+so_compact2a   20692c2 sign-off    +32.1     0     +6.7     0        n/a   21,728     compact.rst
+compact3       2c0a538 routed      +29.1     0     +7.6     0        0     21,710     compact.rst
+so_compact3rec f9b0776 sign-off    +43.9     0     +7.3     0        0     21,710     compact.rst
+compact4       cb44e1d routed      +29.3     0     +7.6     0        0     21,709     compact.rst
+so_compact4a   cb44e1d sign-off    +44.1     0     +7.6     0        n/a   21,709     compact.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -136,6 +143,20 @@ revisions 2 and 3, and ended in SIGNOFF PASS for each; its row gives revision
 3's figures. The final DEF and netlist of the five earlier layouts equal
 release13's sums, revision 3's equal rev3a's, and runs/release14_sums.txt
 gives all six.
+
+compact1 to compact4 are the compact layout's runs (runs/compact.rst), each
+``make compact`` from revision 3's netlist. compact1 ran before 20692c2 with
+the south pins in the gap of the south row, and its row gives its first
+global route, which overflowed by one gcell; 20692c2 holds the pins in C2's
+channel. compact2 is 20692c2 routed, compact3 the same floorplan at a
+placement density of 0.74 (given as ``FLOW_PLACE_DENSITY`` before 6884bee
+made it a setting), and compact4 compact3's placement with the port buffer's
+name and the slew margin of cb44e1d. so_compact2a ran sign-off's timing,
+clock, electrical and drop checks on compact2, and so_compact4a its
+parasitics, electrical and timing checks on compact4. so_compact3rec is
+compact3's whole sign-off with ``--record``, which failed on the
+parasitics, slew, power and drop checks and on the mutants check's build of
+the front gate probe.
 
 release1, release11, release12, release13 and release14 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and

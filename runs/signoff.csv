@@ -27,6 +27,20 @@ dassie_corr_1200,setup_slack_ns,0.030732
 dassie_corr_1200,synth_cells,44347
 dassie_corr_1200,timed_endpoints,79998
 dassie_corr_1200,wire_length_um,337684
+dassie_corr_compact,bench_dumps_per_kcycle,1062.5
+dassie_corr_compact,cell_area_um2,7928.79
+dassie_corr_compact,core_area_um2,30127.6
+dassie_corr_compact,die_area_um2,30127.6
+dassie_corr_compact,excepted_endpoints,2282
+dassie_corr_compact,exceptions,26
+dassie_corr_compact,hold_slack_ns,0.007552
+dassie_corr_compact,max_delays_ns,40.941
+dassie_corr_compact,period_ns,0.941
+dassie_corr_compact,power_mw,79.4582
+dassie_corr_compact,setup_slack_ns,0.044084
+dassie_corr_compact,synth_cells,44419
+dassie_corr_compact,timed_endpoints,80062
+dassie_corr_compact,wire_length_um,327343
 dassie_corr_eco1,bench_dumps_per_kcycle,1062.5
 dassie_corr_eco1,cell_area_um2,7857.93
 dassie_corr_eco1,core_area_um2,38569.6

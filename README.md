@@ -18,11 +18,15 @@ IDCODE 0x3DA55001 and less power at partial load: each of the four front
 units has its own clock gate, open over its own busy span, and 681 spare
 cells placed by the flow stand in 61 groups. In speed grade 1200 (a 37.5 MHz
 band) it takes revision 1 (grade1), a layout of its own without spares. Both
-stand in release 1.0's outline, pins and bump rails. Revision 1 (eco1) is
+stand in release 1.0's outline, pins and bump rails. For a chip whose twelve
+slices stand upright at a 200 um pitch, the compact layout (compact4) is
+revision 3 laid out anew in an outline of 168.048 by 179.280 um, with release
+1.0's pin heights and bump rows and 495 spares. Revision 1 (eco1) is
 release 1.0 with the clip count CLIPPED and IDCODE 0x1DA55001 made as an ECO,
 and revision 2 (rev2) added STATUS bit 3 with metal alone on the spare-cell
 layout (spares1). The integration notes, sections Revision and Masks, give
-the mask set and views of each band.
+the mask set and views of each band, and section Compact layout the 200 um
+row.
 
 <img src="runs/rev3.png" width="400" alt="rev3a, the layout of revision 3: standard cells by unit, the memories, the pin sides and the 61 spare groups framed (make rev3-picture)">
 
