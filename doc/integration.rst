@@ -580,6 +580,19 @@ VSS    1.86% (13.0 mV)   2.33% (16.3 mV)      3% (21 mV)   0.67% (4.7 mV)
 VDD    1.23% (8.6 mV)    1.54% (10.8 mV)      3% (21 mV)   1.46% (10.2 mV)
 ====== ================= ==================== ============ ===================
 
+The compact layout has the same bump rows and 8 bumps a rail in a narrower
+outline. Its drop by the same check (so_compact4rec) leaves the chip:
+
+====== ==================== ==================== ============ ===================
+Rail   Full load (compact4) 1.25 x full load     Allowed      Left for the chip
+====== ==================== ==================== ============ ===================
+VDD    1.51% (10.6 mV)      1.89% (13.2 mV)      3% (21 mV)   1.11% (7.8 mV)
+VSS    1.25% (8.8 mV)       1.56% (10.9 mV)      3% (21 mV)   1.44% (10.1 mV)
+====== ==================== ==================== ============ ===================
+
+A chip that takes both layouts budgets the smaller share of each rail: 0.67%
+on VSS (run14) and 1.11% on VDD (compact4).
+
 The worst point of each rail lies in the pin channel between the first two
 filter memories at the north edge (runs/drop_vss.png, runs/drop_vdd.png).
 The figures rest on the memories' typical-only views and stated loads and

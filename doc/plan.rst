@@ -1152,12 +1152,12 @@ and the cut of the other rail's M9 straps under each footprint are release
 number of bumps per area, while the edge strips narrow from 32.6 to 9.0 um.
 
 VSS keeps the south-west bump. Both ways were routed and judged by
-sign-off's drop check on the same placement:
+sign-off's drop check on the same placement (compact2):
 
 ================== ============= =============
 South-west bump    VDD           VSS
 ================== ============= =============
-VSS (compact2)     1.47%         1.32%
+VSS                1.47%         1.32%
 VDD                1.66%         1.23%
 ================== ============= =============
 
@@ -1166,7 +1166,10 @@ layout's cell power and the memories' loads of the specification) read
 1.65% on VDD and 0.91% on VSS for compact1, and with sign-off's layer
 resistances and feed points (``FLOW_DROP_MODEL=signoff``) 1.80% and 0.98%
 for compact2. It reads VSS low against sign-off on revision 3 as well (0.84%
-against 1.57%), so the choice rests on sign-off's figures.
+against 1.57%), so the choice rests on sign-off's figures. The layout that
+ships, compact4, reads 1.51% on VDD and 1.25% on VSS (so_compact4rec),
+against revision 3's 1.20% and 1.57%, and the integration notes give the
+chip's remaining share.
 
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~

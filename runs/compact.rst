@@ -248,3 +248,65 @@ Own checks on compact4 (``make compact-own``):
     pin heights: PASS: 29 west and 74 east pins on the edge, layer and height of build/flow/6_final.def
 
 Every figure rests on the memories' typical-only views and is an estimate.
+
+Sign-off
+--------
+
+so_compact3rec, compact3's whole sign-off with ``--record``, failed on four
+checks:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed, 260 s
+            fail SS: 2 of 57589 loaded nets have no or partial parasitics (unrouted or open?): net7487, ring_in_data_5__buffered3542
+    FAIL  electrical   21 of 25 items passed, 262 s
+            fail slew/func/SS: 11 pins over; worst rebuffer383/A 0.3291 ns (at most 0.32), rebuffer371/A 0.3291 ns (at most 0.32)
+    ERROR power        0 of 1 items passed, 953 s
+            error run: the parasitics do not fit the layout (instance ring_in_data\[5\]_port3892:A not found)
+    ERROR mutants      0 of 1 items passed, 1087 s
+            error run: the bench does not build: %Error: tests/bench/tb_front_probe.sv:23:29: Can't find definition of 'u_clock_ctrl' in dotted scope/variable: 'bench.dut.u_clock_ctrl'
+
+The compact placement gave ``ring_in_data[5]`` a port buffer, the first in
+any layout on a bus bit, and the tree stage named it after the port with its
+brackets. The extraction read them as an index, so the buffer's two nets had
+no parasitics, and the power and drop checks stopped on the name. The slew
+misses are on the scan enable's repair tree below ``rebuffer366``, which met
+the limit on the global route's estimate. compact4 names port buffers with
+underscores for brackets and keeps 10% of each slew limit at global route,
+and so_compact4a passed the parasitics, electrical and timing checks on it.
+
+The mutants check builds every extra bench against its flattened, mutated
+netlist, where the front gate probe's references to ``u_clock_ctrl``'s
+branch clocks and the units' valid inputs do not exist. The probe joined
+revision 3's configuration after its recorded run, so no run outside a
+release had met this before. At a release only the design's own bench
+counts for mutants, and the probe's verdict comes from
+``tests/bench/run_front_probe.sh``.
+
+so_compact4rec is compact4's whole sign-off with ``--record`` at 3831186,
+which wrote the configuration's rows of runs/signoff.csv:
+
+::
+
+    PASS  frozen       2 of 2 items passed, 122 s
+    PASS  electrical   25 of 25 items passed, 286 s
+    PASS  slack        84 of 84 items passed, 288 s
+    PASS  clocks       35 of 35 items passed, 912 s
+    PASS  drc          3 of 3 items passed, 974 s
+    ERROR mutants      0 of 1 items passed, 990 s
+    PASS  power        5 of 5 items passed, 1178 s
+    PASS  ir           2 of 2 items passed, 1246 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_dumps_per_kcycle=1062.5 synth_cells=44419 die_area_um2=30128 core_area_um2=30128 cell_area_um2=7928.8
+      wire_length_um=3.2734e+05 power_mw=79.458 period_ns=0.941 setup_slack_ns=0.044084 hold_slack_ns=0.007552
+    SIGNOFF FAIL dassie_corr_compact (not signed off): 29 passed; failed: mutants; not applicable: antenna, levels, faults, record
+
+Among its items: ports and pin order unchanged against release 1.0's final
+DEF, the goals (throughput, the compact outline's area of 30,127.6 um2 and
+power_mw at 79.458 of at most 79.8 mW), the drop at 1.51% on VDD and 1.25%
+on VSS, the port registers within 14.2 ps of 47.1 ps of the mean arrival,
+clock skew 29.5 ps, the design's 12 bench runs, gatesim 24 of 24, coverage
+of 99.4% of lines and 96.9% of branches, and the rtl check with 85 of
+29,135 points on random cycles. The mutants ERROR is the probe's build
+above, and the configuration's SIGNOFF PASS comes from release 1.5's run
+with the release bars.
