@@ -1122,19 +1122,21 @@ generated from its final DEF by ``scripts/edge_pins.py``, and the floorplan
 places each pin at its height on the new edge. The own pin height check
 holds the layout to release 1.0's final DEF.
 
-======= ============================================ ===== ===================
-Edge    Pins                                         Layer Height or place
-======= ============================================ ===== ===================
-west    ``in_*``                                     M4    133.548 to
-                                                           135.180 um
-west    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  M4    89.388 to 90.348 um
-east    ``out_*``                                    M4    92.460 to
-                                                           98.604 um
-east    ``ring_out_*``                               M4    89.580 to 90.348 um
-south   ``tck``, ``trst_n``, ``tms``, ``tdi``,       M5    x = 61.452 to
-        ``tdo``, ``core_rst_n``, ``core_clk``              62.028 um, in C2's
-                                                           channel
-======= ============================================ ===== ===================
+======= ============================= ===== ================ ======================
+Edge    Pins                          Layer Height or place  Faces
+======= ============================= ===== ================ ======================
+west    ``in_*``                      M4    133.548 to       the input stage, just
+                                            135.180 um       below P0
+west    ``ring_clk``, ``ring_rst_n``, M4    89.388 to        the transform's
+        ``ring_in_*``                       90.348 um        region, above C0
+east    ``out_*``                     M4    92.460 to        the dump packer, below
+                                            98.604 um        the north-east strip
+east    ``ring_out_*``                M4    89.580 to        the dump packer and
+                                            90.348 um        the ring node
+south   ``tck``, ``trst_n``, ``tms``, M5    x = 61.452 to    C2's channel and the
+        ``tdi``, ``tdo``,                   62.028 um        TAP
+        ``core_rst_n``, ``core_clk``
+======= ============================= ===== ================ ======================
 
 The south pins keep their order. In the gap of the south row, where release
 1.0 has them, their nets crossed O0 on M6, the one free horizontal layer

@@ -139,6 +139,34 @@ crossbar north of O1's corner (109% of what detailed routing can fill at
    :width: 500
    :alt: compact3, first global route, share of the derated tracks per gcell on its busiest layer
 
+Drop
+----
+
+The flow's drop analysis of each first placement (``make ir``: the layout's
+cell power at a uniform activity of 0.2 and the memories' loads of the
+specification) and the same analysis with sign-off's sheet resistances and
+feed points (``FLOW_DROP_MODEL=signoff``), against sign-off's drop check on
+the routed layout:
+
+=========================== ============== ============== ==============
+Layout                      make ir        sign-off's     sign-off
+                                           resistances    (routed)
+                            VDD / VSS      VDD / VSS      VDD / VSS
+=========================== ============== ============== ==============
+rev3a                       1.27% / 0.72%  1.29% / 0.84%  1.20% / 1.57%
+compact1, VSS south-west    1.65% / 0.91%
+compact2, VSS south-west    1.72% / 0.88%  1.80% / 0.98%  1.47% / 1.32%
+compact2, VDD south-west    1.88% / 0.71%  1.95% / 0.79%  1.66% / 1.23%
+compact3 and compact4       0.83% / 0.57%                 1.51% / 1.25%
+=========================== ============== ============== ==============
+
+Both analyses of the placement find VDD's worst point in the pin channel of
+P0 and P1 at the north edge, where the repair's buffers of the first
+placement stand, and they read VSS low against sign-off, which counts the
+routed layout's tree and hold buffers. Sign-off on both routed choices kept
+VSS on the south-west bump (the worse rail 1.47% against 1.66%). The grid
+itself is release 1.0's and did not change.
+
 Power
 -----
 
