@@ -211,16 +211,20 @@ with the density, because the tree builder's clusters follow the placement's
 details, so the choice rests on compact3's own measured power below and not
 on a trend.
 
-The breakdown after the tree (``make stage-breakdown``, the tree stage's
-netlist with the placement's wire estimate and the bench's activity) read
-compact3 below rev3a at every load before routing:
+The breakdown at placement and after the tree (``make stage-breakdown`` with
+``BREAKDOWN_STAGE`` 3_spares and 4_cts, the stage's netlist with the
+placement's wire estimate and the bench's activity) read compact3 below
+rev3a at every load before routing. At placement no tree stands, so the
+clock's share is that of the ideal root nets, equal in both:
 
-================== ====== ======= ======
-Stage 4_cts (mW)   Full   Partial Idle
-================== ====== ======= ======
-rev3a              30.040 13.454  1.712
-compact3           29.791 13.274  1.662
-================== ====== ======= ======
+========================= ====== ======= ======
+Stage (mW)                Full   Partial Idle
+========================= ====== ======= ======
+placement, rev3a          27.896 12.232  1.293
+placement, compact3       27.685 12.169  1.293
+after the tree, rev3a     30.040 13.454  1.712
+after the tree, compact3  29.791 13.274  1.662
+========================= ====== ======= ======
 
 Routing took 0.17 mW of that margin at full load, most of it in the
 crossbar's wires. ``make compact-breakdown`` on compact4's final netlist
