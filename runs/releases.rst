@@ -17,6 +17,8 @@ Release   Commit  Configurations                                   Run
                   spares1, revision 2
 1.4       0fe256e release 1.0, revision 1, speed grade 1200,       release14
                   spares1, revision 2, revision 3
+1.5       db01852 release 1.0, revision 1, speed grade 1200,       release15
+                  spares1, revision 2, revision 3, compact layout
 ========= ======= ================================================ =========
 
 Release 1.0
@@ -303,6 +305,102 @@ Misses that stand, each within its bar:
 - The rtl points in the table rest on 20,000 random cycles.
 - Power, drop and memory timing are estimates.
 
+Release 1.5
+-----------
+
+======================================= ============================================
+Item                                    Value
+======================================= ============================================
+Commit                                  db01852 (later commits change documents
+                                        only)
+Run                                     release15: ``make signoff THREADS=8
+                                        SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+                                        in a clean checkout with an empty build
+                                        folder and an empty HOME, 125 minutes to
+                                        the compact layout's sign-off, which
+                                        stopped when the disk filled (below) and
+                                        ran again in the same checkout with the
+                                        same command (25 minutes)
+Verdicts                                SIGNOFF PASS with the release bars in all
+                                        seven configurations, record 16 of 16 in
+                                        each: release 1.0 30 passed (frozen,
+                                        antenna, levels and faults not
+                                        applicable), the other six 31 passed
+                                        (antenna, levels and faults not
+                                        applicable)
+Compact layout                          frozen against release 1.0 (ports, pin
+                                        order), the goals met (throughput, the
+                                        compact outline's area, power_mw 79.458 of
+                                        at most 79.8 mW); its extra benches count
+                                        toward coverage only at a release
+Layouts                                 the final DEF and netlist of the six
+                                        earlier layouts equal release 1.4's byte
+                                        for byte (runs/release14_sums.txt), and the
+                                        compact layout's equal compact4's; every
+                                        view equals the committed one;
+                                        runs/release15_sums.txt gives all seven
+Own checks                              pass on all seven layouts, the compact
+                                        layout's with its power targets (full
+                                        31.1695, partial 13.8897 and idle 1.8354
+                                        mW against revision 3's 31.2516, 14.0220
+                                        and 1.8811 mW) and the pin height check
+Bench checks                            revision 2's five hand mutants and revision
+                                        3's 20 caught, revision 3's port traces
+                                        equal revision 2's in all 12 runs, the
+                                        compare's self-test, and 14 of the probe's
+                                        15 planted errors caught in the run; the
+                                        fifteenth stopped on the full disk with no
+                                        output, and caught when run again alone
+                                        (``tests/bench/run_front_probe.sh --errors
+                                        15``)
+======================================= ============================================
+
+The figures of each configuration in release15:
+
+==================================== ============ ============ ============ ============ ============ ============ ============
+Figure (release15)                   Release 1.0  Revision 1   Grade 1200   spares1      Revision 2   Revision 3   Compact
+==================================== ============ ============ ============ ============ ============ ============ ============
+Setup, worst mode and corner         +65.6 ps     +65.4 ps     +30.7 ps     +65.4 ps     +63.7 ps     +27.5 ps     +44.1 ps
+Hold, worst mode and corner          +7.3 ps      +7.3 ps      +7.9 ps      +7.3 ps      +7.3 ps      +6.4 ps      +7.6 ps
+Port registers' clock arrival, worst 8.3 ps       8.6 ps       9.8 ps       8.6 ps       8.7 ps       11.7 ps      14.2 ps
+Drop, worst rail (estimate)          1.86%        1.86%        1.75%        1.86%        1.86%        1.57%        1.51%
+Power at TT (estimate)               79.7 mW      79.8 mW      91.0 mW      79.8 mW      79.8 mW      79.6 mW      79.5 mW
+Coverage, lines and branches         99.3%, 96.5% 99.4%, 96.7% 99.4%, 96.7% 99.4%, 96.7% 99.4%, 96.8% 99.4%, 96.9% 99.4%, 96.9%
+Mutants under the release bars       28 of 30,    28 of 30,    28 of 30,    28 of 30,    28 of 30,    28 of 30,    28 of 30,
+                                     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20
+rtl points on random cycles          84 of 28,964 85 of 29,111 90 of 29,111 85 of 29,111 85 of 29,111 86 of 29,135 85 of 29,135
+==================================== ============ ============ ============ ============ ============ ============ ============
+
+The chip takes revision 3 in grade 1062, in release 1.0's outline for a row
+at a 250 um pitch or as the compact layout for a row at a 200 um pitch, and
+revision 1 (grade1) in speed grade 1200. The six earlier configurations gave
+release14's figures but the rtl check's count of random points. The compact
+layout's are so_compact4rec's, and its mutants check, which had ended in
+ERROR there on the front gate probe's build, passes under the release bars,
+where only the design's own bench counts.
+
+The disk filled while the compact layout's sign-off ran: the release's seven
+builds, the sign-off folders and older builds kept on the machine together
+reached its limit. The sign-off command stopped with
+``OSError: [Errno 28] No space left on device`` in its coverage and bench
+checks, and make's last lines were lost. The earlier builds were removed, and
+the compact configuration's sign-off and the probe's fifteenth error ran
+again in the release's checkout, on its unchanged builds.
+
+Misses that stand, each within its bar:
+
+- The front gate probe cannot be built against the mutants check's flattened
+  netlist, so outside a release the mutants check of revision 3's and the
+  compact configuration ends in ERROR; the probe's verdict is that of
+  ``tests/bench/run_front_probe.sh``.
+- At a release only the design's own bench counts for mutants, so the
+  back-branch request's mutants count as survivors, though the back-branch
+  bench catches them in every other run. Mutant 2 survives every bench, and
+  ``tests/bench/slot_compare.py`` shows that no reachable state tells it
+  apart.
+- The rtl points in the table rest on 20,000 random cycles.
+- Power, drop and memory timing are estimates.
+
 CI times
 --------
 
@@ -311,4 +409,5 @@ minutes on this machine (ci15), and 16.3 minutes at 303bc99 beside a whole
 sign-off run (ci13). With revision 3's flow through placement added, it
 took 10.4 minutes in a clean clone of 0fe256e, beside the layout builds of
 release 1.4 (ci16), and 7.0 minutes in a clean clone of 2eecf59 beside the
-bench check of a sign-off run (ci17).
+bench check of a sign-off run (ci17). With the compact layout's flow through
+placement added, it took 6.5 minutes in a clean clone of cb44e1d (ci18).

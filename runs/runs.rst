@@ -54,6 +54,8 @@ compact3       2c0a538 routed      +29.1     0     +7.6     0        0     21,71
 so_compact3rec f9b0776 sign-off    +43.9     0     +7.3     0        0     21,710     compact.rst
 compact4       cb44e1d routed      +29.3     0     +7.6     0        0     21,709     compact.rst
 so_compact4a   cb44e1d sign-off    +44.1     0     +7.6     0        n/a   21,709     compact.rst
+so_compact4rec 3831186 sign-off    +44.1     0     +7.6     0        0     21,709     compact.rst
+release15      db01852 release     +44.1     0     +7.6     0        0     21,709     releases.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -156,8 +158,19 @@ clock, electrical and drop checks on compact2, and so_compact4a its
 parasitics, electrical and timing checks on compact4. so_compact3rec is
 compact3's whole sign-off with ``--record``, which failed on the
 parasitics, slew, power and drop checks and on the mutants check's build of
-the front gate probe.
+the front gate probe. so_compact4rec is compact4's whole sign-off with
+``--record``, which wrote the compact configuration's rows of
+runs/signoff.csv and failed only on that build of the probe.
 
-release1, release11, release12, release13 and release14 are recorded together in
+release15 is ``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean checkout of db01852 with an empty build folder and an empty HOME.
+It built all seven layouts and ended in SIGNOFF PASS for the first six
+configurations in 125 minutes. The compact configuration's sign-off then
+stopped on a full disk, and ran again in the same checkout with the same
+command to SIGNOFF PASS; its row gives the compact layout's figures. The
+six earlier layouts equal release14's sums, the compact layout's equal
+compact4's, and runs/release15_sums.txt gives all seven.
+
+release1, release11, release12, release13, release14 and release15 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and
 the misses that each release left standing.

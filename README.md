@@ -60,20 +60,21 @@ configuration, and runs/runs.rst lists every run.
 | Equivalence, final netlist to synthesis and RTL | pass | pass; 593 of 29,135 RTL points on random runs (so_rev3rec) | pass (so_compact4rec) | pass; 597 of 29,111 RTL points on random runs (g1full) |
 | Bench, on RTL and on both netlists | all runs pass | 12 runs; the back-branch bench, the corner bench and the front gate probe count toward coverage and mutants; gatesim 24 of 24 (so_rev3rec); the probe's own seven runs pass under the hand-mutant script's unchanged build (release14) | the same 12 runs and extra benches; gatesim 24 of 24 (so_compact4rec) | the same runs at 833 ps; gatesim 24 of 24 (g1full) |
 | Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev3rec) | 99.4%, 96.9% (so_compact4rec) | 99.4%, 96.7% (g1full) |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; 93.3% and 95.0% by the design's own bench, which binds at a release (so_rev3rec) | ERROR outside a release: the mutants check cannot build the front gate probe against its flattened netlist (so_compact4rec); see below | 29 of 30 and 20 of 20 (g1full) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20; 93.3% and 95.0% by the design's own bench, which binds at a release (so_rev3rec) | 93.3% and 95.0% under the release bars (release15); ERROR outside a release, where the mutants check cannot build the front gate probe against its flattened netlist (so_compact4rec) | 29 of 30 and 20 of 20 (g1full) |
 | DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev3rec) | 0 violations, 0 opens or shorts (so_compact4rec) | 0 violations, 0 opens or shorts (g1full) |
 | Scan, memory test and TAP on the final netlist | pass | 9,058 flops in 8 chains of 1,132 or 1,133, the 61 spare flops outside them (own check on rev3a) | 9,058 flops in 8 chains of 1,132 or 1,133, the 495 spare flops outside them (own check on compact4) | 9,053 flops in chains of 1,131 or 1,132 (own check on grade1) |
 
 ## Closed and open
 
-Release 1.4 (release14) signed off all six configurations (release 1.0,
-revision 1, speed grade 1200, spares1, revision 2 and revision 3) with the
-release bars from a clean checkout of 0fe256e in 149 minutes. The own checks
-passed on every layout, revision 3's power targets among them, and so did the
-bench checks of revisions 2 and 3. The five earlier layouts rebuilt byte for
-byte against release 1.3's sums, and every view equals the committed one
-(runs/releases.rst). Revision 3 had first been signed off alone by
-so_rev3rec. Open and thin:
+Release 1.5 (release15) signed off all seven configurations (release 1.0,
+revision 1, speed grade 1200, spares1, revision 2, revision 3 and the compact
+layout) with the release bars from a clean checkout of db01852. The compact
+configuration's sign-off stopped once on a full disk and passed when run
+again in the same checkout (runs/releases.rst). The own checks passed on
+every layout, the compact layout's power targets and pin heights among them,
+and so did the bench checks. The six earlier layouts rebuilt byte for byte
+against release 1.4's sums, and every view equals the committed one. Open
+and thin:
 
 - The partial-load share of revision 3 is 44.87%, 0.13 points inside its
   target of 45.0%, and the aim of 44.0% is not reached. The front units now
@@ -91,8 +92,9 @@ so_rev3rec. Open and thin:
   limit. The present one reads 263 and 260 ps of 320 ps in the flow's timing.
 - The grade's setup margin is +30.7 ps, 3.7% of its period, and revision 3's
   +27.5 ps, 2.9% of its own.
-- The rtl check leaves about 595 of some 29,100 points in the transform's
-  multipliers to 20,000 random cycles (90 in the grade's run in release13).
+- The rtl check leaves 84 to 90 of some 29,100 points in the transform's
+  multipliers to 20,000 random cycles in release15; the count changes from
+  run to run (595 for revision 1 in release13).
 - At a release only the design's own bench counts for mutants (93.3% and
   95.0% in every configuration), so the back-branch request's mutants
   survive, though the back-branch bench catches them in every other run.
@@ -106,11 +108,9 @@ so_rev3rec. Open and thin:
   sign-off runs (`make bench-checks`), not in CI. Four of revision 3's
   mutants, an enable without its reset term, joined after release14, when
   the probe gained the check that catches three of them.
-- Release14 ran the front gate probe of 0fe256e, before that reset check.
-  The later probe passes its seven runs on revision 3
-  (tests/bench/run_front_probe.sh), outside a release run. Sign-off counts
-  an extra bench only toward coverage and mutants, so the probe's verdict is
-  that script's.
+- Sign-off counts an extra bench only toward coverage and mutants, so the
+  front gate probe's verdict is that of tests/bench/run_front_probe.sh,
+  which release15 ran with its reset check.
 - The spare types of a third of spares1's groups are 34 to 56 um from the
   farthest register, so revision 2 used only the types that every group
   holds.
