@@ -410,4 +410,5 @@ sign-off run (ci13). With revision 3's flow through placement added, it
 took 10.4 minutes in a clean clone of 0fe256e, beside the layout builds of
 release 1.4 (ci16), and 7.0 minutes in a clean clone of 2eecf59 beside the
 bench check of a sign-off run (ci17). With the compact layout's flow through
-placement added, it took 6.5 minutes in a clean clone of cb44e1d (ci18).
+placement added, it took 6.5 minutes in a clean clone of cb44e1d (ci18), and
+6.3 minutes in a clean clone of fb09fe3 after release 1.5 (ci19).
