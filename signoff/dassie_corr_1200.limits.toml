@@ -109,7 +109,7 @@ load_ff = 10.0
 # throughput: 17 dumps every 16 cycles, 1,275 million dumps a second at 1.2 GHz
 [[goal]]
 figure = "bench_dumps_per_kcycle"
-min = 1062
+min = 1062.5
 
 # the outline of release 1.0, so that the grade stands in the same place on the chip: 215.136 x 179.280 um
 [[goal]]

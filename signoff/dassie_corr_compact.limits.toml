@@ -108,7 +108,7 @@ load_ff = 10.0
 # throughput: 17 dumps every 16 cycles
 [[goal]]
 figure = "bench_dumps_per_kcycle"
-min = 1062
+min = 1062.5
 
 # compact outline: 168.048 x 179.280 um (3,112 sites by 664 rows), so that slices keep the 4 x 4 bump
 # field and stand at a 200 um pitch with a 31.952 um channel between them

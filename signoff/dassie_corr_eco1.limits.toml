@@ -108,7 +108,7 @@ load_ff = 10.0
 # throughput: 17 dumps every 16 cycles
 [[goal]]
 figure = "bench_dumps_per_kcycle"
-min = 1062
+min = 1062.5
 
 # outline fixed at RTL freeze: 215.136 x 179.280 um, width 1.2 times height at 54% utilization
 [[goal]]

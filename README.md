@@ -43,7 +43,7 @@ configuration, and runs/runs.rst lists every run.
 
 | Target | Required | Grade 1062: revision 3 (rev3a) | Grade 1062, 200 um pitch: compact layout (compact4) | Speed grade 1200: revision 1 (grade1) |
 |---|---|---|---|---|
-| Throughput | 1,062 dumps per 1,000 cycles | 1,062.5 (so_rev3rec) | 1,062.5 (so_compact4rec) | 1,062.5, 1,275 million a second (g1full) |
+| Throughput | 17 dumps every 16 cycles (1,062.5 per 1,000 cycles) | 1,062.5 (so_rev3rec) | 1,062.5 (so_compact4rec) | 1,062.5, 1,275 million a second (g1full) |
 | Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +27.5 ps at 941 ps, every mode (so_rev3rec) | +44.1 ps at 941 ps, every mode (so_compact4rec) | +30.7 ps at 833 ps, every mode (g1full) |
 | Hold at SS and FF, routed | 0 ps or better | +6.4 ps at FF, every mode (so_rev3rec) | +7.6 ps at FF, every mode (so_compact4rec) | +7.9 ps at FF, +22.4 ps at SS, every mode (g1full) |
 | Port registers' clock arrival | within 5% of the period of the mean | 11.7 ps of 47.1 ps (so_rev3rec) | 14.2 ps of 47.1 ps (so_compact4rec) | 9.8 ps of 41.7 ps (g1full) |
