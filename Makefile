@@ -737,6 +737,41 @@ $(REV3_SRC)/applied: $(REV2_SRC)/applied $(REV3_PATCHES)
 	python3 $(REV3_SRC)/tests/cases/gen_cases.py
 	touch $@
 
+# revision 4: revision 3's patched sources with the repair of rev4/ applied, and the bench cases of the
+# model so patched; rev4/design.json names the copy, which grade 1062 takes in both outlines
+REV4_SRC = build/rev4/src
+REV4_PATCHES = $(sort $(wildcard rev4/*.patch))
+
+.PHONY: rev4-sources
+rev4-sources: $(REV4_SRC)/applied
+
+$(REV4_SRC)/applied: $(REV3_SRC)/applied $(REV4_PATCHES)
+	rm -rf $(REV4_SRC)
+	mkdir -p $(dir $(REV4_SRC))
+	cp -r $(REV3_SRC) $(REV4_SRC)
+	rm $(REV4_SRC)/applied
+	for patch in $(REV4_PATCHES); do patch -s -d $(REV4_SRC) -p1 < $$patch || exit 1; done
+	python3 $(REV4_SRC)/tests/model/test_registers.py
+	python3 $(REV4_SRC)/tests/cases/gen_cases.py
+	touch $@
+
+# revision 5: revision 1's patched sources with the same repair in rev5/, for speed grade 1200;
+# rev5/design.json names the copy
+REV5_SRC = build/rev5/src
+REV5_PATCHES = $(sort $(wildcard rev5/*.patch))
+
+.PHONY: rev5-sources
+rev5-sources: $(REV5_SRC)/applied
+
+$(REV5_SRC)/applied: $(ECO_SRC)/applied $(REV5_PATCHES)
+	rm -rf $(REV5_SRC)
+	mkdir -p $(dir $(REV5_SRC))
+	cp -r $(ECO_SRC) $(REV5_SRC)
+	rm $(REV5_SRC)/applied
+	for patch in $(REV5_PATCHES); do patch -s -d $(REV5_SRC) -p1 < $$patch || exit 1; done
+	python3 $(REV5_SRC)/tests/cases/gen_cases.py
+	touch $@
+
 # revision 1 on the release's routed layout: the patched RTL synthesized, the cones of its new and changed
 # registers taken into the layout by the ECO stage, then fill, parasitics, timing and the GDS as for the
 # release, in ECO_BUILD
