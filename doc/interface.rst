@@ -98,10 +98,12 @@ memory that the partial block was using. A frame is
 ``skip_blocks(N_CMAC)`` whole blocks ahead of every frame but the first (see
 the dassie-corr specification, section Reduced array); a skipped block is written to the block memories, so the
 history stays whole, but is not filtered. The number of skipped blocks is
-counted in the status register ``SKIPPED``. After a realignment the stage
-also skips ``skip_blocks(N_CMAC)`` blocks ahead of the first frame, because the
-read side may still be running the previous frame; only the first frame after
-a core reset has no skipped blocks. At 17 cells none is skipped.
+counted in the status register ``SKIPPED``. After every realignment,
+including one before the first frame after a core reset, the stage also skips
+``skip_blocks(N_CMAC)`` blocks ahead of the first frame, because the read side
+may still be running the previous frame. Only the first frame after a core
+reset, when no realignment precedes it, has no skipped blocks. At 17 cells
+none is skipped.
 
 Flags
 ~~~~~
@@ -157,10 +159,14 @@ the input before the last sample do not change it, because the readout is
 timed from ``win_end``. With fewer cells the window grows (see the
 dassie-corr specification, section Reduced array), and the latency with it.
 
-The array flags of frame F move the first word by a few cycles. When antenna 0
-is flagged, word 0 holds only zero products and the packer sends it without
-waiting for the array, though never ahead of the last words of the previous
-frame. The same script gave the following on the bench's runs.
+With antenna 0 live, array flags in frame F delay the first word by at most 7
+cycles at every ``N_CMAC``, because the crossbar fills the list of the first
+batch only after ``win_go``. When antenna 0 is flagged, word 0 holds only zero
+products and the packer sends it without waiting for the array, 19 cycles
+earlier than with every antenna live. It never leaves ahead of the last words
+of the previous frame, and when these are late, word 0 follows the previous
+frame's last word in the next cycle. The same script gave the following on the
+bench's runs.
 
 =========================== ==================== =======
 Run and frames              Array flags          Latency
@@ -213,7 +219,8 @@ Operation  Name                 Data    Action
 Status values: 0x01 done (for a transfer to the core: accepted), 0x02
 refused (a transfer to the core is still pending, the core is in reset, or
 memory test is running), 0x03 unknown operation or address, or a packet whose
-length does not match its operation; such a packet has no effect. A packet is
+length does not match its operation; such a packet has no effect. 0x03 takes
+precedence over 0x02. A packet is
 3 bytes plus its data plus the status byte, so a weight read is 4 bytes and a
 weight write 20. The node knows a byte is the last one when ``ring_in_frame``
 falls one cycle later; it forwards with three cycles of delay, so that this
@@ -221,13 +228,19 @@ is known from a register at the west edge.
 
 A register write to any address but FLAGS, a command whose bits [6:4] are
 not zero, and a read of an unknown address return status 0x03; an unknown
-read passes its data bytes unchanged. In a packet of two bytes only the done
-bit is set, and in one of three bytes the status replaces the address byte.
-After a ring reset the node forwards nothing of a
+read passes its data bytes unchanged. A read of a known address with the wrong
+length returns the register's two bytes in its bytes 3 and 4, status 0x03 in
+its last byte (also where that is byte 3 or 4) and any further bytes
+unchanged. In a packet of two bytes only the done bit is set, and in one of
+three bytes the status replaces the address byte. A packet of one byte is not
+executed and is forwarded like a packet for another node, its hop count
+decremented if it is not zero. After a ring reset the node forwards nothing of a
 packet whose first byte it did not see; those bytes leave with
 ``ring_out_frame`` low.
 
-A transfer completes some ring cycles after its packet has left. The host
+For a transfer that meets no reset, STATUS bit 0 clears at most 5 ring cycles
+after the rising edge of ``ring_clk`` at which the packet's last byte is
+sampled on ``ring_out_data``, in both speed grades. The host
 reads STATUS until bit 0 (pending) is clear, and then, after a weight read,
 reads WDATA. A transfer that the core refuses after it was accepted (the core
 entered reset) sets STATUS bit 1.
@@ -247,7 +260,8 @@ Address      Name    Access Content
 0x04         CLIPPED R      requantized samples clipped since the core's
                             reset, saturating (from revision 1)
 0x10..0x17   WDATA   R      weight word of the last weight read,
-                            0x10 = bits [127:112]
+                            0x10 = bits [127:112]; zero after a ring
+                            reset until a weight read is done
 ============ ======= ====== ===============================================
 
 A write to FLAGS and every weight operation are transfers to the core. FLAGS
@@ -327,8 +341,9 @@ done; a transfer is never reported done when it was not. No transfer is
 accepted for the core while it is in reset or while memory test runs. Held
 data and return registers have no reset. The core keeps its reset visible to
 the ring for 32 core cycles after it ends, so that even a short core reset is
-seen; STATUS bit 2 follows that signal, and transfers are refused until four
-ring cycles after it clears.
+seen; STATUS bit 2 follows that signal, and transfer packets are refused until
+four ring cycles after it clears, by the ring's copy at their last byte as for
+memory test.
 
 Test access port
 ----------------
@@ -345,7 +360,8 @@ IDCODE       0001   32 bits, 0x3DA55001 (revision 2: 0x2DA55001, revision
                     after Test-Logic-Reset
 SCAN         0010   all 8 scan chains in series, chain 0 first
 CHAIN        0011   the one scan chain that TESTCTRL selects
-TESTCTRL     0100   4 bits: [2:0] chain select, [3] two capture pulses
+TESTCTRL     0100   4 bits: [2:0] chain select, [3] two capture pulses;
+                    Capture-DR loads the present value
 MBIST_RUN    0101   1-bit bypass; entering Run-Test/Idle starts memory test
 MBIST_STATUS 0110   13 bits: [12] done, [11:0] fail per macro
 BYPASS       1111   1 bit; every unused code selects it too
@@ -359,9 +375,10 @@ The scan flops are swapped in after the floorplan and stitched by placement
 into 8 chains whose lengths differ by at most one (1,131 or 1,132 flops in
 revision 1 and 2), none ending on a synchronizer's first stage. The spare
 flops of the spare-cell layout and of revision 3 stand outside the chains.
-After a scan every flop holds what the chains shifted into it, so
-``out_valid``, ``out_data`` and the ring's output are undefined from the first
-Shift-DR under SCAN or CHAIN until a core reset and a ring reset have acted.
+In test mode the core and ring flops take only the shift and capture pulses,
+and after a scan every flop holds what the chains shifted into it, so
+``out_valid``, ``out_data`` and the ring's output are undefined from Update-IR
+of SCAN or CHAIN until a core reset and a ring reset have acted.
 
 Memory test runs March C- and then a checkerboard pass on all 12 macros in
 parallel at core speed, on the bist branch. The 64-word buffers skip the
@@ -390,9 +407,9 @@ flops have no reset pin. ``core_clk`` and ``ring_clk`` must run while their
 resets are asserted. ``reset_sync`` has two stages, so an input sampled at the
 third rising edge after the reset port rises is the first that is taken.
 
-In a core reset ``out_valid`` is low from the third rising edge of
-``core_clk``. The TAP takes ``tms`` from the first rising edge of ``tck``
-after ``trst_n`` rises.
+``out_valid`` is sampled low at the third rising edge of ``core_clk`` after
+``core_rst_n`` falls, and at every later edge while the reset lasts. The TAP
+takes ``tms`` from the first rising edge of ``tck`` after ``trst_n`` rises.
 
 ========== =====================================================================
 Reset      Effect
@@ -420,7 +437,7 @@ rotator's read of the same word  takes the next free cycle. A read before it
                                  one. Which channel group of a streaming path
                                  first uses a new weight is free.
 Ring transfer while the core is  Refused: status 0x02 if the ring sees the
-in reset                         reset when the packet arrives, else STATUS
+in reset                         reset at the packet's last byte, else STATUS
                                  bit 1 once it does. A refused transfer is
                                  never performed later.
 Ring transfer while memory test  Refused, and not performed.
