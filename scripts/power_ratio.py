@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--reference-full", help="a result whose full-load cell power this one must not exceed")
     parser.add_argument("--reference-idle", help="a result whose idle cell power this one must not exceed")
     parser.add_argument("--reference-partial", help="a result whose partial-load cell power this one must not exceed")
+    parser.add_argument("--reference-full-mw", type=float, help="a recorded full-load cell power in mW, in place of a result")
+    parser.add_argument("--reference-idle-mw", type=float, help="a recorded idle cell power in mW, in place of a result")
     args = parser.parse_args()
 
     try:
@@ -85,14 +87,22 @@ def main():
 
     # the reference's figures are compared unrounded
     references = {}
+    recorded = {"full": args.reference_full_mw, "idle": args.reference_idle_mw}
     for name, path in (("full", args.reference_full), ("idle", args.reference_idle), ("partial", args.reference_partial)):
-        if path is None:
+        if recorded.get(name) is not None:
+            if path is not None:
+                print(f"power ratio: FAIL: {name} has both a reference result and a recorded figure")
+                return 1
+            reference = recorded[name] * 1e-3
+            path = "the recorded figure"
+        elif path is None:
             continue
-        try:
-            reference = cell_power(read_result(path)[0])
-        except (OSError, ValueError) as problem:
-            print(f"power ratio: FAIL: {problem}")
-            return 1
+        else:
+            try:
+                reference = cell_power(read_result(path)[0])
+            except (OSError, ValueError) as problem:
+                print(f"power ratio: FAIL: {problem}")
+                return 1
         references[name] = reference
         power = cell_power(results[name][0])
         verdict = "ok" if power <= reference else "FAIL"
