@@ -2,9 +2,8 @@
 
 DESIGN ?= design.json
 BUILD ?= build/flow
-# revision 1, the spare-cell layout and revision 2, whose configurations name these folders
+# the patched sources of revisions 1 and 2, on which revisions 5 and 4 build, and the layout of grade 1200
 ECO_BUILD = build/eco1
-SPARES_BUILD = build/spares1
 REV2_BUILD = build/rev2
 GRADE_BUILD = build/grade1200
 THREADS ?= 4
@@ -122,16 +121,31 @@ unit: $(UNIT_RUNS)
 $(UNIT_RUNS): unit-%:
 	tests/unit/run_$*.sh
 
-# the top-level bench as sign-off runs it, with its coverage and mutants, on revision 1, which ships
-BENCH_CONFIG ?= $(SIGNOFF_ECO_CONFIG)
-BENCH_THREADS ?= 10
+# the top-level bench as sign-off runs it, with its coverage and mutants, on the configuration of each
+# revision that the chip takes: revision 4 (grade 1062, whose compact layout has the same RTL and bench)
+# and revision 5 (grade 1200)
+BENCH_THREADS ?= 5
+BENCH_ONLY = lock,design,bench,coverage,mutants
 
-bench: eco-sources
-	signoff run $(BENCH_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS)
+.PHONY: bench bench-rev4 bench-rev5 front-probe
+bench: bench-rev4 bench-rev5
 
-# With make -j, the bench starts first and the flow beside it, and the short checks fill the
+bench-rev4: rev4-sources
+	signoff run signoff/dassie_corr_rev3.toml --only $(BENCH_ONLY) -j $(BENCH_THREADS)
+
+bench-rev5: rev5-sources
+	signoff run signoff/dassie_corr_1200.toml --only $(BENCH_ONLY) -j $(BENCH_THREADS)
+
+# the front gate probe of revisions 3 and 4 on revision 4's RTL, and each planted error caught. It reads
+# signals inside the design by name, which the mutants' flat netlist does not keep, so it runs here and
+# not as an extra bench of the configuration.
+front-probe: rev4-sources
+	FRONT_SOURCES=$(REV4_SRC) tests/bench/run_front_probe.sh
+	FRONT_SOURCES=$(REV4_SRC) tests/bench/run_front_probe.sh --errors
+
+# With make -j, the two benches start first and the flows beside them, and the short checks fill the
 # remaining slots. .ci/run gives the job count.
-ci: bench ci-flow model unit bench-proofs grade-ci-flow rev3-ci-flow compact-ci-flow splice-test
+ci: bench ci-flow model unit bench-proofs front-probe grade-ci-flow rev4-ci-flow compact-ci-flow
 
 # worst setup slack by unit on the placed design
 unit-slack: $(BUILD)/3_place.odb flow/unit_slack.tcl
@@ -197,12 +211,9 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/mode_repair.
 	cat $(BUILD)/grt_congestion.txt
 	for mode in func $(REPAIR_MODES); do echo "$$mode"; cat $(BUILD)/grt_$${mode}_timing.txt; done
 
-# the ECO stages route revision 1, the spare-cell layout and revision 2 in their own folders
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD) $(REV2_BUILD)),)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 	$(call layout_step,flow/route.tcl,route)
 	cat $(BUILD)/route_summary.txt
-endif
 
 # fill, checks, the final DEF and parasitics, then the timing of every mode, whose summary comes last
 $(BUILD)/final_timing.txt: $(BUILD)/5_2_route.odb flow/finish.tcl flow/final_timing.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
@@ -290,11 +301,6 @@ bench-proofs:
 	python3 tests/bench/rotator_valid.py
 	python3 tests/bench/gen_corner_cases.py --check
 
-# the splice of a metal-only change, seen failing on each fault of a small pair of layouts
-.PHONY: splice-test
-splice-test:
-	python3 scripts/test_def_splice.py
-
 # the back clock branch check on the RTL, and each planted fault caught
 back-branch:
 	tests/bench/run_back_branch.sh
@@ -324,64 +330,49 @@ chain-tails: $(BUILD)/3_place.odb scripts/chain_tails.py
 power-sources: $(BUILD)/ir_drop.txt scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(BUILD)/3_place.def $(SIGNOFF_CONFIG)
 
-# from a clean checkout to the GDS of the release, of revision 1, of speed grade 1200, of the spare-cell
-# layout, of revisions 2 and 3 and of the compact layout, then for each its sign-off configuration and the
-# project's own checks; only SIGNOFF PASS of all seven and passing own checks pass. SIGNOFF_FLAGS=--release adds the release bars.
+# from a clean checkout to the GDS of release 1.0, which the layouts of grade 1062 in its outline keep
+# to, and of the three layouts that the chip takes (revision 4 in release 1.0's outline and in the
+# compact outline, revision 5 at grade 1200), then for each its sign-off configuration and the project's
+# own checks; only SIGNOFF PASS of all four and passing own checks pass. SIGNOFF_FLAGS=--release adds
+# the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_ECO_CONFIG = signoff/dassie_corr_eco1.toml
 signoff_passed = tail -n 1 $(1) | grep -qx "SIGNOFF PASS.*" || { echo "$(1): not signed off"; false; }
 sign_off_release = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D design_file=$(DESIGN) -D build=$(BUILD) \
 	$(SIGNOFF_FLAGS) | tee $(BUILD)/signoff.out
-sign_off_eco = signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
-	| tee $(ECO_BUILD)/signoff.out
 sign_off_grade = signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_THREADS) -D release=$(BUILD) $(SIGNOFF_FLAGS) \
 	| tee $(GRADE_BUILD)/signoff.out
-sign_off_spares = signoff run $(SIGNOFF_SPARES_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SPARES_BUILD)/signoff.out
-sign_off_rev2 = signoff run $(SIGNOFF_REV2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV2_BUILD)/signoff.out
-sign_off_rev3 = signoff run $(SIGNOFF_REV3_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV3_BUILD)/signoff.out
+sign_off_rev4 = signoff run $(SIGNOFF_REV4_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(REV4_BUILD)/signoff.out
 sign_off_compact = signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(COMPACT_BUILD)/signoff.out
 own_passed = tail -n 40 $(1)/own_signoff.out; [ "`cat $(1)/own_signoff.status`" = 0 ] || { echo "own checks on $(1) failed"; false; }
 # one layout's own checks into its folder, with their status
 own_into = $(MAKE) --no-print-directory $(1) > $(2)/own_signoff.out 2>&1; echo $$? > $(2)/own_signoff.status
 
-.PHONY: signoff signoff-release signoff-eco signoff-grade signoff-spares signoff-rev2 signoff-rev3 signoff-compact \
-	own-signoff
-# the own checks of the seven layouts run one after another beside the sign-off runs, which take turns
+.PHONY: signoff signoff-release signoff-grade signoff-rev4 signoff-compact own-signoff
+# the own checks of the four layouts run one after another beside the sign-off runs, which take turns
 # for memory
-signoff: $(BUILD)/6_final.gds views eco eco-views grade grade-views spares-views rev2-views rev3-views compact-views
+signoff: $(BUILD)/6_final.gds views grade grade-views rev4-views compact-views
 	status=0; \
-	{ $(call own_into,own-signoff,$(BUILD)); $(call own_into,eco-own,$(ECO_BUILD)); \
-	  $(call own_into,grade-own,$(GRADE_BUILD)); $(call own_into,spares-own,$(SPARES_BUILD)); \
-	  $(call own_into,rev2-own,$(REV2_BUILD)); $(call own_into,rev3-own,$(REV3_BUILD)); \
-	  $(call own_into,compact-own,$(COMPACT_BUILD)); } & \
+	{ $(call own_into,own-signoff,$(BUILD)); $(call own_into,rev4-own,$(REV4_BUILD)); \
+	  $(call own_into,compact-own,$(COMPACT_BUILD)); $(call own_into,grade-own,$(GRADE_BUILD)); } & \
 	own=$$!; \
 	{ $(MAKE) --no-print-directory bench-checks > $(BENCH_CHECKS).out 2>&1; echo $$? > $(BENCH_CHECKS).status; } & \
 	bench=$$!; \
 	$(sign_off_release); \
 	$(call signoff_passed,$(BUILD)/signoff.out) || status=1; \
-	$(sign_off_eco); \
-	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
-	$(sign_off_grade); \
-	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
-	$(sign_off_spares); \
-	$(call signoff_passed,$(SPARES_BUILD)/signoff.out) || status=1; \
-	$(sign_off_rev2); \
-	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
-	$(sign_off_rev3); \
-	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
+	$(sign_off_rev4); \
+	$(call signoff_passed,$(REV4_BUILD)/signoff.out) || status=1; \
 	$(sign_off_compact); \
 	$(call signoff_passed,$(COMPACT_BUILD)/signoff.out) || status=1; \
+	$(sign_off_grade); \
+	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
 	wait $$own; \
 	wait $$bench; \
 	tail -n 30 $(BENCH_CHECKS).out; [ "`cat $(BENCH_CHECKS).status`" = 0 ] || { echo "bench checks failed"; status=1; }; \
 	$(call own_passed,$(BUILD)) || status=1; \
-	$(call own_passed,$(ECO_BUILD)) || status=1; \
-	$(call own_passed,$(GRADE_BUILD)) || status=1; \
-	$(call own_passed,$(SPARES_BUILD)) || status=1; \
-	$(call own_passed,$(REV2_BUILD)) || status=1; \
-	$(call own_passed,$(REV3_BUILD)) || status=1; \
+	$(call own_passed,$(REV4_BUILD)) || status=1; \
 	$(call own_passed,$(COMPACT_BUILD)) || status=1; \
+	$(call own_passed,$(GRADE_BUILD)) || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD)/6_final.gds views
@@ -391,39 +382,11 @@ signoff-release: $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
-signoff-eco: eco eco-views
+signoff-rev4: rev4-views
 	status=0; \
-	$(sign_off_eco); \
-	$(call signoff_passed,$(ECO_BUILD)/signoff.out) || status=1; \
-	$(MAKE) --no-print-directory eco-own || status=1; \
-	exit $$status
-
-signoff-grade: grade grade-views
-	status=0; \
-	$(sign_off_grade); \
-	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
-	$(MAKE) --no-print-directory grade-own || status=1; \
-	exit $$status
-
-signoff-spares: spares-views
-	status=0; \
-	$(sign_off_spares); \
-	$(call signoff_passed,$(SPARES_BUILD)/signoff.out) || status=1; \
-	$(MAKE) --no-print-directory spares-own || status=1; \
-	exit $$status
-
-signoff-rev2: rev2-views
-	status=0; \
-	$(sign_off_rev2); \
-	$(call signoff_passed,$(REV2_BUILD)/signoff.out) || status=1; \
-	$(MAKE) --no-print-directory rev2-own || status=1; \
-	exit $$status
-
-signoff-rev3: rev3-views
-	status=0; \
-	$(sign_off_rev3); \
-	$(call signoff_passed,$(REV3_BUILD)/signoff.out) || status=1; \
-	$(MAKE) --no-print-directory rev3-own || status=1; \
+	$(sign_off_rev4); \
+	$(call signoff_passed,$(REV4_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory rev4-own || status=1; \
 	exit $$status
 
 signoff-compact: compact-views
@@ -431,6 +394,13 @@ signoff-compact: compact-views
 	$(sign_off_compact); \
 	$(call signoff_passed,$(COMPACT_BUILD)/signoff.out) || status=1; \
 	$(MAKE) --no-print-directory compact-own || status=1; \
+	exit $$status
+
+signoff-grade: grade grade-views
+	status=0; \
+	$(sign_off_grade); \
+	$(call signoff_passed,$(GRADE_BUILD)/signoff.out) || status=1; \
+	$(MAKE) --no-print-directory grade-own || status=1; \
 	exit $$status
 
 # The revisions' own bench checks, outside sign-off's draw of mutants: the hand mutants of revision 2's and
@@ -535,6 +505,8 @@ own-power:
 # POWER_REFERENCE's results, compared unrounded. The comparison is then seen failing against the run's
 # own partial result taken as the reference of full load.
 POWER_REFERENCE ?=
+# or full-load and idle figures in mW, recorded from an earlier layout
+POWER_REFERENCE_MW ?=
 PARTIAL_TARGET_PCT ?= 50
 PARTIAL_AIM_PCT ?=
 power_targets = python3 scripts/power_ratio.py --full $(OWN_BUILD)/power/workload.power --idle $(OWN_BUILD)/power/idle.power \
@@ -545,9 +517,11 @@ power_targets = python3 scripts/power_ratio.py --full $(OWN_BUILD)/power/workloa
 REFERENCE_PARTIAL ?= 0
 .PHONY: power-targets
 power-targets:
-	test -n "$(POWER_REFERENCE)" || { echo "power-targets: no POWER_REFERENCE"; exit 1; }
+	test -n "$(POWER_REFERENCE)$(POWER_REFERENCE_MW)" || { echo "power-targets: no POWER_REFERENCE"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 $(foreach run,$(POWER_RUNS),$(OWN_BUILD)/power/$(run).power)
-	$(power_targets) --reference-full $(POWER_REFERENCE)/workload.power --reference-idle $(POWER_REFERENCE)/idle.power \
+	$(power_targets) $(if $(POWER_REFERENCE_MW),--reference-full-mw $(word 1,$(POWER_REFERENCE_MW)) \
+		--reference-idle-mw $(word 2,$(POWER_REFERENCE_MW)),--reference-full $(POWER_REFERENCE)/workload.power \
+		--reference-idle $(POWER_REFERENCE)/idle.power) \
 		$(if $(filter 1,$(REFERENCE_PARTIAL)),--reference-partial $(POWER_REFERENCE)/partial.power)
 	$(call expect_failure,$(power_targets) --reference-full $(OWN_BUILD)/power/partial.power,\
 		$(OWN_BUILD)/power_targets_test.log,FAIL: full)
@@ -772,200 +746,27 @@ $(REV5_SRC)/applied: $(ECO_SRC)/applied $(REV5_PATCHES)
 	python3 $(REV5_SRC)/tests/cases/gen_cases.py
 	touch $@
 
-# revision 1 on the release's routed layout: the patched RTL synthesized, the cones of its new and changed
-# registers taken into the layout by the ECO stage, then fill, parasitics, timing and the GDS as for the
-# release, in ECO_BUILD
-ECO_SYNTH = $(ECO_BUILD)/synth/1_synth.v
-ECO_SYNTH_DONE = $(ECO_BUILD)/synth.done
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=eco/design.json \
-	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(ECO_SRC)/tests/cases
-
-# in the calls on ECO_BUILD itself, the release's recipes make its files
-ifneq ($(BUILD),$(ECO_BUILD))
-.PHONY: eco eco-views eco-own eco-views-commit eco-chain-tails eco-except
-eco: $(ECO_BUILD)/5_2_route.odb
-	$(ECO_MAKE) $(ECO_BUILD)/6_final.gds
-
-# the synthesis of the release's recipe in a folder of its own; a stamp stands for it here, because the
-# netlist's path is the release recipe's target in that call
-$(ECO_SYNTH_DONE): $(ECO_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
-	$(MAKE) --no-print-directory synth DESIGN=eco/design.json BUILD=$(ECO_BUILD)/synth
-	touch $@
-
-$(ECO_BUILD)/eco_patch.tcl: $(BUILD)/1_synth.v $(ECO_SYNTH_DONE) scripts/eco_patch.py scripts/netlist_reader.py
-	python3 scripts/eco_patch.py $(BUILD)/1_synth.v $(ECO_SYNTH) --lef $(LAYOUT_LEF) --liberty $(CELL_LIBERTY) --output $@
-
-$(ECO_BUILD)/5_2_route.odb: $(BUILD)/final_timing.txt $(ECO_BUILD)/eco_patch.tcl flow/eco.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
-	$(ECO_LAYOUT) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	! $(CONSTRAINT_WARNINGS) $(ECO_BUILD)/eco.log
-	cat $(ECO_BUILD)/eco_summary.txt $(ECO_BUILD)/route_summary.txt $(ECO_BUILD)/eco_grt_timing.txt
-
-eco-views: eco
-	$(ECO_MAKE) views
-
-# the project's own checks on the layout of revision 1
-eco-own: eco
-	$(ECO_MAKE) own-signoff SIGNOFF_CONFIG=$(SIGNOFF_ECO_CONFIG)
-
-eco-views-commit: eco-views
-	mkdir -p views/eco1
-	cp $(ECO_BUILD)/views/* views/eco1/
-
-eco-chain-tails: eco
-	python3 scripts/chain_tails.py $(ECO_BUILD)/scan_chains.txt $(SIGNOFF_ECO_CONFIG)
-
-eco-except: eco
-	python3 scripts/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(SIGNOFF_ECO_CONFIG)
-endif
-
-# the changed nets of a stage routed from M2 up to a given metal with every other net held as it is,
-# spliced into the stage's DEF and read back for the finish: $(call held_route,FOLDER,PATCHED_DEF,NET_LIST,TOP)
-HELD_SCRIPTS = flow/route_held.tcl flow/wires.tcl flow/import_def.tcl scripts/def_splice.py
-held_route = FLOW_HELD_DEF=$(2) FLOW_CHANGED_NETS=$(3) FLOW_BOTTOM_LAYER=M2 FLOW_TOP_LAYER=M$(4) \
-	$(call LAYOUT_INTO,$(1)) flow/route_held.tcl > $(1)/held_route.log 2>&1 || { tail -20 $(1)/held_route.log; exit 1; }; \
-	python3 scripts/def_splice.py $(2) $(1)/held_route.def $(3) --output $(1)/spliced.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 1; \
-	FLOW_DEF=$(1)/spliced.def $(call LAYOUT_INTO,$(1)) flow/import_def.tcl > $(1)/import_def.log 2>&1 || \
-	  { tail -20 $(1)/import_def.log; exit 1; }
-
-# the spare-cell layout: spare groups in the free sites of revision 1's routed layout, their tie nets
-# routed with every other net held, then the release's finish; its logic is revision 1's
-SIGNOFF_SPARES_CONFIG = signoff/dassie_corr_spares.toml
-SPARES_MAKE = FLOW_SPARES=$(SPARES_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) DESIGN=eco/design.json \
-	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(ECO_SRC)/tests/cases \
-	OWN_SPARES=$(SPARES_BUILD)/spare_cells.txt SIGNOFF_CONFIG=$(SIGNOFF_SPARES_CONFIG)
-
-# revision 2 on the spare-cell layout by metal alone: the change of rev2/spare_patch.v joined to the
-# layout's signals that rev2/spare_patch.toml names, synthesized onto the spare types, bound to the
-# nearest free spares and routed with every other net held. Every net of in_data[2] in the ring node runs
-# on M5, so the change routes up to M5 and holds the masks from V5 up.
-REV2_TOP_METAL = 5
-SIGNOFF_REV2_CONFIG = signoff/dassie_corr_rev2.toml
-REV2_MAKE = FLOW_SPARES=$(REV2_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV2_BUILD) DESIGN=rev2/design.json \
-	OWN_FIRST_DEF=$(BUILD)/2_floorplan.def OWN_PLUSARGS=+cases=$(REV2_SRC)/tests/cases \
-	OWN_SPARES=$(REV2_BUILD)/spare_cells.txt SIGNOFF_CONFIG=$(SIGNOFF_REV2_CONFIG)
-PATCH_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-PATCH_LEF = $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MEMORY_MASTERS)))
-
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(SPARES_BUILD) $(REV2_BUILD) $(GRADE_BUILD)),)
-.PHONY: spares spares-views spares-own spares-views-commit spares-picture rev2 rev2-views rev2-own \
-	rev2-views-commit rev2-synth rev2-patch-slack FORCE
-FORCE:
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_route.odb FORCE
-	$(ECO_MAKE) $@
-
-$(SPARES_BUILD)/spares_placed.def: $(ECO_BUILD)/6_final.gds flow/spares.tcl scripts/spare_reach.py
-	mkdir -p $(SPARES_BUILD)
-	FLOW_START=$(ECO_BUILD) $(call LAYOUT_INTO,$(SPARES_BUILD)) flow/spares.tcl > $(SPARES_BUILD)/spares.log 2>&1 || \
-	  { tail -20 $(SPARES_BUILD)/spares.log; exit 1; }
-	cat $(SPARES_BUILD)/spares_summary.txt
-	python3 scripts/spare_reach.py $@ $(SPARES_BUILD)/spare_cells.txt | tee $(SPARES_BUILD)/spare_reach.txt
-
-$(SPARES_BUILD)/5_2_route.odb: $(SPARES_BUILD)/spares_placed.def $(HELD_SCRIPTS)
-	$(call held_route,$(SPARES_BUILD),$<,$(SPARES_BUILD)/spare_nets.txt,4)
-
-$(SPARES_BUILD)/6_final.gds: $(SPARES_BUILD)/5_2_route.odb FORCE
-	$(SPARES_MAKE) $@
-
-spares: $(SPARES_BUILD)/6_final.gds
-
-spares-views: spares
-	$(SPARES_MAKE) views
-
-spares-own: spares
-	$(SPARES_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails" RAILS_REFERENCE=$(BUILD)
-
-spares-views-commit: spares-views
-	mkdir -p views/spares
-	cp $(SPARES_BUILD)/views/* views/spares/
-
-spares-picture: spares
-	python3 scripts/unit_picture.py $(SPARES_BUILD)/6_final.def runs/spares1.png --lef $(GDS_LEFS) \
-		--spares $(SPARES_BUILD)/spare_cells.txt
-
-# the reference of the equivalence check: the patched RTL synthesized as the release's was
-rev2-synth: $(REV2_BUILD)/synth.done
-
-$(REV2_BUILD)/synth.done: $(REV2_SRC)/applied $(CONSTRAINTS) tools/synth.tcl
-	$(MAKE) --no-print-directory synth DESIGN=rev2/design.json BUILD=$(REV2_BUILD)/synth
-	touch $@
-
-$(REV2_BUILD)/spare_points.txt: $(SPARES_BUILD)/6_final.gds rev2/spare_patch.toml scripts/spare_patch.py
-	mkdir -p $(REV2_BUILD)
-	python3 scripts/spare_patch.py points --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
-		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --spec rev2/spare_patch.toml --top-layer $(REV2_TOP_METAL) \
-		--output $@
-
-# the types that every group holds, so that each gate of the change finds a spare beside its pins; the
-# two-drive buffer stands in a third of the groups, but synthesis wants a buffer in its library
-$(REV2_BUILD)/spare_types.txt: $(SPARES_BUILD)/spare_cells.txt
-	mkdir -p $(REV2_BUILD)
-	{ awk 'NR > 1 {groups[$$3]; count[$$2]++} END {for (type in count) if (count[type] == length(groups)) print type}' \
-		$<; echo BUFx2_ASAP7_75t_L; } | sort > $@
-
-$(REV2_BUILD)/spare_patch.v: rev2/spare_patch.v $(REV2_BUILD)/spare_types.txt
-	$(call SYNTHESIZE_ONTO_SPARES,rev2/spare_patch.v,spare_patch,$@,$(REV2_BUILD)/spare_types.txt)
-
-$(REV2_BUILD)/spare_patch.tcl: $(REV2_BUILD)/spare_points.txt $(REV2_BUILD)/spare_patch.v scripts/spare_patch.py
-	python3 scripts/spare_patch.py bind --netlist $(SPARES_BUILD)/6_final.v --def $(SPARES_BUILD)/6_final.def \
-		--liberty $(PATCH_LIBERTY) --lef $(PATCH_LEF) --points $(REV2_BUILD)/spare_points.txt \
-		--patch $(REV2_BUILD)/spare_patch.v --spares $(SPARES_BUILD)/spare_cells.txt \
-		--left $(REV2_BUILD)/spare_cells.txt --table $(REV2_BUILD)/spare_binding.txt --output $@
-
-$(REV2_BUILD)/metal_eco_patched.def: $(REV2_BUILD)/spare_patch.tcl flow/metal_eco.tcl
-	FLOW_START=$(SPARES_BUILD) FLOW_PATCH=$(REV2_BUILD)/spare_patch.tcl $(call LAYOUT_INTO,$(REV2_BUILD)) \
-		flow/metal_eco.tcl > $(REV2_BUILD)/metal_eco.log 2>&1 || { tail -20 $(REV2_BUILD)/metal_eco.log; exit 1; }
-	cat $(REV2_BUILD)/metal_eco_summary.txt
-
-$(REV2_BUILD)/5_2_route.odb: $(REV2_BUILD)/metal_eco_patched.def $(HELD_SCRIPTS)
-	$(call held_route,$(REV2_BUILD),$<,$(REV2_BUILD)/changed_nets.txt,$(REV2_TOP_METAL))
-
-$(REV2_BUILD)/6_final.gds: $(REV2_BUILD)/5_2_route.odb $(REV2_BUILD)/synth.done FORCE
-	$(REV2_MAKE) $@
-
-rev2: $(REV2_BUILD)/6_final.gds
-
-# setup at SS and hold at FF on the data pins that revision 2 rewires, in every mode, before and after
-rev2-patch-slack: rev2
-	for build in $(SPARES_BUILD) $(REV2_BUILD); do for mode in $(MODES); do \
-	  FLOW_MODE=$$mode FLOW_POINTS=$(REV2_BUILD)/spare_points.txt $(call LAYOUT_INTO,$$build) flow/patch_slack.tcl \
-	    > $$build/patch_slack_$$mode.log 2>&1 || exit 1; \
-	  echo "$$build $$mode"; cat $$build/patch_slack_$$mode.txt; \
-	done; done
-
-rev2-views: rev2
-	$(REV2_MAKE) views
-
-rev2-own: rev2
-	$(REV2_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails" RAILS_REFERENCE=$(BUILD)
-
-rev2-views-commit: rev2-views
-	mkdir -p views/rev2
-	cp $(REV2_BUILD)/views/* views/rev2/
-endif
-
-# speed grade 1200: revision 1's RTL synthesized at 833 ps and laid out by the release's flow, with the
-# grade's constraints, in release 1.0's outline; the power runs take the grade's clock. Its placement
+# speed grade 1200: revision 5's RTL (revision 1 with the repair) synthesized at 833 ps and laid out by
+# the release's flow, with the grade's constraints, in release 1.0's outline; the power runs take the
+# grade's clock. Its placement
 # repairs for the shorter period and adds about a point more than the release's (55.18% at grade1),
 # so the floorplan check allows up to 56%; the starting 54% is held by own-floorplan at the floorplan.
 SIGNOFF_GRADE_CONFIG = signoff/dassie_corr_1200.toml
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=grade1200/design.json SDC_DIR=constraints/1200 \
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=rev5/design.json SDC_DIR=constraints/1200 \
 	SIGNOFF_CONFIG=$(SIGNOFF_GRADE_CONFIG) POWER_LIMITS=signoff/dassie_corr_1200.limits.toml \
-	OWN_PLUSARGS="+cases=$(ECO_SRC)/tests/cases +period_ns=0.833" PLACED_UTILIZATION="53 56"
+	OWN_PLUSARGS="+cases=$(REV5_SRC)/tests/cases +period_ns=0.833" PLACED_UTILIZATION="53 56"
 
-ifeq ($(filter $(BUILD),$(ECO_BUILD) $(GRADE_BUILD)),)
+ifeq ($(filter $(BUILD),$(GRADE_BUILD)),)
 .PHONY: grade grade-place grade-ci-flow grade-views grade-own grade-views-commit grade-chain-tails grade-picture
-grade: eco-sources
+grade: rev5-sources
 	$(GRADE_MAKE) $(GRADE_BUILD)/6_final.gds
 
 # placement and the worst slack of each unit
-grade-place: eco-sources
+grade-place: rev5-sources
 	$(GRADE_MAKE) unit-slack
 
 # the grade's flow through placement with the checks that ci-flow makes on the release, but the early run
-grade-ci-flow: eco-sources
+grade-ci-flow: rev5-sources
 	$(GRADE_MAKE) synth floorplan place equivalence constraints check-floorplan
 
 grade-views: grade
@@ -986,89 +787,91 @@ grade-picture: grade
 	$(MAKE) --no-print-directory unit-picture PICTURE_DEF=$(GRADE_BUILD)/6_final.def PICTURE=runs/grade1200.png
 endif
 
-# revision 3: the patched RTL of rev3/ synthesized at 941 ps and laid out anew by the release's flow in
-# release 1.0's outline, pins and bump rails, with the spare groups placed after placement; its power
-# targets are held against revision 2's figures of the same check
-SIGNOFF_REV3_CONFIG = signoff/dassie_corr_rev3.toml
-REV2_POWER = build/own/rev2/power
-REV3_MAKE = FLOW_SPARES=$(REV3_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV3_BUILD) \
-	DESIGN=rev3/design.json PLACED_SPARES=1 \
-	SIGNOFF_CONFIG=$(SIGNOFF_REV3_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
-	OWN_PLUSARGS=+cases=$(REV3_SRC)/tests/cases OWN_SPARES=$(REV3_BUILD)/spare_cells.txt \
+# revision 4, grade 1062: the patched RTL of rev4/ synthesized at 941 ps and laid out anew by the
+# release's flow in release 1.0's outline, pins and bump rails, with the spare groups placed after
+# placement; its power targets are revision 3's, at most revision 2's figures of the same check
+# (release 1.5), given in mW
+SIGNOFF_REV4_CONFIG = signoff/dassie_corr_rev3.toml
+REV4_BUILD = build/rev4
+REV2_FULL_MW = 31.4729
+REV2_IDLE_MW = 1.9299
+REV4_MAKE = FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV4_BUILD) \
+	DESIGN=rev4/design.json PLACED_SPARES=1 \
+	SIGNOFF_CONFIG=$(SIGNOFF_REV4_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
+	OWN_PLUSARGS=+cases=$(REV4_SRC)/tests/cases OWN_SPARES=$(REV4_BUILD)/spare_cells.txt \
 	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="53 56" \
-	POWER_REFERENCE=$(REV2_POWER) PARTIAL_TARGET_PCT=45.0 PARTIAL_AIM_PCT=44.0
+	POWER_REFERENCE_MW="$(REV2_FULL_MW) $(REV2_IDLE_MW)" PARTIAL_TARGET_PCT=45.0 PARTIAL_AIM_PCT=44.0
 
-ifeq ($(filter $(BUILD),$(REV3_BUILD) $(REV2_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GRADE_BUILD)),)
-.PHONY: rev3 rev3-place rev3-ci-flow rev3-views rev3-own rev3-views-commit rev3-chain-tails rev3-picture \
-	rev3-breakdown
-rev3: rev3-sources
-	$(REV3_MAKE) $(REV3_BUILD)/6_final.gds
+ifeq ($(filter $(BUILD),$(REV4_BUILD) $(GRADE_BUILD)),)
+.PHONY: rev4 rev4-place rev4-ci-flow rev4-views rev4-own rev4-views-commit rev4-chain-tails rev4-picture \
+	rev4-breakdown
+rev4: rev4-sources
+	$(REV4_MAKE) $(REV4_BUILD)/6_final.gds
 
 # placement with the spares, and the worst slack of each unit
-rev3-place: rev3-sources
-	$(REV3_MAKE) $(REV3_BUILD)/3_spares.odb unit-slack
+rev4-place: rev4-sources
+	$(REV4_MAKE) $(REV4_BUILD)/3_spares.odb unit-slack
 
-rev3-ci-flow: rev3-sources
-	$(REV3_MAKE) synth floorplan place place-spares equivalence constraints check-floorplan
+rev4-ci-flow: rev4-sources
+	$(REV4_MAKE) synth floorplan place place-spares equivalence constraints check-floorplan
 
-rev3-views: rev3
-	$(REV3_MAKE) views
+rev4-views: rev4
+	$(REV4_MAKE) views
 
-# revision 2's power results are the reference of revision 3's targets
-rev3-own: rev3 rev2
-	$(REV2_MAKE) $(REV2_POWER)/workload.power $(REV2_POWER)/idle.power
-	$(REV3_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails power-targets" RAILS_REFERENCE=$(BUILD)
+rev4-own: rev4
+	$(REV4_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) bump-rails power-targets" RAILS_REFERENCE=$(BUILD)
 
-rev3-breakdown: rev3
-	$(REV3_MAKE) power-breakdown
+rev4-breakdown: rev4
+	$(REV4_MAKE) power-breakdown
 
-rev3-views-commit: rev3-views
-	mkdir -p views/rev3
-	cp $(REV3_BUILD)/views/* views/rev3/
+rev4-views-commit: rev4-views
+	mkdir -p views/rev4
+	cp $(REV4_BUILD)/views/* views/rev4/
 
-rev3-chain-tails: rev3
-	python3 scripts/chain_tails.py $(REV3_BUILD)/scan_chains.txt $(SIGNOFF_REV3_CONFIG)
+rev4-chain-tails: rev4
+	python3 scripts/chain_tails.py $(REV4_BUILD)/scan_chains.txt $(SIGNOFF_REV4_CONFIG)
 
-rev3-picture: rev3
-	python3 scripts/unit_picture.py $(REV3_BUILD)/6_final.def runs/rev3.png --lef $(GDS_LEFS) \
-		--spares $(REV3_BUILD)/spare_cells.txt
+rev4-picture: rev4
+	python3 scripts/unit_picture.py $(REV4_BUILD)/6_final.def runs/rev4.png --lef $(GDS_LEFS) \
+		--spares $(REV4_BUILD)/spare_cells.txt
 endif
 
-# the compact derivative: revision 3 laid out anew in an outline 168.048 um wide for a 200 um slice
+# the compact derivative: revision 4 laid out anew in an outline 168.048 um wide for a 200 um slice
 # pitch, with release 1.0's west and east pin heights and a floorplan of its own (FLOW_OUTLINE)
 COMPACT_BUILD = build/compact
 SIGNOFF_COMPACT_CONFIG = signoff/dassie_corr_compact.toml
-REV3_POWER = build/own/rev3/power
+REV4_POWER = build/own/rev4/power
 COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_PLACE_DENSITY=0.74 FLOW_SLEW_MARGIN=10 FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
 	FLOW_SPARE_PATTERN=full FLOW_SPARE_PITCH=29 FLOW_SPARE_SERVED=1 $(MAKE) --no-print-directory \
-	BUILD=$(COMPACT_BUILD) DESIGN=rev3/design.json PLACED_SPARES=1 SPARE_GROUP_LIMIT=25 \
+	BUILD=$(COMPACT_BUILD) DESIGN=rev4/design.json PLACED_SPARES=1 SPARE_GROUP_LIMIT=25 \
 	SIGNOFF_CONFIG=$(SIGNOFF_COMPACT_CONFIG) POWER_LIMITS=signoff/dassie_corr_compact.limits.toml \
-	OWN_PLUSARGS=+cases=$(REV3_SRC)/tests/cases OWN_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
+	OWN_PLUSARGS=+cases=$(REV4_SRC)/tests/cases OWN_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
 	CONTROL_REGISTERS=tests/netlist/control_registers_rev3.txt PLACED_UTILIZATION="69 73" \
 	FLOOR_SCRIPTS="$(FLOOR_SCRIPTS) flow/compact_pins.tcl flow/compact_edge_pins.txt" \
 	FLOORPLAN_OPTIONS="--outline 168.048 179.280 --own-channel u_corner_turn.u_store2.u_macro" \
 	FLOORPLAN_TURNED=u_corner_turn.u_store3.u_macro \
-	POWER_REFERENCE=$(REV3_POWER) REFERENCE_PARTIAL=1 PARTIAL_TARGET_PCT=50.0 UTILIZATION_TARGET=69.2
+	POWER_REFERENCE=$(REV4_POWER) REFERENCE_PARTIAL=1 PARTIAL_TARGET_PCT=50.0 UTILIZATION_TARGET=69.2
 
-ifeq ($(filter $(BUILD),$(COMPACT_BUILD) $(REV3_BUILD) $(REV2_BUILD) $(ECO_BUILD) $(SPARES_BUILD) $(GRADE_BUILD)),)
+ifeq ($(filter $(BUILD),$(COMPACT_BUILD) $(REV4_BUILD) $(GRADE_BUILD)),)
 .PHONY: compact compact-place compact-ci-flow compact-views compact-views-commit compact-picture compact-own \
 	compact-breakdown compact-chain-tails
-compact: rev3-sources
+compact: rev4-sources
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/6_final.gds
 
 # placement with the spares, the worst slack of each unit and the drop with cell power
-compact-place: rev3-sources
+compact-place: rev4-sources
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/3_spares.odb unit-slack ir
 
-compact-ci-flow: rev3-sources
+compact-ci-flow: rev4-sources
 	$(COMPACT_MAKE) synth floorplan place place-spares equivalence constraints check-floorplan
 
 compact-views: compact
 	$(COMPACT_MAKE) views
 
-# revision 3's power results are the reference of the compact layout's targets in mW at every load
-compact-own: compact rev3
-	$(REV3_MAKE) $(REV3_POWER)/workload.power $(REV3_POWER)/idle.power $(REV3_POWER)/partial.power
+# revision 4's power results in release 1.0's outline are the reference of the compact layout's targets
+# in mW at every load
+compact-own: compact rev4
+	$(REV4_MAKE) $(REV4_POWER)/workload.power $(REV4_POWER)/idle.power $(REV4_POWER)/partial.power
 	$(COMPACT_MAKE) own-signoff OWN_SIGNOFF="$(OWN_SIGNOFF) power-targets pin-heights" PINS_REFERENCE=$(BUILD)
 
 compact-breakdown: compact
@@ -1086,13 +889,13 @@ compact-picture: compact
 		--spares $(COMPACT_BUILD)/spare_cells.txt
 endif
 
-# checksums of the seven layouts' final DEF and netlist, as a release's record; it builds nothing and
+# checksums of the four layouts' final DEF and netlist, as a release's record; it builds nothing and
 # fails if a file is missing. The GDS carries the time it was written, so its sum changes with each build.
 LAYOUT_SUMS ?= build/layout_sums.txt
 .PHONY: layout-sums
 layout-sums:
 	{ echo "# generated by make layout-sums: sha256 of each layout's final DEF and netlist"; \
-	  for b in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(REV2_BUILD) $(REV3_BUILD) $(COMPACT_BUILD); do \
+	  for b in $(BUILD) $(REV4_BUILD) $(COMPACT_BUILD) $(GRADE_BUILD); do \
 	    for f in 6_final.def 6_final.v; do \
 	      test -s $$b/$$f || { echo "layout-sums: $$b/$$f missing" >&2; exit 1; }; \
 	      sha256sum $$b/$$f || exit 1; \
