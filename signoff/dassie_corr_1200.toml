@@ -1,10 +1,10 @@
 include = "signoff/dassie_corr_1200.limits.toml"
-design = "grade1200/design.json"
+design = "rev5/design.json"
 
 [vars]
 release = "build/flow"
 build = "build/grade1200"
-source = "build/eco1/src"
+source = "build/rev5/src"
 
 [files]
 synth = "$build/1_synth.v"
@@ -115,11 +115,6 @@ reason = "single-bit toggles and levels of the transfer handshake, the core rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.cfg_flags"]
-reason = "the flags change only with a FLAGS transfer, in the core cycle of its acknowledge toggle, which the ring side accepts only after two more cycles beyond its own synchroniser, so a read after the acknowledge sees the settled copy"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_mbist.done_q", "u_pfb.g_block[0].u_block.bist_fail", "u_pfb.g_block[1].u_block.bist_fail", "u_pfb.g_block[2].u_block.bist_fail", "u_pfb.g_block[3].u_block.bist_fail", "u_pfb.g_block[4].u_block.bist_fail", "u_rotator.u_weights.bist_fail", "u_corner_turn.u_store0.bist_fail", "u_corner_turn.u_store1.bist_fail", "u_corner_turn.u_store2.bist_fail", "u_corner_turn.u_store3.bist_fail", "u_corner_turn.u_operand0.bist_fail", "u_corner_turn.u_operand1.bist_fail"]
 reason = "memory-test status: the fail bits are sticky and are set before done rises; the TAP reads the status until done is seen"
 
@@ -137,7 +132,8 @@ reason = "held by the ring side from the request toggle until the acknowledge; t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.return_data", "u_ring.return_refused", "u_ring.return_skipped", "u_ring.return_clipped"]
+from = ["u_ring.return_data", "u_ring.return_refused", "u_ring.return_skipped", "u_ring.return_clipped",
+        "u_ring.return_flags"]
 reason = "held by the core side from the acknowledge toggle until the next request; the ring side takes them only once its synchronised copy of the toggle has changed and held for two more cycles"
 
 [[crossing]]

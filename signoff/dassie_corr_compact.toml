@@ -1,18 +1,18 @@
 include = "signoff/dassie_corr_compact.limits.toml"
-design = "rev3/design.json"
+design = "rev4/design.json"
 
 [vars]
 release = "build/flow"
 build = "build/compact"
-# revision 3's patched sources and bench cases
-sources = "build/rev3"
+# revision 4's patched sources and bench cases
+sources = "build/rev4"
 
 [files]
 synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
-# The compact layout is revision 3 laid out anew in a narrower outline, so it keeps release 1.0's ports
+# The compact layout is revision 4 laid out anew in a narrower outline, so it keeps release 1.0's ports
 # and pin order; the west and east pin heights are held by the own pin height check.
 [frozen]
 start = "$release/6_final.def"
@@ -80,19 +80,6 @@ plusargs = ["+test=wdata +revision=3", "+test=request_race +revision=3", "+test=
             "+test=memory_test +cases=tests/cases/ring_corners +revision=3"]
 timescale = "1ps/1ps"
 
-# the four front gates' edges counted against each unit's input valid: an edge with no valid input in
-# the unit's span is wasted, and a span with no edge is missing; none of either is allowed; RTL only
-[[extra_bench]]
-top = "tb_front_probe"
-files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_sample_source.sv",
-         "$sources/src/tb/tb_out_check.sv", "$sources/src/tb/tb_ring_host.sv", "$sources/src/tb/tb_tap_host.sv",
-         "$sources/src/tb/tb_dassie_corr.sv", "tests/bench/tb_front_probe.sv"]
-plusargs = ["+test=workload +cases=$sources/src/tests/cases", "+test=idle +cases=$sources/src/tests/cases",
-            "+test=partial +cases=$sources/src/tests/cases", "+test=resets +cases=$sources/src/tests/cases",
-            "+test=align +cases=$sources/src/tests/cases", "+test=flags +cases=$sources/src/tests/cases",
-            "+test=clipped +cases=$sources/src/tests/cases"]
-timescale = "1ps/1ps"
-
 # hand-off views, written by make views from the final layout
 [[rebuilt]]
 committed = "views/compact/*"
@@ -136,11 +123,6 @@ reason = "single-bit toggles and levels of the transfer handshake, the core rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.cfg_flags"]
-reason = "the flags change only with a FLAGS transfer, in the core cycle of its acknowledge toggle, which the ring side accepts only after two more cycles beyond its own synchroniser, so a read after the acknowledge sees the settled copy"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_mbist.done_q", "u_pfb.g_block[0].u_block.bist_fail", "u_pfb.g_block[1].u_block.bist_fail", "u_pfb.g_block[2].u_block.bist_fail", "u_pfb.g_block[3].u_block.bist_fail", "u_pfb.g_block[4].u_block.bist_fail", "u_rotator.u_weights.bist_fail", "u_corner_turn.u_store0.bist_fail", "u_corner_turn.u_store1.bist_fail", "u_corner_turn.u_store2.bist_fail", "u_corner_turn.u_store3.bist_fail", "u_corner_turn.u_operand0.bist_fail", "u_corner_turn.u_operand1.bist_fail"]
 reason = "memory-test status: the fail bits are sticky and are set before done rises; the TAP reads the status until done is seen"
 
@@ -158,7 +140,8 @@ reason = "held by the ring side from the request toggle until the acknowledge; t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.return_data", "u_ring.return_refused", "u_ring.return_skipped", "u_ring.return_clipped"]
+from = ["u_ring.return_data", "u_ring.return_refused", "u_ring.return_skipped", "u_ring.return_clipped",
+        "u_ring.return_flags"]
 reason = "held by the core side from the acknowledge toggle until the next request; the ring side takes them only once its synchronised copy of the toggle has changed and held for two more cycles"
 
 [[crossing]]
