@@ -40,10 +40,10 @@ Speed grades
 ~~~~~~~~~~~~
 
 The slice is built in two speed grades with the same ports, pins and
-function. The table above gives grade 1062 (release 1.0 and revisions 1 to
-3). Speed grade 1200 is revision 1 at 1.2 GHz, for a 37.5 MHz
-coarse band, and differs only in the timing of the core clock and its ports
-and in the revision:
+function. The table above gives grade 1062 (revision 4, and release 1.0 and
+revisions 1 to 3 before it). Speed grade 1200 is revision 5 at 1.2 GHz, for a
+37.5 MHz coarse band, and differs only in the timing of the core clock and its
+ports and in the revision:
 
 ==================== ===================== ==================
 Item                 Grade 1062            Grade 1200
@@ -54,15 +54,16 @@ Sample rate a path   33.2 MS/s             37.5 MS/s
 ``out_*`` delay      515 ps                458 ps
 Dumps a second       1,129 million         1,275 million
 Latency              2.97 us               2.63 us
-IDCODE               0x3DA55001            0x1DA55001
+IDCODE               0x4DA55001            0x5DA55001
 ==================== ===================== ==================
 
 Every figure given in cycles holds in both grades: the input's four-sample
 buffer, the throughput of 17 dumps every 16 cycles, the latency of 3,160
 cycles (section Latency) and the transfer handshake, which counts ring and
 core cycles. ring_clk and tck are the same in both. Grade 1062 is revision
-3, its next mask set, and grade 1200 stays revision 1, so the grades differ
-in IDCODE's version field as well as in the clock that the host supplies.
+4 and grade 1200 is revision 5, which is revision 1 with revision 4's repair,
+so the grades differ in IDCODE's version field and in STATUS bit 3 as well as
+in the clock that the host supplies.
 
 Sample input
 ------------
@@ -255,7 +256,7 @@ Address      Name    Access Content
 0x01         FLAGS   R/W    antenna flags, bit a = antenna a flagged
 0x02         STATUS  R      [0] transfer pending, [1] last transfer refused,
                             [2] core in reset, [3] memory test running
-                            (from revision 2; reads 0 before)
+                            (revisions 2 to 4; reads 0 in the others)
 0x03         SKIPPED R      blocks skipped since the core's reset, saturating
 0x04         CLIPPED R      requantized samples clipped since the core's
                             reset, saturating (from revision 1)
@@ -264,14 +265,19 @@ Address      Name    Access Content
                             reset until a weight read is done
 ============ ======= ====== ===============================================
 
-A write to FLAGS and every weight operation are transfers to the core. FLAGS
-reads the core's flag register through a synchronizer. The node's copies of
-SKIPPED and CLIPPED are loaded with each completed transfer, done or refused
-by the core, from the values that the core had when it took the transfer.
-They are cleared by a ring reset and in every ring cycle in which the node
-sees a core reset, and stay zero until the next completed transfer. A host
-that wants a fresh count issues a weight read, which changes nothing in the
-core, and reads the register once STATUS shows the transfer done.
+A write to FLAGS and every weight operation are transfers to the core. FLAGS,
+SKIPPED and CLIPPED read the node's copies of the core's values. The copies
+are loaded with each completed transfer, done or refused by the core, from the
+values that the core held once it had taken the transfer, so a FLAGS write
+loads the new flags. They are cleared in every ring cycle in which the node
+sees a core reset. A ring reset clears the copies of SKIPPED and CLIPPED,
+which stay zero until the next completed transfer, and leaves the FLAGS copy
+alone, as the core keeps its flags. A FLAGS read therefore returns a word that
+the core held: the old word while a FLAGS write is pending, and zero once the
+node sees a core reset. A host that wants a fresh count issues a weight read,
+which changes nothing in the core, and reads the register once STATUS shows
+the transfer done. Before revision 4, FLAGS read the core's register through a
+synchronizer of 16 separate bits.
 
 CLIPPED counts every requantized sample whose real or imaginary part was
 clipped to -7..+7 (the rotator's ``clip7``), once per sample. Only samples of
@@ -282,8 +288,14 @@ count stops at 0xFFFF, and only a core reset clears it. A ring reset, a
 realignment, a FLAGS write, memory test and a TAP reset leave it alone. After
 a scan the count is undefined until a core reset.
 
-The slice exists in four revisions, which differ at the ports only in
-CLIPPED, in STATUS bit 3 and in the IDCODE version field:
+The slice exists in six revisions. Revisions 1 to 3 differ from release 1.0
+at the ports only in CLIPPED, in STATUS bit 3 and in the IDCODE version field.
+Revisions 4 and 5 carry one repair of revisions 3 and 1: the filter applies
+the prototype in time order (dassie-corr specification, section Filter),
+FLAGS reads a copy loaded by transfers, and a transfer that the ring reports
+refused for a core reset is never performed after the reset. The chip takes
+revision 4 (grade 1062, in release 1.0's outline and in the compact outline)
+and revision 5 (grade 1200).
 
 ======== =========== =========================================================
 Revision IDCODE      Read of ring address 0x04
@@ -293,6 +305,8 @@ Revision IDCODE      Read of ring address 0x04
 2        0x2DA55001  CLIPPED, status 0x01; STATUS bit 3 shows memory test
 3        0x3DA55001  as revision 2; a mask set of its own with less power at
                      partial load, the same cycle for cycle at every port
+4        0x4DA55001  as revision 3, with the repair
+5        0x5DA55001  as revision 1, with the repair
 ======== =========== =========================================================
 
 The ID register reads 0xDA55 in every revision, and a ring host learns the
@@ -302,7 +316,7 @@ the slice it carries. STATUS bit 1 is set when an accepted transfer ends refused
 when the next transfer is accepted. A transfer packet is refused if a
 transfer was pending at any of its bytes from the address on.
 
-STATUS bit 3 (from revision 2) is the ring node's copy of the memory test's
+STATUS bit 3 (revisions 2 to 4) is the ring node's copy of the memory test's
 running flag (``u_mbist.active_q``, core clock) through the two-flop
 synchronizer ``u_ring.u_bist_sync`` on the ring clock, the copy that refuses
 transfer packets at the ring (status 0x02). A register read takes its value
@@ -334,10 +348,13 @@ refused.
 Each side sees the other's reset through a synchronizer. A side detects a new
 toggle value only after it has stayed for two more of its own cycles with the
 other side's reset still unseen, and reloads its copy of the other side's
-toggle while either reset is seen and for four cycles after. A transfer
-pending when the ring sees the core's reset is reported refused. A transfer
-that meets a core reset may therefore be reported refused although it was
-done; a transfer is never reported done when it was not. No transfer is
+toggle while either reset is seen and for four cycles after. The core also
+reloads while it holds its reset visible to the ring (below) and for four
+cycles after, because the ring accepts packets until its copy of that reset
+rises. A transfer pending when the ring sees the core's reset is reported
+refused. A transfer that the ring reports refused for a core reset was done
+before the reset or not at all, and a transfer is never reported done when it
+was not. No transfer is
 accepted for the core while it is in reset or while memory test runs. Held
 data and return registers have no reset. The core keeps its reset visible to
 the ring for 32 core cycles after it ends, so that even a short core reset is
@@ -355,9 +372,9 @@ Capture-IR loads 0b0001. The TAP launches ``tdo`` on the rising edge of
 ============ ====== ===========================================================
 Instruction  Code   Data register
 ============ ====== ===========================================================
-IDCODE       0001   32 bits, 0x3DA55001 (revision 2: 0x2DA55001, revision
-                    1: 0x1DA55001, release 1.0: 0x0DA55001); selected
-                    after Test-Logic-Reset
+IDCODE       0001   32 bits, 0x4DA55001 in grade 1062 and 0x5DA55001 in
+                    grade 1200 (see the revisions under Registers);
+                    selected after Test-Logic-Reset
 SCAN         0010   all 8 scan chains in series, chain 0 first
 CHAIN        0011   the one scan chain that TESTCTRL selects
 TESTCTRL     0100   4 bits: [2:0] chain select, [3] two capture pulses;
@@ -374,7 +391,8 @@ Update-DR it passes one or two ``core_clk`` pulses, counted on the raw
 The scan flops are swapped in after the floorplan and stitched by placement
 into 8 chains whose lengths differ by at most one (1,131 or 1,132 flops in
 revision 1 and 2), none ending on a synchronizer's first stage. The spare
-flops of the spare-cell layout and of revision 3 stand outside the chains.
+flops of the spare-cell layout and of revisions 3 and 4 stand outside the
+chains.
 In test mode the core and ring flops take only the shift and capture pulses,
 and after a scan every flop holds what the chains shifted into it, so
 ``out_valid``, ``out_data`` and the ring's output are undefined from Update-IR
@@ -418,10 +436,11 @@ core       clears the input stage (unaligned), the pipeline, the frame timing
            and rotations, the array and the packer (``out_valid`` low), the flag
            register and latch, the memory test and the clip count. Memories keep their
            contents. A ring transfer pending or arriving meanwhile is refused.
-ring       clears the ring node's packet state, registers and status bits 0
-           and 1; bits 2 and 3 follow the core's signals and keep their
-           value. A packet in flight is lost. The core keeps its flag
-           register and finishes any transfer it has started.
+ring       clears the ring node's packet state, its registers but the FLAGS
+           copy, and status bits 0 and 1; bits 2 and 3 follow the core's
+           signals and keep their value. A packet in flight is lost. The
+           core keeps its flag register and finishes any transfer it has
+           started.
 trst_n     resets the TAP to Test-Logic-Reset (IDCODE), leaving test mode.
 ========== =====================================================================
 
@@ -442,8 +461,12 @@ in reset                         reset at the packet's last byte, else STATUS
                                  never performed later.
 Ring transfer while memory test  Refused, and not performed.
 runs
-Ring reset during a transfer     The core finishes the transfer; the ring
-                                 forgets it and reports nothing.
+Ring reset during a transfer     The core finishes a transfer that it has
+                                 taken; the ring forgets it and reports
+                                 nothing. FLAGS keeps the word of the last
+                                 completed transfer.
+FLAGS read against a pending     The old word, or for a core reset the old
+FLAGS write or a core reset      word or zero; never a mix of two words.
 ``in_start`` in mid-block        Realignment: the partial block and frame are
                                  discarded, frames already complete leave as
                                  usual.
