@@ -292,7 +292,7 @@ views-commit: views
 	cp $(VIEWS)/* views/
 
 # mutants that no input can show, proved by enumeration, and the corner bench's cases up to date
-bench-proofs:
+bench-proofs: rev4-sources
 	python3 tests/bench/slot_compare.py
 	python3 tests/bench/skipped_copy.py
 	python3 tests/bench/ack_reset_value.py
@@ -405,15 +405,15 @@ signoff-grade: grade grade-views
 
 # The revisions' own bench checks, outside sign-off's draw of mutants: the hand mutants of revision 2's and
 # revision 3's changes, revision 3's port traces against revision 2's over every bench run with the
-# comparison seen failing on a changed enable, and the front gate probe with its planted errors. They run
-# on the RTL beside the sign-off runs of make signoff.
+# comparison seen failing on a changed enable, and the front gate probe on revision 4 with its planted
+# errors, as in CI. They run on the RTL beside the sign-off runs of make signoff.
 BENCH_CHECKS = build/bench_checks
 BENCH_CHECK_LIST = tests/bench/rev2_mutants.sh \
 	"python3 tests/bench/compare_ports.py $(REV3_SRC)/rtl" "python3 tests/bench/compare_ports.py --self-test" \
-	tests/bench/rev3_mutants.sh tests/bench/run_front_probe.sh "tests/bench/run_front_probe.sh --errors"
+	tests/bench/rev3_mutants.sh "$(MAKE) --no-print-directory front-probe"
 
 .PHONY: bench-checks
-bench-checks: rev2-sources rev3-sources
+bench-checks: rev2-sources rev3-sources rev4-sources
 	status=0; \
 	for check in $(BENCH_CHECK_LIST); do \
 	  echo "== $$check"; \

@@ -109,8 +109,12 @@ Filter
 For spectrum block b, path p and time n, with ``x_k`` the sample of block
 ``b - k``::
 
-    acc = sum over k = 0..3 of h[n + 32k] * x_k[p][n]      (real and imaginary alike)
+    acc = sum over k = 0..3 of h[n + 32(3 - k)] * x_k[p][n]      (real and imaginary alike)
     y   = saturate12((acc + 64) >> 7)
+
+The oldest block takes the prototype's first quarter, so the 128 samples meet
+the prototype in time order. This holds from revisions 4 and 5 on; release 1.0
+and revisions 1 to 3 take ``h[n + 32k]`` (section Revisions 4 and 5).
 
 The filter runs in a window of 1,024 cycles that starts one cycle after
 ``blk_done`` of a spectrum block (cycle ``ws``). The window has 32 slots of 32
@@ -1194,3 +1198,75 @@ cells, as in revision 3. compact3 has 495 spares in 33 groups, 1.05% of its
 47,165 placed logic cells, and every register lies within 21.4 um of a spare
 of every type. The stage fails if a register lies more than 25 um from a
 group or from a type.
+
+Revisions 4 and 5
+-----------------
+
+Revisions 4 and 5 repair three faults that release 1.0 and revisions 1 to 3
+share. Revision 4 is revision 3 with the repair (grade 1062, IDCODE
+0x4DA55001), and revision 5 is revision 1 with the same repair (speed grade
+1200, IDCODE 0x5DA55001). The patches of ``rev4/`` apply after revision 3's
+and those of ``rev5/`` after revision 1's, each with its model and bench
+changes. Both are synthesized and laid out anew with the flow and settings of
+the layouts they replace: revision 4 in release 1.0's outline (``make rev4``)
+and in the compact outline (``make compact``), revision 5 at 833 ps in release
+1.0's outline (``make grade``). The chip takes these three layouts.
+
+============== ==============================================================
+Unit           Change
+============== ==============================================================
+pfb            the coefficient of block b - k is ``h[n + 32(3 - k)]``
+ring node      the core reloads its copy of ``req`` also while
+               ``core_reset_hold`` is high; ``u_flags_sync`` (32 flops) gives
+               way to ``return_flags`` in the return register and
+               ``flags_copy`` on the ring clock (32 flops)
+TAP            IDCODE 0x4DA55001 (revision 4) or 0x5DA55001 (revision 5)
+============== ==============================================================
+
+Filter window
+~~~~~~~~~~~~~
+
+A polyphase filter multiplies the last 128 samples of a path by the
+prototype in time order. With ``h[n + 32k]`` on block b - k, the earlier
+revisions run the prototype's quarters in reverse block order, each one
+forward in time, so the window steps at every block edge. A tone at a channel
+centre passes as before, but a tone between centres leaks into far channels.
+At 17.3 channels the window in time order puts 97.6% of the power in channel
+17 and 2.4% in channel 18 (floating point), and the reverse order 14.6% in
+channel 17, 61.1% in channel 18 and 9.7% three or more channels away. The
+reference model's filter and the bench cases made from it take the new order.
+
+Refused transfers
+~~~~~~~~~~~~~~~~~
+
+The ring accepts transfers until its synchronized copy of
+``core_reset_hold`` rises, and reports refused every transfer pending at that
+moment. The earlier cores reloaded their copy of ``req`` only during their
+reset and for four cycles after, so a toggle that reached the core after a
+reset of one to four core cycles was performed although the ring reported it
+refused. The core now also reloads while ``core_reset_hold`` is high, which
+lasts from the first core edge of the reset until 32 core cycles after its
+end, and for four cycles after that.
+
+The copy rises at most three ring cycles after ``core_reset_hold`` (two
+synchronizer stages and one cycle of metastability), so the last toggle that
+the ring issues before it sees the reset reaches the core's synchronizer
+output within 24 ns and three core cycles of the reset's start: 26.5 ns at
+833 ps and 26.8 ns at 941 ps. The reload lasts at least 37 core cycles from
+then (one cycle of reset, 32 held and four), 30.8 ns at 833 ps and 34.8 ns at
+941 ps. Every request that the ring can issue before it sees the reset is
+therefore reloaded and not performed.
+
+Flags read
+~~~~~~~~~~
+
+``u_flags_sync`` carried ``cfg_flags`` to the ring as 16 separate two-flop
+synchronizers, so a read whose address byte met a change of the flags (a FLAGS
+write taken by the core, or a core reset) could return a mix of old and new
+bits, which no zero-delay simulation shows. The ring now reads ``flags_copy``,
+loaded from ``return_flags`` when the ring accepts an acknowledge, under the
+handshake that carries ``return_skipped``, and cleared while the ring sees the
+core reset. ``return_flags`` takes the new flags of a FLAGS write that the
+core performs and the core's flags otherwise. A ring reset leaves the copy
+alone, as it leaves the core's flags. The crossing has no synchronizer waiver
+in the sign-off configurations.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stimulus tables and expected output words of the corner bench's runs, from the reference model."""
+"""Stimulus tables and expected output words of the corner bench's runs, from the reference model of
+revision 4, whose filter revision 5 shares (make rev4-sources)."""
 
 import argparse
 import pathlib
@@ -7,7 +8,10 @@ import random
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "tests" / "cases"))
+SOURCES = ROOT / "build" / "rev4" / "src"
+if not (SOURCES / "applied").exists():
+    sys.exit(f"no sources in {SOURCES}, run make rev4-sources")
+sys.path.insert(0, str(SOURCES / "tests" / "cases"))
 
 from gen_cases import BLOCK, HISTORY, SPECTRA, Case, random_weights, tone_table  # noqa: E402
 
