@@ -790,12 +790,14 @@ endif
 # revision 4, grade 1062: the patched RTL of rev4/ synthesized at 941 ps and laid out anew by the
 # release's flow in release 1.0's outline, pins and bump rails, with the spare groups placed after
 # placement; its power targets are revision 3's, at most revision 2's figures of the same check
-# (release 1.5), given in mW
+# (release 1.5), given in mW. Placement spreads to a density of 0.70, as the compact layout's finding
+# on the gated groups' trees suggests: at the release's 0.62 the tree and wires drew 0.72 mW more than
+# revision 3's at full load (rev4a), with the registers' toggles within 0.2% of revision 3's.
 SIGNOFF_REV4_CONFIG = signoff/dassie_corr_rev3.toml
 REV4_BUILD = build/rev4
 REV2_FULL_MW = 31.4729
 REV2_IDLE_MW = 1.9299
-REV4_MAKE = FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV4_BUILD) \
+REV4_MAKE = FLOW_PLACE_DENSITY=0.70 FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV4_BUILD) \
 	DESIGN=rev4/design.json PLACED_SPARES=1 \
 	SIGNOFF_CONFIG=$(SIGNOFF_REV4_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
 	OWN_PLUSARGS=+cases=$(REV4_SRC)/tests/cases OWN_SPARES=$(REV4_BUILD)/spare_cells.txt \
