@@ -291,7 +291,8 @@ views-commit: views
 	mkdir -p views
 	cp $(VIEWS)/* views/
 
-# mutants that no input can show, proved by enumeration, and the corner bench's cases up to date
+# mutants that no input can show, proved by enumeration, and the cases of the corner bench and the
+# leakage run up to date
 bench-proofs: rev4-sources
 	python3 tests/bench/slot_compare.py
 	python3 tests/bench/skipped_copy.py
@@ -300,6 +301,7 @@ bench-proofs: rev4-sources
 	python3 tests/bench/rotator_tag.py
 	python3 tests/bench/rotator_valid.py
 	python3 tests/bench/gen_corner_cases.py --check
+	python3 tests/bench/gen_leakage_cases.py --check
 
 # the back clock branch check on the RTL, and each planted fault caught
 back-branch:

@@ -73,14 +73,15 @@
     ],
     "inc": [],
     "data": [
-      "build/rev4/src/tests/cases"
+      "build/rev4/src/tests/cases",
+      "tests/cases/leakage"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/rev4/src/tests/cases",
       "+test=idle +cases=build/rev4/src/tests/cases",
       "+test=partial +cases=build/rev4/src/tests/cases",
-      "+test=ring +cases=build/rev4/src/tests/cases",
+      "+test=ring,leakage +cases=build/rev4/src/tests/cases",
       "+test=resets +cases=build/rev4/src/tests/cases",
       "+test=align +cases=build/rev4/src/tests/cases",
       "+test=flags +cases=build/rev4/src/tests/cases",
