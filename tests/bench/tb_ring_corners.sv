@@ -345,6 +345,91 @@ module tb_ring_corners;
     ack_against_core_reset(6, 1'b0);
   endtask
 
+  // A FLAGS write or a weight write whose last byte is sampled `lead` ps after core_rst_n falls,
+  // in a core reset of `cycles` core cycles. core_clk stops while the packet goes out and starts
+  // again `offset` ps ahead of the reset, which places every core edge against the reset and the
+  // ring edges. The core is in reset when the node takes the packet, so the transfer must end
+  // refused, at once or in STATUS bit 1, and must not be performed after the reset either.
+  int refused_by_node = 0;
+  int refused_later = 0;
+
+  task automatic transfer_in_short_reset(input bit weight, input int lead, input int cycles, input int offset,
+                                         input logic [7:0] address);
+    logic [7:0]   status;
+    logic [15:0]  value;
+    logic [127:0] word;
+    string        what;
+    int           length;
+    bit           refused;
+
+    what = $sformatf("%s with its last byte %0d ps into a %0d-cycle core reset that falls %0d ps after a core edge",
+                     weight ? $sformatf("weight write %0d", address) : "FLAGS write 0590", lead, cycles,
+                     offset);
+    if (weight) begin
+      ring.load_weight(address, pattern(address));
+    end
+    length = weight ? 20 : 6;
+
+    core_hold = 1'b1;
+    fork
+      begin
+        if (weight) begin
+          ring.weight_write(address, ~pattern(address), status);
+        end else begin
+          ring.reg_write(REG_FLAGS, 16'h0590, status);
+        end
+      end
+      begin
+        repeat (length) @(negedge ring_clk);
+        #(RING_PERIOD / 2 - lead - offset);
+        core_hold = 1'b0;
+        #(offset);
+        core_rst_n = 1'b0;
+        #(cycles * period);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    refused = 1'b1;
+    if (status == DONE) begin
+      ring.wait_transfer(value);
+      refused = value[1];
+      refused_later += int'(refused);
+    end else begin
+      check_status($sformatf("status of a %s", what), status, REFUSED);
+      refused_by_node++;
+    end
+    check_true($sformatf("%s was reported done", what), refused);
+    ring.wait_core_ready(value);
+    ring.read(REG_FLAGS, value);
+    check_register($sformatf("FLAGS after a %s", what), value, 16'h0000);
+    if (weight) begin
+      ring.fetch_weight(address, word);
+      check_equal($sformatf("weight word after a %s", what), word, pattern(address));
+    end
+  endtask
+
+  // leads of 0.3 to 0.9 ns, with the reset falling 1/8 and 1/2 of a period after a core edge
+  task automatic run_short_reset();
+    int leads [4] = '{300, 500, 700, 900};
+    int address;
+
+    power_up();
+    address = 8'h40;
+    for (int weight = 0; weight < 2; weight++) begin
+      for (int cycles = 1; cycles <= 4; cycles++) begin
+        foreach (leads[i]) begin
+          for (int eighths = 1; eighths <= 4; eighths += 3) begin
+            transfer_in_short_reset(weight[0], leads[i], cycles, eighths * period / 8, 8'(address));
+            address++;
+          end
+        end
+      end
+    end
+    $display("short_reset: %0d transfers refused by the node (status 02), %0d ended refused (STATUS bit 1)",
+             refused_by_node, refused_later);
+  endtask
+
   // STATUS bit 2 follows the core reset for 32 core cycles after it ends. core_clk stops after
   // a set number of edges past the release, so the ring reads a level that no longer moves.
   task automatic reset_visible_after(input int edges, input bit visible);
@@ -484,9 +569,9 @@ module tb_ring_corners;
     compare_frame(source.params[2][15:0]);
   endtask
 
-  // STATUS bit 3 reads the node's copy of the memory test's active signal from revision 2 on
+  // STATUS bit 3 reads the node's copy of the memory test's active signal in revisions 2 to 4
   function automatic logic [15:0] memory_test_status(input bit active);
-    return (revision >= 2 && active) ? 16'h0008 : 16'h0000;
+    return (revision inside {[2:4]} && active) ? 16'h0008 : 16'h0000;
   endfunction
 
   task automatic memory_test_done();
@@ -549,8 +634,8 @@ module tb_ring_corners;
     if (!$value$plusargs("revision=%d", revision)) begin
       revision = 1;
     end
-    if (revision < 1 || revision > 3) begin
-      fail($sformatf("run %s knows revisions 1 to 3, not %0d", test_name, revision));
+    if (revision < 1 || revision > 5) begin
+      fail($sformatf("run %s knows revisions 1 to 5, not %0d", test_name, revision));
       $finish;
     end
 
@@ -569,6 +654,7 @@ module tb_ring_corners;
       "ack_race": limit = 100;
       "reset_hold": limit = 100;
       "power_up": limit = 100;
+      "short_reset": limit = 100;
       "odd_flags": limit = 300;
       "frame_reset": limit = 400;
       "memory_test": limit = 400;
@@ -584,6 +670,7 @@ module tb_ring_corners;
       "ack_race": run_ack_race();
       "reset_hold": run_reset_hold();
       "power_up": run_power_up();
+      "short_reset": run_short_reset();
       "odd_flags": run_odd_flags();
       "frame_reset": run_frame_reset();
       "memory_test": run_memory_test();
