@@ -64,20 +64,20 @@ plusargs = ["+test=workload +cases=$sources/src/tests/cases", "+test=idle +cases
             "+test=align +cases=$sources/src/tests/cases", "+test=flags +cases=$sources/src/tests/cases"]
 timescale = "1ps/1ps"
 
-# corners of the ring node, the rotator and the input stage on revision 3, whose STATUS bit 3 shows
+# corners of the ring node, the rotator and the input stage on revision 4, whose STATUS bit 3 shows
 # memory test as revision 2's does: core edges placed against ring edges, a random power-up state,
-# WDATA after other transfers, odd antennas flagged alone, a core reset in mid-frame and input through
-# memory test; RTL only
+# WDATA after other transfers, odd antennas flagged alone, a core reset in mid-frame, input through
+# memory test and transfers whose last byte meets a short core reset; RTL only
 [[extra_bench]]
 top = "tb_ring_corners"
 files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_sample_source.sv",
          "$sources/src/tb/tb_out_check.sv", "$sources/src/tb/tb_ring_host.sv", "$sources/src/tb/tb_tap_host.sv",
          "tests/bench/tb_ring_corners.sv"]
-plusargs = ["+test=wdata +revision=3", "+test=request_race +revision=3", "+test=ack_race +revision=3",
-            "+test=reset_hold +revision=3", "+test=power_up +verilator+rand+reset+2 +revision=3",
-            "+test=odd_flags +cases=tests/cases/ring_corners +revision=3",
-            "+test=frame_reset +cases=tests/cases/ring_corners +revision=3",
-            "+test=memory_test +cases=tests/cases/ring_corners +revision=3"]
+plusargs = ["+test=wdata +revision=4", "+test=request_race +revision=4", "+test=ack_race +revision=4",
+            "+test=reset_hold +revision=4", "+test=power_up +verilator+rand+reset+2 +revision=4",
+            "+test=odd_flags +cases=tests/cases/ring_corners +revision=4",
+            "+test=frame_reset +cases=tests/cases/ring_corners +revision=4",
+            "+test=memory_test +cases=tests/cases/ring_corners +revision=4", "+test=short_reset +revision=4"]
 timescale = "1ps/1ps"
 
 # hand-off views, written by make views from the final layout
