@@ -759,7 +759,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=rev5/desig
 	OWN_PLUSARGS="+cases=$(REV5_SRC)/tests/cases +period_ns=0.833" PLACED_UTILIZATION="53 56"
 
 ifeq ($(filter $(BUILD),$(GRADE_BUILD)),)
-.PHONY: grade grade-place grade-ci-flow grade-views grade-own grade-views-commit grade-chain-tails grade-picture
+.PHONY: grade grade-place grade-ci-flow grade-views grade-own grade-views-commit grade-chain-tails grade-picture \
+	grade-clock-report
 grade: rev5-sources
 	$(GRADE_MAKE) $(GRADE_BUILD)/6_final.gds
 
@@ -781,6 +782,9 @@ grade-own: grade
 grade-views-commit: grade-views
 	mkdir -p views/1200
 	cp $(GRADE_BUILD)/views/* views/1200/
+
+grade-clock-report: grade
+	$(GRADE_MAKE) clock-report
 
 grade-chain-tails: grade
 	python3 scripts/chain_tails.py $(GRADE_BUILD)/scan_chains.txt $(SIGNOFF_GRADE_CONFIG)
@@ -808,7 +812,7 @@ REV4_MAKE = FLOW_PLACE_DENSITY=0.70 FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(
 
 ifeq ($(filter $(BUILD),$(REV4_BUILD) $(GRADE_BUILD)),)
 .PHONY: rev4 rev4-place rev4-ci-flow rev4-views rev4-own rev4-views-commit rev4-chain-tails rev4-picture \
-	rev4-breakdown
+	rev4-breakdown rev4-clock-report
 rev4: rev4-sources
 	$(REV4_MAKE) $(REV4_BUILD)/6_final.gds
 
@@ -831,6 +835,10 @@ rev4-breakdown: rev4
 rev4-views-commit: rev4-views
 	mkdir -p views/rev4
 	cp $(REV4_BUILD)/views/* views/rev4/
+
+# insertion delay and the port registers' skew, with the layout's own settings
+rev4-clock-report: rev4
+	$(REV4_MAKE) clock-report
 
 rev4-chain-tails: rev4
 	python3 scripts/chain_tails.py $(REV4_BUILD)/scan_chains.txt $(SIGNOFF_REV4_CONFIG)
@@ -858,7 +866,7 @@ COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_PLACE_DENSITY=0.74 FLOW_SLEW_MARGIN=10 
 
 ifeq ($(filter $(BUILD),$(COMPACT_BUILD) $(REV4_BUILD) $(GRADE_BUILD)),)
 .PHONY: compact compact-place compact-ci-flow compact-views compact-views-commit compact-picture compact-own \
-	compact-breakdown compact-chain-tails
+	compact-breakdown compact-chain-tails compact-clock-report
 compact: rev4-sources
 	$(COMPACT_MAKE) $(COMPACT_BUILD)/6_final.gds
 
@@ -880,6 +888,9 @@ compact-own: compact rev4
 
 compact-breakdown: compact
 	$(COMPACT_MAKE) power-breakdown
+
+compact-clock-report: compact
+	$(COMPACT_MAKE) clock-report
 
 compact-chain-tails: compact
 	python3 scripts/chain_tails.py $(COMPACT_BUILD)/scan_chains.txt $(SIGNOFF_COMPACT_CONFIG)

@@ -596,8 +596,8 @@ of ``ack`` has held for two more ring cycles.
 
 The RTL change is a patch (``eco/rtl.patch``) that make applies to a copy of
 the release's RTL in the build folder; the bench and model changes are
-patches beside it. The ECO stage (``flow/eco.tcl``, ``make eco``) then works
-on the release's final database:
+patches beside it. The ECO stage (``flow/eco.tcl``, ``make eco`` at commit
+db01852, release 1.5) then works on the release's final database:
 
 #. The patched RTL is synthesized with the release's script.
    ``scripts/eco_patch.py`` cuts both syntheses at their registers, which
@@ -628,7 +628,9 @@ synthesis of the patched RTL and against the patched RTL itself.
 Speed grade 1200
 ----------------
 
-Speed grade 1200 is revision 1 run at 1.2 GHz, for a 37.5 MHz coarse band:
+Speed grade 1200 is revision 1 run at 1.2 GHz, for a 37.5 MHz coarse band,
+and from revision 5 on revision 1 with the repair of section Revisions 4 and
+5, laid out as below (grade2):
 32 paths at 37.5 MS/s are one sample per cycle. It stands in the same place
 on the chip as release 1.0 and revision 1, so the chip can take either grade
 without a new floorplan, bump map or ring routing. The function, the ports,
@@ -745,7 +747,7 @@ only. The spare-cell layout is revision 1's routed layout with groups of
 spare cells placed into its free sites (``flow/spares.tcl``, ``make
 spares``). No cell of revision 1 moves, changes size or is removed, and only
 the spares' tie nets are routed. The function is revision 1's. Speed grade
-1200 has no spares and stays revision 1.
+1200 has no spares.
 
 ============================== ==============================================
 Item                           Rule
@@ -831,8 +833,8 @@ still 0 (the interface, section Transfers to the core, gives the window).
 Bits [15:4] stay zero and the ID register stays 0xDA55.
 
 The RTL, bench and model changes are patches (``rev2/``) applied after
-revision 1's. The metal-only stage (``make rev2``) works on the spare-cell
-layout's final database:
+revision 1's. The metal-only stage (``make rev2`` at commit db01852, release
+1.5) works on the spare-cell layout's final database:
 
 #. ``rev2/spare_patch.v`` states the change as the new next state of each
    changed register (``u_ring.read_word[3]``, ``u_tap.dr_shift[28]`` and
@@ -1021,12 +1023,12 @@ western slice's ``out_*``, the eastern slice's ``in_*``, the ring link,
 and 16 um for the pads, and 168.048 um is the narrowest width on the site
 grid that leaves each footprint 1.024 um inside the west and east edges. A
 narrower outline holds three columns, 6 bumps a rail instead of 8. The height
-is release 1.0's. Revision 3 in release 1.0's outline and every other layout
-stay as they are.
+is release 1.0's. The layout in release 1.0's outline stays as it is.
 
-``make compact`` builds the layout from revision 3's sources with the flow's
-``FLOW_OUTLINE`` set to ``compact``. Synthesis, constraints, the clock tree,
-routing and the grid's straps are revision 3's. The floorplan below, the
+``make compact`` builds the layout from revision 4's sources (revision 3's up
+to compact4) with the flow's ``FLOW_OUTLINE`` set to ``compact``. Synthesis,
+constraints, the clock tree, routing and the grid's straps are those of the
+layout in release 1.0's outline. The floorplan below, the
 pins, the placement density and the spare pattern are the compact layout's
 own.
 
@@ -1172,10 +1174,11 @@ layout's cell power and the memories' loads of the specification) read
 1.65% on VDD and 0.91% on VSS for compact1, and with sign-off's layer
 resistances and feed points (``FLOW_DROP_MODEL=signoff``) 1.80% and 0.98%
 for compact2. It reads VSS low against sign-off on revision 3 as well (0.84%
-against 1.57%), so the choice rests on sign-off's figures. The layout that
-ships, compact4, reads 1.51% on VDD and 1.25% on VSS (so_compact4rec),
-against revision 3's 1.20% and 1.57%, and the integration notes give the
-chip's remaining share.
+against 1.57%), so the choice rests on sign-off's figures. compact4 read
+1.51% on VDD and 1.25% on VSS (so_compact4rec), against revision 3's 1.20%
+and 1.57%. The layout that ships, compact5 (revision 4), reads 1.57% on VDD
+and 1.39% on VSS (so_compact5rec), against rev4b's 1.03% and 1.59%, and the
+integration notes give the chip's remaining share.
 
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1196,7 +1199,8 @@ Every group holds all fifteen types, and the groups stand on a 6 by 7 grid
 group over a memory moves beyond its nearest edge that faces standard
 cells, as in revision 3. compact3 has 495 spares in 33 groups, 1.05% of its
 47,165 placed logic cells, and every register lies within 21.4 um of a spare
-of every type. The stage fails if a register lies more than 25 um from a
+of every type. compact5 has 480 in 32 groups, 1.01% of 47,403, each register
+within 21.6 um of every type. The stage fails if a register lies more than 25 um from a
 group or from a type.
 
 Revisions 4 and 5
