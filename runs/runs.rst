@@ -56,6 +56,16 @@ compact4       cb44e1d routed      +29.3     0     +7.6     0        0     21,70
 so_compact4a   cb44e1d sign-off    +44.1     0     +7.6     0        n/a   21,709     compact.rst
 so_compact4rec 3831186 sign-off    +44.1     0     +7.6     0        0     21,709     compact.rst
 release15      db01852 release     +44.1     0     +7.6     0        0     21,709     releases.rst
+rev3lay        e512305 routed      +18.3     0     +6.1     0        0     21,728     rev4.rst
+so_rev3cross   2d8cc73 crossings   n/a       n/a   n/a      n/a      n/a   21,728     rev4.rst
+rev4a          e512305 routed      +33.2     0     +4.8     0        0     21,780     rev4.rst
+so_rev4arec    c245fcb sign-off    +42.0     0     +4.6     0        0     21,780     rev4.rst
+compact5       e512305 routed      +19.9     0     +5.5     0        0     21,687     rev4.rst
+so_compact5rec 34fc2a6 sign-off    +27.9     0     +5.3     0        0     21,687     rev4.rst
+grade2         e512305 routed      +15.9     0     +5.3     0        0     21,782     rev4.rst
+so_grade2rec   34fc2a6 sign-off    +20.1     0     +5.2     0        0     21,782     rev4.rst
+rev4b          34fc2a6 routed      +24.4     0     +5.9     0        0     21,703     rev4.rst
+so_rev4brec    34fc2a6 sign-off    +32.8     0     +5.2     0        0     21,703     rev4.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -170,6 +180,19 @@ stopped on a full disk, and ran again in the same checkout with the same
 command to SIGNOFF PASS; its row gives the compact layout's figures. The
 six earlier layouts equal release14's sums, the compact layout's equal
 compact4's, and runs/release15_sums.txt gives all seven.
+
+rev3lay is revision 3's RTL laid out by ``make rev3``'s settings in a folder
+of its own, the reference of rev4a's power and the layout on which
+so_rev3cross ran sign-off's crossing check with the flags' synchronizer
+entry removed. rev4a is ``make rev4`` at the release's placement density of
+0.62, and so_rev4arec its whole sign-off with ``--record``, which failed the
+power goal (80.191 mW) and the coverage and mutants checks, whose corner
+cases were still the release model's. rev4b is the same at 0.70, which
+``make rev4`` now sets, and compact5 and grade2 are ``make compact`` and
+``make grade`` on revisions 4 and 5. so_compact5rec passed; so_grade2rec
+failed only its bench checks, on revision 1's IDCODE in the bench, and
+so_rev4brec passed. The layouts were built from the working tree ahead of
+the commit named, which holds their change.
 
 release1, release11, release12, release13, release14 and release15 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and
