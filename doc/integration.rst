@@ -10,197 +10,208 @@ Those that rest on the memories' typical-only views are estimates.
 Revision
 --------
 
-In grade 1062 the chip takes revision 3, a full mask set of its own: in
-release 1.0's outline (rev3) for a row at a 250 um pitch, or in the compact
-outline (compact4) for a row at a 200 um pitch (section Compact layout). In
-grade 1200 it takes revision 1 (grade1), which has no spare cells.
-Revision 3 is revision 2 cycle for cycle at every port, with IDCODE
-0x3DA55001 and less power at partial load, and revision 2 differs from
-revision 1 only at the ring's STATUS bit 3 and in the IDCODE version field
-(the dassie-corr specification, sections Spare cells, Revision 2 and
-Revision 3). The spare-cell layout carries revision 1's function.
+In grade 1062 the chip takes revision 4, a full mask set of its own: in
+release 1.0's outline (rev4b) for a row at a 250 um pitch, or in the compact
+outline (compact5) for a row at a 200 um pitch (section Compact layout). In
+grade 1200 it takes revision 5 (grade2), which has no spare cells. Revision 4
+is revision 3 with a repair, and revision 5 is revision 1 with the same
+repair (the dassie-corr specification, section Revisions 4 and 5). The
+filter applies the prototype in time order, FLAGS reads a copy in the ring
+node that is loaded with each completed transfer and kept through a ring
+reset, and a transfer that the ring reports refused for a core reset is never
+performed after the reset (the dassie-corr interface, sections Registers,
+Transfers to the core and Requests that meet). Each of the three layouts is
+synthesized and laid out anew from the repaired RTL.
 
 ============ ============ ========== ============== ===========================
 Layout       Grade        Function   IDCODE         Views
 ============ ============ ========== ============== ===========================
-run14        1062         release    0x0DA55001     ``views/``
-                          1.0
-eco1         1062         revision 1 0x1DA55001     ``views/eco1/``
-spares1      1062         revision 1 0x1DA55001     ``views/spares/``
-rev2         1062         revision 2 0x2DA55001     ``views/rev2/``
-rev3         1062         revision 3 0x3DA55001     ``views/rev3/``
-compact4     1062         revision 3 0x3DA55001     ``views/compact/``
-grade1       1200         revision 1 0x1DA55001     ``views/1200/``
+run14        1062         release    0x0DA55001     ``views/``, frozen
+                          1.0                       reference only
+rev4b        1062         revision 4 0x4DA55001     ``views/rev4/``
+compact5     1062         revision 4 0x4DA55001     ``views/compact/``
+grade2       1200         revision 5 0x5DA55001     ``views/1200/``
 ============ ============ ========== ============== ===========================
+
+The chip no longer takes release 1.0's layout (run14). It is still built,
+because rev4b and grade2 are frozen against its ports, pins, pin order and
+outline, and compact5 against its ports, pin order and the heights of its
+west and east pins. The earlier layouts (eco1, spares1, rev2, rev3, compact4
+and grade1) were signed off in release 1.5, a clean checkout of commit
+db01852.
 
 Masks
 ~~~~~
 
-The mask set that the chip tapes out for grade 1062 is revision 3's, laid
-out anew from its own RTL in release 1.0's outline, pins, pin order and bump
-rails. Nothing changes for the chip: the abstract is byte for byte release
-1.0's, the constraints of every mode are the same files, and the bump pads
-and their M8 and M9 rails equal release 1.0's (the own bump-rail check on
-rev3). Its 681 spare cells stand in 61 groups, placed by the flow as fixed
-cells on a 9 by 8 grid of 23.9 by 22.4 um. Every group holds a scan flop,
-INVx1, NAND2x1, NOR2x1 and the tie cells, and 35 groups also hold AOI21x1,
-XOR2x1, BUFx2, OAI21x1, XNOR2x1, BUFx4, AO22x1, HB1xp67 and INVx3, so that
-every register lies within 16.8 um of a group and within 24.6 um of every
-type (``build/rev3/spare_reach.txt``). ``build/rev3/spare_cells.txt``
-lists them. The spares and their tie nets are marked dont_touch in the
-layout database, and a metal-only change lifts that mark before it rewires
-one.
+Revision 4's mask set in release 1.0's outline (rev4b) keeps release 1.0's
+outline, pins, pin order, bump rails, floorplan and grid, and its cells are
+placed at a density of 0.70 (0.62 in the release). Nothing changes for the
+chip. The abstract is byte for byte release 1.0's, the constraints of every
+mode come from the same files, and the bump pads and their M8 and M9 rails
+equal release 1.0's. The own bump-rail check on rev4b finds the M8 and M9
+straps, the V7 and V8 vias and the abstract's M9 supply pins of both rails
+equal to release 1.0's, shape for shape.
 
-Revision 2's masks
-~~~~~~~~~~~~~~~~~~
-
-The mask set before revision 3 was spares1's: revision
-1's routed layout with 549 spare cells in 61 groups placed into its free
-sites and their tie nets routed, every other shape as in eco1. Revision 2
-is made on it with metal alone, so the base layers (wells, implants,
-diffusion, poly and the cells' own M1) and every layer from V5 up stay
-spares1's. Only its changed nets were routed again, 38 of them, on M2 to M5.
-These are the masks it replaces (rev2, ``scripts/layer_changes.py``
-between the two final layouts, shapes of signal wiring):
-
-====== ======== ======
-Layer  Removed  Added
-====== ======== ======
-V1     72       88
-M2     138      135
-V2     114      123
-M3     129      169
-V3     50       121
-M4     39       200
-V4     1        210
-M5     1        114
-====== ======== ======
-
-M5 and V4 change because every net of the ring node's ``in_data[2]``, which
-the change must read, has wire on M5, so the changed nets were routed up to
-M5, and the router used it for other changed nets as well. A later
-metal-only change on the same base
-can use the 533 spares that revision 2 left (``build/rev2/spare_cells.txt``
-lists them).
+Its 681 spare cells stand in 61 groups, placed by the flow as fixed cells on
+a 9 by 8 grid of 23.9 by 22.4 um. Every group holds a scan flop, INVx1,
+NAND2x1, NOR2x1 and the tie cells, and 35 groups also hold AOI21x1, XOR2x1,
+BUFx2, OAI21x1, XNOR2x1, BUFx4, AO22x1, HB1xp67 and INVx3, so that every
+register lies within 16.5 um of a group and within 24.6 um of every type
+(``build/rev4/spare_reach.txt``). They are 1.43% of the 47,593 placed logic
+cells, and ``build/rev4/spare_cells.txt`` lists them. The spares and their
+tie nets are marked dont_touch in the layout database, and a metal-only
+change lifts that mark before it rewires one.
 
 Ring and TAP
 ~~~~~~~~~~~~
 
 =================== ==========================================================
-Item                Revision 2 against revision 1
+Item                Revision 4 against revision 3, revision 5 against
+                    revision 1
 =================== ==========================================================
-ports, pins,        none: the abstract is byte for byte release 1.0's, and
-outline, rails      the constraints of every mode are the same files
-register ring       STATUS bit 3 is 1 while the ring node sees memory test
-                    running; bits [15:4] stay 0, and the ID register still
-                    reads 0xDA55
-TAP                 IDCODE 0x2DA55001; scan chains as revision 1's (9,053
-                    flops, 1,131 or 1,132 a chain); the 61 spare flops stand
-                    outside the chains
+ports, pins,        none in rev4b and grade2, whose abstracts are byte for
+outline, rails      byte release 1.0's. compact5 has an outline of its own
+                    (section Compact layout)
+dump output         the same format, order and latency, but the filter
+                    applies the prototype in time order, so a tone between
+                    channel centres no longer leaks into far channels
+FLAGS read          the node's copy, which returns the old word while a
+                    FLAGS write is pending and zero once the node sees a
+                    core reset, never a mix of two words. Revisions 3 and 1
+                    read the core's register through 16 separate
+                    synchronizer bits
+refused transfer    a transfer that ends refused for a core reset was
+                    performed before the reset or not at all. Revisions 3
+                    and 1 could perform it after a core reset of one to four
+                    core cycles
+STATUS bit 3        as before: revision 4 shows memory test as revision 3
+                    does, and revision 5 reads 0 as revision 1 does
+TAP                 IDCODE 0x4DA55001 or 0x5DA55001, and the scan chains
+                    of revisions 3 and 1 (section Test access)
 =================== ==========================================================
 
-A ring host cannot tell the revisions apart on the ring while no memory
-test runs. It learns the revision from IDCODE through the TAP, or from the
-chip's own record of the slices it carries, and treats STATUS bit 3 as
-unknown unless the version field is 2 or more. On a refused transfer it reads STATUS
-once more: bit 3 set means memory test, bit 2 set means a core reset, and
-neither means that the cause has passed (the dassie-corr interface, section
-Registers).
+At 17.3 channels the filter of revisions 4 and 5 puts 97.6% of a tone's
+power in channel 17 and 2.4% in channel 18, where revisions 3 and 1 put
+14.6% in channel 17, 61.1% in channel 18 and 9.7% three or more channels
+away (the dassie-corr specification, section Filter window). Tones at a
+channel centre pass as before.
+
+The ID register reads 0xDA55 in every revision, so a ring host learns the
+revision from IDCODE through the TAP, or from the chip's own record of the
+slices it carries, and treats STATUS bit 3 as unknown unless the version field
+is 2, 3 or 4. To see the result of a FLAGS write it reads FLAGS once STATUS
+bit 0 has cleared. On a refused transfer it reads STATUS once more: bit 3 set
+means memory test, bit 2 set means a core reset, and neither means that the
+cause has passed (the dassie-corr interface, section Registers). A transfer
+refused for a core reset can be sent again once the reset has passed, since
+nothing of it is performed after the reset.
 
 Speed grades
 ------------
 
 The chip takes one of two speed grades, by the width of its coarse band:
-revision 3 in grade 1062, and revision 1 in grade 1200. Both stand in the same place with the same abstract, bump pads and
-rails, so the chip's floorplan, bump map and ring routing serve either.
+revision 4 in grade 1062, and revision 5 in grade 1200. The layouts rev4b and
+grade2 stand in the same place with the same abstract, bump pads and rails, so
+the chip's floorplan, bump map and ring routing serve either. The compact
+layout needs a row of its own (section Compact layout).
 
 =============== ================= ================= =========================
 Coarse band     Grade             Core clock        Views
 =============== ================= ================= =========================
-33.2 MHz        1062 (rev3)       1.0625 GHz        ``views/rev3/``
-37.5 MHz        1200 (grade1)     1.2 GHz           ``views/1200/``
+33.2 MHz        1062 (rev4b)      1.0625 GHz        ``views/rev4/``
+33.2 MHz        1062 (compact5)   1.0625 GHz        ``views/compact/``
+37.5 MHz        1200 (grade2)     1.2 GHz           ``views/1200/``
 =============== ================= ================= =========================
 
-Grade 1200 is a layout of its own, synthesized and placed at 833 ps, so its
-cells and timing arcs differ from revision 1's, while its function, its
-registers, its scan lengths (9,053 flops in chains of 1,131 or 1,132) and
-its IDCODE (0x1DA55001) do not. It reads a different IDCODE from grade
-1062's revision 3 (0x3DA55001). The abstract's pins equal revision 1's, and an own check
-(``scripts/bump_rails.py``) finds its M8 and M9 rails, their vias and its
-supply pins equal to release 1.0's, shape for shape.
+Grade 1200 is a layout of its own, synthesized and placed at 833 ps from
+revision 5's RTL, so its cells and timing arcs differ from rev4b's. At the
+ports revision 5 differs from revision 4 only where revision 1 differs from
+revision 3: STATUS bit 3 reads 0, IDCODE is 0x5DA55001, and the scan chains
+are revision 1's (section Test access), with no spare cells. Its abstract
+is byte for byte release 1.0's, and the own bump-rail check
+(``scripts/bump_rails.py``) on grade2 finds its M8 and M9 rails, their vias
+and its supply pins equal to release 1.0's, shape for shape.
 
 At the ports the grade differs as follows. The port budgets shrink with the
 period (``in_*`` 333 ps, ``out_*`` 458 ps). The worst arcs of the two timing
-models (grade 1200 against revision 1, the largest entry of each table):
+models (``views/1200/`` against ``views/rev4/``, the largest entry of each
+table, grade2 less rev4b):
 
 ================================ ================== ==================
 Arc                              SS                 FF
 ================================ ================== ==================
-``in_valid`` setup to core_clk   -46.9 ps           -26.3 ps
-``in_valid`` hold                +44.0 ps (244.8)   +23.2 ps (141.2)
-``in_start`` hold                +16.4 ps           +11.2 ps
-``in_data`` setup, hold          -5.7 to +9.9 ps    -5.5 to +7.1 ps
-``out_*`` clock to output        -18.2 to +17.4 ps  -8.5 to +10.1 ps
-ring ports                       -19.0 to +19.4 ps  -10.6 to +10.8 ps
-``tdi`` to core_clk (capture)    +68.7 ps setup     +34.6 ps setup
-``tdo`` clock to output          -14.1 ps           -3.3 ps
-core_clk insertion (max)         +7.4 ps            -2.0 ps
+``in_valid`` setup to core_clk   -71.3 ps           -38.5 ps
+``in_valid`` hold                +60.2 ps (264.1)   +30.1 ps (149.5)
+``in_start`` setup               -48.1 ps           -26.9 ps
+``in_start`` hold                +39.0 ps (241.2)   +20.1 ps (139.0)
+``in_data`` setup, hold          -43.4 to +38.4 ps  -18.1 to +16.2 ps
+``out_*`` clock to output        -16.9 to +23.1 ps  -7.4 to +13.0 ps
+``ring_in_*`` setup, hold        -67.5 to +87.9 ps  -40.8 to +53.7 ps
+``ring_out_*`` clock to output   +16.2 to +44.5 ps  -25.0 to +41.7 ps
+``tdi`` to core_clk (capture)    -43.9 ps setup     -22.5 ps setup
+``tdo`` clock to output, tck     -2.1 ps            -4.0 ps
+``tdo`` clock to output,         +62.8 ps           +30.3 ps
+core_clk (capture)
+core_clk insertion (max)         +35.3 ps           +9.7 ps
 ================================ ================== ==================
 
 ``in_valid`` and ``in_start`` reach their flops sooner in the grade, so they
-need up to 44 ps more hold at SS and 23 ps more at FF after the clock at the
+need up to 60 ps more hold at SS and 30 ps more at FF after the clock at the
 slice's pin (absolute values in parentheses). The chip's input stage must
-hold them that long, or its own hold repair must see the grade's model.
+hold them that long, or its own hold repair must see the grade's model. The
+ring ports of neighbouring slices are timed with their own layout's model
+(section Register ring).
 
-The grade's tree, from ``make clock-report`` on grade1 in func mode:
+The grade's tree, from the clock report on grade2 in func mode:
 
 ======== ====== ========= ====== ====== ====== ========= ==========
 Clock    Corner Registers First  Mean   Last   Port      Worst from
                           (ps)   (ps)   (ps)   registers mean (ps)
 ======== ====== ========= ====== ====== ====== ========= ==========
-core_clk SS     8,643     291.9  303.3  319.5  91        9.4
-core_clk FF     8,643     164.9  175.2  182.9  91        5.0
-ring_clk SS     423       166.0  171.1  173.6  18        3.0
-ring_clk FF     423       97.2   101.6  103.9  18        4.4
-tck      SS     80        329.4  331.9  332.7  22        0.8
-tck      FF     80        192.0  193.6  194.5  22        0.8
+core_clk SS     8,659     291.4  302.4  322.2  91        13.0
+core_clk FF     8,659     162.5  173.1  186.4  91        7.6
+ring_clk SS     407       176.2  184.8  190.7  18        8.3
+ring_clk FF     407       100.2  106.7  109.3  18        6.0
+tck      SS     80        330.5  332.3  333.2  22        1.2
+tck      FF     80        188.6  190.4  191.8  22        1.1
 ======== ====== ========= ====== ====== ====== ========= ==========
 
-Its mean insertion is within 6 ps of release 1.0's (run14, section Clock
-tree) at both corners.
+The limit for the port registers is 41.7 ps, 5% of the period. The grade's
+mean ``core_clk`` insertion is 14.8 ps later than rev4b's at SS and 7.5 ps
+later at FF, its ``ring_clk`` insertion 15.4 and 6.6 ps later, and its
+``tck`` insertion about 11 ps earlier at both corners (section Clock tree).
 
-Power per slice at 1.2 GHz, at TT with grade1's parasitics and the bench's
+Power per slice at 1.2 GHz, at TT with grade2's parasitics and the bench's
 activity at 833 ps, with the memories at the grade's loads (1.13, 1.81 and
-2.26 mW per memory, 19.22 mW in all); estimates:
+2.26 mW per memory, 19.22 mW in all), from the own power check on grade2;
+estimates:
 
 ============ ============= ============= ============= ==============
 Load         Cells (mW)    Memories (mW) Slice (mW)    Twelve (mW)
 ============ ============= ============= ============= ==============
-full         37.17         19.22         56.4          677
-partial      17.60         19.22         36.8          442
-idle         2.31          19.22         21.5          258
+full         36.99         19.22         56.2          674
+partial      17.46         19.22         36.7          440
+idle         2.28          19.22         21.5          258
 ============ ============= ============= ============= ==============
 
-The sign-off power check of grade1 reads 91.0 mW at full load with its model
-of the memories (g1full), 11.3 mW more than revision 1's 79.8 mW; twelve
-slices draw 1,092 mW by that figure. Its drop check, at the 144 feed points
-with the memories at the grade's loads:
+The sign-off power check of grade2 reads 90.9 mW at full load with its model
+of the memories (so_grade2rec), 11.4 mW more than rev4b's 79.5 mW
+(so_rev4brec). Twelve slices draw 1,091 mW by that figure. Its drop check,
+at the 144 feed points with the memories at the grade's loads, reads as
+follows (estimates, as is the power):
 
 ====== ================== ==================== ============ ==================
-Rail   Full load (grade1) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (grade2) 1.25 x full load     Allowed      Left for the chip
 ====== ================== ==================== ============ ==================
-VSS    1.75% (12.2 mV)    2.18% (15.3 mV)      3% (21 mV)   0.82% (5.7 mV)
-VDD    1.15% (8.0 mV)     1.43% (10.0 mV)      3% (21 mV)   1.57% (11.0 mV)
+VSS    1.75% (12.3 mV)    2.19% (15.3 mV)      3% (21 mV)   0.81% (5.7 mV)
+VDD    1.37% (9.6 mV)     1.71% (11.9 mV)      3% (21 mV)   1.29% (9.1 mV)
 ====== ================== ==================== ============ ==================
 
 The chip's supply and its share of the drop must be sized for the grade it
-takes. Grade 1200 draws about 14% more than revision 1 at full load, and its
-drop is 12 to 14% higher at every memory. Its worst point is lower only
-because revision 1's lies on a local peak, at the end of the two top VSS
-rails between the first two filter memories, where release 1.0's placement
-put 45 cells (runs/grade1200.rst, section Supply drop). The share left for
-the chip holds for the grade's layout as signed off, but does not come from
-a lighter load.
+takes. Grade 1200 draws 14% more than rev4b at full load by sign-off's
+model, and its drop is 10% higher on VSS and 32% higher on VDD. The VSS
+share left for the chip is the smallest of the three layouts (section Supply
+drop).
 
 Placement
 ---------
@@ -208,16 +219,16 @@ Placement
 Pads and rails
 ~~~~~~~~~~~~~~
 
-The slice is 215.136 x 179.280 um and is fed through 16 bumps on a 50 um grid
-centred on the outline. Each bump lands on a 16 um square over M9, crossed by
-three M9 straps of its own rail, which are the abstract's supply pins. The
-bump's pad and its V9 cuts are the chip's. Counting columns ``i``
-from the west and rows ``j`` from the south, the pad at column ``i`` and row
-``j`` stands at x = 32.568 + 50i um and y = 14.640 + 50j um from the origin,
-and is VSS where ``i + j`` is even and VDD where it is odd (the dassie-corr
-specification, section Power grid). The chip's bumps continue the same
-pattern, so a slice may stand wherever each of its pads meets a bump of its
-own rail.
+The slice is 215.136 x 179.280 um in rev4b and grade2 (compact5 in section
+Compact layout) and is fed through 16 bumps on a 50 um grid centred on the
+outline. Each bump lands on a 16 um square over M9, crossed by three M9
+straps of its own rail, which are the abstract's supply pins. The bump's pad
+and its V9 cuts are the chip's. Counting columns ``i`` from the west and rows
+``j`` from the south, the pad at column ``i`` and row ``j`` stands at x =
+32.568 + 50i um and y = 14.640 + 50j um from the origin, and is VSS where
+``i + j`` is even and VDD where it is odd (the dassie-corr specification,
+section Power grid). The chip's bumps continue the same pattern, so a slice
+may stand wherever each of its pads meets a bump of its own rail.
 
 Moving a slice by ``50m`` um in x and ``50n`` um in y moves every pad onto a
 bump whose rail differs when ``m + n`` is odd. Mirroring changes the rails as
@@ -294,12 +305,13 @@ rail whose M9 shapes cross it while those of the other rail keep 1 um clear. A
 placement file has one line per instance, in ring order, with its name, the x
 and y of its origin in um and its orientation (R0, MX, MY or R180), and
 ``--write-reference`` writes the reference arrangement for the abstract given.
-``make twelve`` checks the reference arrangement against the hand-off abstract
-(``LEF=`` names another) and then shows the check failing on a slice moved 25
-um off the grid, on twelve upright slices, on overlapping slices and on
-abstracts that lack a rail or the ring pins. The abstract of run7,
-with the earlier bump pattern and ring ports, fails both the bump and the
-ring check.
+``make twelve`` checks the reference arrangement against release 1.0's
+abstract (``views/dassie_corr.lef``, which rev4b's and grade2's equal byte
+for byte, ``LEF=`` names another) and then shows the check failing on a
+slice moved 25 um off the grid, on twelve upright slices, on overlapping
+slices and on abstracts that lack a rail or the ring pins. The abstract of
+run7, with the earlier bump pattern and ring ports, fails both the bump and
+the ring check.
 
 The compact layout is checked in the same way with its own abstract
 (``views/compact/dassie_corr.lef``, ``COMPACT_LEF=`` names another). Its
@@ -314,16 +326,16 @@ twelve`` fails.
 Compact layout
 --------------
 
-The compact layout (compact4) is revision 3 laid out anew in an outline of
+The compact layout (compact5) is revision 4 laid out anew in an outline of
 168.048 x 179.280 um. It keeps the 4 x 4 bump field, release 1.0's ports and
-pin order, and every west and east pin at release 1.0's layer and height,
-so a chip that takes it keeps its routes and ring links at the same heights.
-Its twelve slices stand upright in one row at a 200 um pitch, 2,368.048 um
-in all against 2,965.136 um, and every chip bump in the row lands on a
-slice.
+pin order, and every west and east pin at release 1.0's layer and height
+(the own pin height check on compact5, 29 west and 74 east pins), so a chip
+that takes it keeps its routes and ring links at the same heights. Its
+twelve slices stand upright in one row at a 200 um pitch, 2,368.048 um in
+all against 2,965.136 um, and every chip bump in the row lands on a slice.
 
 =================== ============================ ============================
-Item                rev3                         compact4
+Item                rev4b                        compact5
 =================== ============================ ============================
 outline             215.136 x 179.280 um         168.048 x 179.280 um
 pitch in a row      250 um (``m`` = 5)           200 um (``m`` = 4)
@@ -338,7 +350,19 @@ west and east pins  M4, release 1.0's heights    the same, the east pins on
 south pins          x = 118.86 to 119.44 um      x = 61.45 to 62.03 um
                     (tck first, core_clk last)   (the same order)
 ring under MX       bus in reverse bit order     not used
+placement density   0.70                         0.74
+utilization         54.14% at the floorplan,     69.22% at the floorplan,
+                    56.27% routed                71.98% routed
+spare cells         681 in 61 groups, 1.43% of   480 in 32 groups, 1.01% of
+                    the placed logic cells       the placed logic cells
+spare reach         16.5 um to a group, 24.6 um  20.8 um to a group, 21.6 um
+                    to every type                to every type
 =================== ============================ ============================
+
+The spare figures come from ``build/rev4/spare_reach.txt`` and
+``build/compact/spare_reach.txt``, and the utilization from the own checks
+on rev4b and compact5. Every spare group of compact5 holds all fifteen
+types, and the groups stand on a 6 by 7 grid of 28.0 by 25.6 um.
 
 A move of 4 bump pitches is even, so every slice stands as laid out and the
 ring runs west to east with ``ring_out_*`` of each slice facing
@@ -367,9 +391,14 @@ u_slice11  2,200         0             R0          11
 The chip places ``u_slice0`` so that its south-west pad, at (9.024, 14.640)
 um from its origin, meets a VSS bump. ``tests/cases/placement_compact.txt``
 holds this row, and ``make twelve`` checks it against the compact abstract
-(section Checking a placement). The compact layout's views are those of
-the table in section Hand-off views, in ``views/compact/``, and its GDS,
-netlist and parasitics are ``build/compact/6_final.*``.
+(section Checking a placement).
+
+At full load compact5's cells draw 31.06 mW, 0.10 mW less than rev4b's 31.16
+mW, and at partial load and idle 14.05 and 1.89 mW, 0.17 and 0.07 mW more than
+rev4b's (own power checks at TT, estimates). Sign-off's power check reads
+79.477 mW for compact5 (so_compact5rec) against 79.463 mW for rev4b
+(so_rev4brec), also estimates. Its drop is given in section Supply drop, and
+its tree in section Clock tree.
 
 Register ring
 -------------
@@ -399,15 +428,27 @@ bytes leaves ``u_slice11`` 36 + ``b`` - 1 cycles after the first byte entered
 The ring ports are timed against ``ring_clk`` (8 ns) with 3.6 ns of input and
 output delay outside the slice, counted from the mean clock arrival at the
 slice's registers. Between neighbours a link is a single ``ring_clk`` cycle
-from the output registers of one slice to the port registers of the next,
-over about 35 um of wire, and the chip times it with the two slices' timing
-models rather than by adding the budgets. Hold is the tighter side. In the
-run14 model at FF, ``ring_out_*`` changes no earlier than 164.7 ps after the
-``ring_clk`` edge at the slice's pin and ``ring_in_*`` needs up to 57.1 ps of
-hold, so the ``ring_clk`` arrivals at two neighbours must stay within about
-107 ps of each other, less the wire's delay. In the revision 1 model (eco1)
-``ring_out_*`` changes about 2 ps later and the hold of ``ring_in_*`` is
-within 1 ps of run14's, so the window is about 2 ps wider.
+from the output registers of one slice to the port registers of the next, over
+about 35 um of wire, and the chip times it with the two slices' timing models
+rather than by adding the budgets. Hold is the tighter side. The table gives,
+at FF, the earliest change of ``ring_out_*`` after the ``ring_clk`` edge at
+the slice's pin and the most hold that ``ring_in_*`` needs (the smallest entry
+of the early clock-to-output tables and the largest of the hold tables, over
+every ring pin, in each layout's FF timing model). The ``ring_clk`` arrivals
+at two neighbours must stay within the difference of each other, less the
+wire's delay.
+
+========= ==================== ================ ==============
+Layout    ``ring_out_*``       ``ring_in_*``    Window
+          earliest change      hold
+========= ==================== ================ ==============
+rev4b     163.7 ps             94.3 ps          about 69 ps
+compact5  162.6 ps             73.2 ps          about 89 ps
+grade2    176.7 ps             72.0 ps          about 105 ps
+========= ==================== ================ ==============
+
+The rev4b layout leaves the narrowest window, because its ``ring_in_*`` needs
+the most hold.
 
 The ring pins lie within 0.8 um of mid-height, ``ring_in_*`` with ``ring_clk``
 and ``ring_rst_n`` on the west edge and ``ring_out_*`` on the east edge, in
@@ -432,31 +473,46 @@ are that pattern twelve times, least significant bit first.
 ============ ========================= =============================
 Instruction  Data register per slice   Chain of twelve
 ============ ========================= =============================
-IDCODE       32 bits, 0x3DA55001       384 bits
+IDCODE       32 bits                   384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits
-SCAN         9,053 bits (eco1)         108,636 bits (eco1)
-CHAIN        1,131 or 1,132 (eco1)     by TESTCTRL of each slice
+SCAN         9,058 or 9,053 bits       108,696 or 108,636 bits
+CHAIN        one of the 8 chains       by TESTCTRL of each slice
 ============ ========================= =============================
 
-The IDCODE is grade 1062's revision 3; grade 1200 reads 0x1DA55001. The
-scan figures hold for eco1, spares1 (whose 61 spare flops stand outside the
-chains), rev2 and grade1 alike. Revision 3 has 9,058 bits under SCAN, in
-chains of 1,132 or 1,133, and its 61 spare flops stand outside them.
+The IDCODE and the scan lengths depend on the layout. The scan lengths come
+from the own scan check on each final netlist, which shifts every flop
+through SCAN and through each chain under CHAIN.
+
+========= ============ ========== ================ =======================
+Layout    IDCODE       SCAN       CHAIN            Spare flops, outside
+                       (bits)     (bits)           the chains
+========= ============ ========== ================ =======================
+rev4b     0x4DA55001   9,058      1,132 or 1,133   61
+compact5  0x4DA55001   9,058      1,132 or 1,133   32
+grade2    0x5DA55001   9,053      1,131 or 1,132   none
+========= ============ ========== ================ =======================
 
 To reach one slice the others are put in BYPASS, which adds one bit each to
-its data register. The scan lengths are those of the revision 1 layout
-(eco1); release 1.0 (run14) has 9,004 bits in chains of 1,125 or 1,126.
+its data register.
 
 ``tdo`` leaves the slice from a register that loads on the rising edge of
 ``tck``, half a cycle ahead of the falling edge on which IEEE 1149.1 changes
 TDO, so the chip's TAP pin must retime it onto the falling edge. Inside the
 chain each link from ``tdo`` to the next ``tdi`` is timed from rising edge to
-rising edge. In the run14 and eco1 models at FF, ``tdo`` changes no earlier than 248.0 ps
-after the ``tck`` edge and ``tdi`` needs up to 132.3 ps of hold, so the
-``tck`` arrivals at two slices joined in the chain must stay within about
-115 ps of each other, less the wire's delay.
+rising edge. The ``tck`` arrivals at two slices joined in the chain must stay
+within the window below of each other, less the wire's delay. It is taken
+at FF as for the ring.
+
+========= ==================== ================ ==============
+Layout    ``tdo`` earliest     ``tdi`` hold     Window
+          change
+========= ==================== ================ ==============
+rev4b     259.3 ps             154.2 ps         about 105 ps
+compact5  267.3 ps             165.9 ps         about 101 ps
+grade2    249.9 ps             146.4 ps         about 103 ps
+========= ==================== ================ ==============
 
 Clocks and resets
 -----------------
@@ -473,9 +529,11 @@ ring_clk 8 ns       125 MHz    240 ps           8 ps
 tck      40 ns      25 MHz     1.2 ns           8 ps
 ======== ========== ========== ================ ================
 
-The slice was closed with the uncertainty in the table, so the jitter of
-each clock at the clock pin must stay within it. Each domain has an active-low
-reset, asserted asynchronously.
+The table gives grade 1062. In grade 1200 (grade2) ``core_clk`` has a period
+of 833 ps (1.2 GHz) and 25 ps of setup uncertainty. The slice was closed with
+the uncertainty in the table, so the jitter of each clock at the clock pin
+must stay within it. Each domain has an active-low reset, asserted
+asynchronously.
 
 ========== ======== ===========================================================
 Reset      Clock    Release
@@ -487,9 +545,9 @@ trst_n     tck      with ``tms`` held high
 
 ``core_clk`` and ``ring_clk`` must run while their resets are asserted,
 because every flop but the synchronizers and the TAP clears synchronously.
-The path from each reset pin to its synchronizer is held to 941 ps inside the
-slice. The effect of each reset is given in the dassie-corr interface, section
-Resets.
+The path from each reset pin to its synchronizer is held to one ``core_clk``
+period inside the slice (941 ps, or 833 ps in grade 1200). The effect of each
+reset is given in the dassie-corr interface, section Resets.
 
 Port budgets
 ------------
@@ -508,6 +566,8 @@ ring ports    ring_clk 3.6 ns        45% of tck  45% of core_clk 3.6 ns
 tms, tdi, tdo tck      20 ns         20 ns       20 ns           20 ns
 ============= ======== ============= =========== =============== =======
 
+The table gives grade 1062. In grade 1200 the ``core_clk`` budgets of
+``in_*`` and ``out_*`` are 40% and 55% of its period (section Speed grades).
 The slice was closed with every input driven by ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 10 fF. The timing models are written without the
 driving cell, so the chip's own constraints must drive the slice's inputs.
@@ -518,50 +578,77 @@ Clock tree
 ----------
 
 The chip's clock tree can treat the slice's insertion delay as the latency of
-its clock pin. The table gives run14 in the func mode with its final
-parasitics (``make clock-report``). The port registers are those that the
-port budgets reach.
+its clock pin. The table gives rev4b in the func mode with its final
+parasitics (``make rev4-clock-report``, ``build/rev4/clock_func.txt``). The
+port registers are those that the port budgets reach.
 
 ======== ====== ========= ====== ====== ====== ========= ========== ======
 Clock    Corner Registers First  Mean   Last   Port      Worst from Limit
                           (ps)   (ps)   (ps)   registers mean (ps)  (ps)
 ======== ====== ========= ====== ====== ====== ========= ========== ======
-core_clk SS     8,610     289.7  300.0  319.6  91        9.0        47.1
-core_clk FF     8,610     159.1  170.1  183.2  91        8.7        47.1
-ring_clk SS     407       161.6  167.3  170.9  18        5.6        400
-ring_clk FF     407       94.7   99.5   101.5  18        4.8        400
-tck      SS     80        321.0  322.9  325.0  22        1.3        2,000
-tck      FF     80        187.4  189.3  190.9  22        1.9        2,000
+core_clk SS     8,667     274.7  287.6  307.6  91        10.6       47.1
+core_clk FF     8,667     156.7  165.6  177.6  91        8.6        47.1
+ring_clk SS     407       163.6  169.4  173.1  18        4.0        400
+ring_clk FF     407       94.1   100.1  104.2  18        4.9        400
+tck      SS     80        340.9  343.4  344.4  22        0.5        2,000
+tck      FF     80        197.9  201.4  202.5  22        0.8        2,000
 ======== ====== ========= ====== ====== ====== ========= ========== ======
 
 The limit is 5% of the period. The sign-off clock check of the same layout
-reads 7.9 ps for the ``core_clk`` port registers at SS. The 12 memories'
-clock pins see 300.2 ps at SS and 166.8 ps at FF on average.
+reads 10.5 ps for the ``core_clk`` port registers at SS (so_rev4brec). The 12
+memories' clock pins see 293.7 ps at SS and 168.9 ps at FF on average.
+
+The tree of compact5 (``make compact-clock-report``,
+``build/compact/clock_func.txt``) arrives later than rev4b's, by 27.4 ps at
+SS and 14.0 ps at FF on the mean ``core_clk`` insertion. Sign-off's clock
+check reads 8.8 ps for its ``core_clk`` port registers at SS
+(so_compact5rec).
+
+======== ====== ========= ====== ====== ====== ========= ==========
+Clock    Corner Registers First  Mean   Last   Port      Worst from
+                          (ps)   (ps)   (ps)   registers mean (ps)
+======== ====== ========= ====== ====== ====== ========= ==========
+core_clk SS     8,667     305.0  315.0  329.5  91        9.2
+core_clk FF     8,667     170.5  179.6  188.4  91        6.8
+ring_clk SS     407       189.1  194.0  199.4  18        4.6
+ring_clk FF     407       105.4  114.0  118.4  18        4.3
+tck      SS     80        349.0  349.6  350.3  22        0.4
+tck      FF     80        204.1  204.9  206.3  22        0.7
+======== ====== ========= ====== ====== ====== ========= ==========
+
+The same report for grade2 (``make grade-clock-report``,
+``build/grade1200/clock_func.txt``) is given in section Speed grades.
 
 Power
 -----
 
-The figures are at the typical corner with the final parasitics of run14
+The figures are at the typical corner with the final parasitics of rev4b
 and rest on the memories' typical-only views, so they are estimates. The
-cell figures come from the power ratio check, with the activity of the
-bench's workload, partial (8 of 16 antennas flagged) and idle runs. The
-memories are carried at the loads that the specification states for the
-drop (1.0, 1.6 and 2.0 mW for each 256x64, 256x128 and 64x256 memory
-accessed every cycle, 17.0 mW in all) in every row, since their clock pins
-stay on the always-on branch.
+cell figures come from the own power check on rev4b, with the activity of the
+bench's workload, partial (8 of 16 antennas flagged) and idle runs
+(``build/own/rev4/power/``). The memories are carried at the loads that the
+specification states for the drop (1.0, 1.6 and 2.0 mW for each 256x64,
+256x128 and 64x256 memory accessed every cycle, 17.0 mW in all) in every
+row, since their clock pins stay on the always-on branch.
 
 ============ ============= ============= ============= ==============
 Load         Cells (mW)    Memories (mW) Slice (mW)    Twelve (mW)
 ============ ============= ============= ============= ==============
-full         31.41         17.0          48.4          581
-partial      14.72         17.0          31.7          381
-idle         1.92          17.0          18.9          227
+full         31.16         17.0          48.2          578
+partial      13.88         17.0          30.9          371
+idle         1.82          17.0          18.8          226
 ============ ============= ============= ============= ==============
 
-The sign-off power check of run14 reads 79.7 mW at full load, of which its
-model of the memories, from their typical views, gives 53.1 mW and the cells
-26.6 mW. That is 956 mW for twelve slices. The chip's supply should be sized
-for the larger memory figure until the memories have views of their own.
+Of the cell power at full load the clock tree draws 4.89 mW, the registers
+14.84 mW and the logic 11.44 mW, and the always-on branch of the tree draws
+0.76 mW at every load (``build/own/rev4/power/breakdown.rst``).
+
+The sign-off power check of rev4b reads 79.463 mW at full load
+(so_rev4brec), of which its model of the memories, from their typical views,
+gives 53.1 mW and the cells 26.3 mW. That is 954 mW for twelve slices.
+Sections Compact layout and Speed grades give the same check for compact5
+and grade2. The chip's supply should be sized for the larger memory figure
+until the memories have views of their own.
 
 Supply drop
 -----------
@@ -569,59 +656,74 @@ Supply drop
 The specification allows a static drop of 3% at 1.25 times full load and
 holds the slice to 2.4% at full load, since the drop scales with current.
 The slice's figure is measured with ideal bumps, at the 144 feed points under
-its pads, by the sign-off drop check of run14 at a supply of 0.7 V. The drop
-of the chip's bumps, package and grid adds to it, so the chip has what the
-slice leaves of the 3%.
+its pads, by the sign-off drop check at a supply of 0.7 V. The drop of the
+chip's bumps, package and grid adds to it, so the chip has what the slice
+leaves of the 3%.
 
 ====== ================= ==================== ============ ===================
-Rail   Full load (run14) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (rev4b) 1.25 x full load     Allowed      Left for the chip
 ====== ================= ==================== ============ ===================
-VSS    1.86% (13.0 mV)   2.33% (16.3 mV)      3% (21 mV)   0.67% (4.7 mV)
-VDD    1.23% (8.6 mV)    1.54% (10.8 mV)      3% (21 mV)   1.46% (10.2 mV)
+VSS    1.59% (11.1 mV)   1.99% (13.9 mV)      3% (21 mV)   1.01% (7.1 mV)
+VDD    1.03% (7.2 mV)    1.29% (9.0 mV)       3% (21 mV)   1.71% (12.0 mV)
 ====== ================= ==================== ============ ===================
 
-The compact layout has the same bump rows and 8 bumps a rail in a narrower
-outline. Its drop by the same check (so_compact4rec) leaves the chip:
+These figures are those of so_rev4brec. The compact layout has the same
+bump rows and 8 bumps a rail in a narrower outline. Its drop by the same
+check (so_compact5rec) leaves the chip:
 
 ====== ==================== ==================== ============ ===================
-Rail   Full load (compact4) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (compact5) 1.25 x full load     Allowed      Left for the chip
 ====== ==================== ==================== ============ ===================
-VDD    1.51% (10.6 mV)      1.89% (13.2 mV)      3% (21 mV)   1.11% (7.8 mV)
-VSS    1.25% (8.8 mV)       1.56% (10.9 mV)      3% (21 mV)   1.44% (10.1 mV)
+VDD    1.57% (11.0 mV)      1.97% (13.8 mV)      3% (21 mV)   1.03% (7.2 mV)
+VSS    1.39% (9.8 mV)       1.74% (12.2 mV)      3% (21 mV)   1.26% (8.8 mV)
 ====== ==================== ==================== ============ ===================
 
-A chip that takes both layouts budgets the smaller share of each rail: 0.67%
-on VSS (run14) and 1.11% on VDD (compact4).
+A chip of grade 1062 that may take either layout budgets the smaller share of
+each rail: 1.01% on VSS (rev4b) and 1.03% on VDD (compact5). A chip that may
+also take grade 1200 budgets 0.81% on VSS (grade2, section Speed grades).
 
-The worst point of each rail lies in the pin channel between the first two
-filter memories at the north edge (runs/drop_vss.png, runs/drop_vdd.png).
+In every layout the worst VSS point lies in the pin channel between the
+first two filter memories, which stand at the north edge. The worst VDD
+point lies on the fourth filter memory in rev4b (at 75.0, 158.1 um), in the
+channel between the third and fourth filter memories in compact5 (65.0,
+163.9 um) and just east of the weight memory in grade2 (127.2, 108.8 um).
 The figures rest on the memories' typical-only views and stated loads and
 are estimates.
 
 Hand-off views
 --------------
 
-======================== ================================ =======================
-View                     Where                            Content
-======================== ================================ =======================
-abstract                 ``views/dassie_corr.lef``        outline and pins, the
-                                                          supply pins being the
-                                                          M9 straps under each
-                                                          bump pad, M9 blocked
-                                                          elsewhere
-timing model, SS         ``views/dassie_corr_SS.lib``     func mode, final
-                                                          parasitics
-timing model, FF         ``views/dassie_corr_FF.lib``     func mode, final
-                                                          parasitics
-constraints              ``views/dassie_corr_<mode>.sdc`` func, shift, capture
-                                                          and mbist, written out
-                                                          flat
-power                    ``views/dassie_corr_power.txt``  full load, typical
-                                                          corner
-GDS, netlist, parasitics build folder (``6_final.gds``,   build outputs, which
-                         ``6_final.v``,                   ``make views`` builds
-                         ``6_final.spef``)                first
-======================== ================================ =======================
+Each layout that the chip takes has its views in a folder of its own, and
+its GDS, netlist and parasitics in its build folder. Release 1.0's views
+stay in ``views/`` as the frozen reference.
+
+========= ==================== ============================== ================
+Layout    Views                GDS, netlist, parasitics       Built by
+========= ==================== ============================== ================
+rev4b     ``views/rev4/``      ``build/rev4/6_final.*``       ``make rev4``
+compact5  ``views/compact/``   ``build/compact/6_final.*``    ``make compact``
+grade2    ``views/1200/``      ``build/grade1200/6_final.*``  ``make grade``
+run14     ``views/``           ``build/flow/6_final.*``       ``make gds``
+========= ==================== ============================== ================
+
+``make rev4-views``, ``make compact-views``, ``make grade-views`` and ``make
+views`` write the views into the build folder, and sign-off compares the
+committed copies with them. Every folder holds the same files:
+
+============================ ==============================================
+View                         Content
+============================ ==============================================
+``dassie_corr.lef``          abstract: outline and pins, the supply pins
+                             being the M9 straps under each bump pad, M9
+                             blocked elsewhere
+``dassie_corr_SS.lib``       timing model at SS, func mode, final
+                             parasitics
+``dassie_corr_FF.lib``       timing model at FF, func mode, final
+                             parasitics
+``dassie_corr_<mode>.sdc``   constraints of func, shift, capture and
+                             mbist, written out flat
+``dassie_corr_power.txt``    power at full load, typical corner
+============================ ==============================================
 
 The memories have a typical view only. Both timing models therefore time the
 paths into and out of the memories with that view, derated by 10%, and the
