@@ -987,3 +987,71 @@ by the first whole sign-off of the layout.
      - The compact layout's repair at global route keeps 10% of each slew
        limit in hand.
      - sign-off's electrical check (so_compact4a, so_compact4rec)
+
+Review of revisions 4 and 5
+---------------------------
+
+After the repair was written and laid out, one reviewer had the interface,
+the specification's section Revisions 4 and 5 and the patched RTL, and ran
+the ring node of revisions 1, 3, 4 and 5 in a unit bench of its own with
+synchronizer metastability and sweeps of reset and transfer phases. That
+bench is not part of the project. The repair itself held at both core
+periods in every case it ran: no transfer reported refused for a core reset
+was performed after it, and no FLAGS read returned a mix of two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A FLAGS write is accepted, the core takes it, and a ring reset falls
+       before the ring acts on the acknowledge. The ring forgets the
+       transfer, so the copy keeps the word before the write while the core
+       holds the new one, until the next completed transfer. Revision 3
+       read the new word.
+     - medium
+     - The interface states it (section Registers, and the row Ring reset
+       during a transfer), and a host that must know the flags after a ring
+       reset issues a weight read first. A refresh transfer after every ring
+       reset would mend it in the RTL and was not made, since each layout
+       would have to be laid out again.
+     - no test in the project; the review's bench showed it on revisions 4
+       and 5 and not on 3
+   * - 2
+     - At power-up ``ring_clk`` starts only after the core reset and its 32
+       held cycles have ended. Nothing clears the copy, which holds its
+       power-up word while the core's flags are zero.
+     - medium
+     - The interface asks ``ring_clk`` to run through the core reset at
+       power-up and the 32 cycles after it, and gives FLAGS as undefined
+       until a transfer completes otherwise.
+     - no test in the project; the review's bench showed it with random
+       starts
+   * - 3
+     - A pulse on ``ring_rst_n`` too short to reach the core's synchronizer
+       of the ring reset clears ``req_toggle``, and the core takes the
+       toggle's fall for a request and performs the held request again, or
+       one that a register read's data bytes overwrote. The review ran it on
+       revisions 4 and 5. The code it rests on is the same in the earlier
+       revisions, so the fault is older than the repair, which only hides
+       the phantom FLAGS write from the FLAGS read.
+     - low
+     - Not mended here. Taking the core's copy of the ring reset from the
+       parser's reset, which lasts at least one ring cycle, would close it,
+       at the cost of a layout of each revision.
+     - open (README)
+   * - 4
+     - The plan's margin for the core's reload counted 37 core cycles where
+       the span is 36 and placed the synchronizer's cycles after the wrong
+       edge: the margin is 3.5 ns at 833 ps and 7.1 ns at 941 ps, not 4.3
+       and 8.0 ns.
+     - low
+     - The specification's section Refused transfers gives the corrected
+       figures. The conclusion stands, since the toggle's path is bounded
+       to one core period.
+     - the corner bench's short_reset run at both periods

@@ -274,7 +274,13 @@ sees a core reset. A ring reset clears the copies of SKIPPED and CLIPPED,
 which stay zero until the next completed transfer, and leaves the FLAGS copy
 alone, as the core keeps its flags. A FLAGS read therefore returns a word that
 the core held: the old word while a FLAGS write is pending, and zero once the
-node sees a core reset. A host that wants a fresh count issues a weight read,
+node sees a core reset. A FLAGS write that a ring reset cuts off may still be
+done by the core, and FLAGS then reads the word before it until the next
+transfer completes. The copy is defined only once the node has seen a core
+reset, so ``ring_clk`` must run through the core reset at power-up and the 32
+core cycles after it; otherwise FLAGS is undefined until a transfer
+completes. A host that must know the core's flags after a ring reset issues a
+weight read first. A host that wants a fresh count issues a weight read,
 which changes nothing in the core, and reads the register once STATUS shows
 the transfer done. Before revision 4, FLAGS read the core's register through a
 synchronizer of 16 separate bits.

@@ -1253,13 +1253,16 @@ lasts from the first core edge of the reset until 32 core cycles after its
 end, and for four cycles after that.
 
 The copy rises at most three ring cycles after ``core_reset_hold`` (two
-synchronizer stages and one cycle of metastability), so the last toggle that
-the ring issues before it sees the reset reaches the core's synchronizer
-output within 24 ns and three core cycles of the reset's start: 26.5 ns at
-833 ps and 26.8 ns at 941 ps. The reload lasts at least 37 core cycles from
-then (one cycle of reset, 32 held and four), 30.8 ns at 833 ps and 34.8 ns at
-941 ps. Every request that the ring can issue before it sees the reset is
-therefore reloaded and not performed.
+synchronizer stages and one cycle of metastability), so the ring issues its
+last toggle before it sees the reset at most 24 ns after the hold rises.
+With the shortest core reset of one cycle, the reload takes the toggle at the
+36 core edges from the hold's rise, so allowing one cycle of metastability at
+the core's own synchronizer, the toggle must reach its first stage within 33
+core cycles: 27.5 ns at 833 ps and 31.1 ns at 941 ps, against 24 ns. Every
+request that the ring can issue before it sees the reset is therefore
+reloaded and not performed, with 3.5 ns to spare at 833 ps and 7.1 ns at
+941 ps, more than the crossing's bound of one core period on the toggle's
+path.
 
 Flags read
 ~~~~~~~~~~

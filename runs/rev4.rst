@@ -111,3 +111,53 @@ closer and shortens its tree (runs/compact.rst). At 0.70 the tree of every
 gated branch draws less than revision 3's, and rev4b meets revision 3's
 targets with 0.31 mW to spare at full load and 0.11 mW at idle. The CMAC
 array draws 0.24 mW more than revision 3's in both rev4 layouts.
+
+Layouts and sign-off
+--------------------
+
+``make rev4``, ``make compact`` and ``make grade`` each rebuild their layout
+byte for byte (rev4b's final DEF and netlist were built twice with equal
+sums). Sign-off of each configuration with ``--record``:
+
+======================== ================= ================= =================
+Figure                   rev4b             compact5          grade2
+                         (so_rev4bfin)     (so_compact5fin)  (so_grade2fin)
+======================== ================= ================= =================
+setup at SS              +32.8 ps          +27.9 ps          +20.1 ps at 833 ps
+hold at FF               +5.2 ps           +5.3 ps           +5.2 ps
+port registers, core_clk 30.8 ps (capture) 8.8 ps            14.0 ps
+drop VDD, VSS            1.03%, 1.59%      1.57%, 1.39%      1.37%, 1.75%
+power_mw                 79.463            79.477            90.894
+crossings                17 of 17          17 of 17          17 of 17
+======================== ================= ================= =================
+
+Own checks at TT on the final netlists, unrounded, against revision 3's
+layout in the same outline (estimates):
+
+=========== ========= ========= ========= ===================================
+Load        rev3lay   rev4b     compact5  Target
+=========== ========= ========= ========= ===================================
+full        31.2516   31.1627   31.0645   rev4b: at most 31.4729 (revision 2)
+partial     14.0220   13.8843   14.0523   rev4b: at most 45.0% (44.55%)
+idle        1.8811    1.8162    1.8862    rev4b: at most 1.9299 (revision 2)
+=========== ========= ========= ========= ===================================
+
+compact5's targets are rev4b's figures at every load. It meets full load and
+misses idle by 0.070 mW and partial load by 0.168 mW, which tb/pending lists.
+Against rev4b its clock trees draw 0.42 mW more at full load, every gated
+branch and the always-on tree among them (0.062 mW more there, which is all
+of the idle miss), and its CMAC array 0.71 mW less, since the array stands
+in a narrower band with shorter operand wires. compact4 had met revision 3's
+figures with an always-on tree 0.053 mW lighter than rev3a's, so the same
+outline and settings give trees that differ by more than the margin between
+the two layouts. The grade's own checks read 36.99, 17.46 and 2.28 mW at
+1.2 GHz (47.2% and 6.2%).
+
+CI
+--
+
+``.ci/run`` in a clean clone of 0f516df with an empty build folder and an
+empty HOME (ci20) passed in 37.7 minutes. It ran beside the sign-off runs
+of compact5 and grade2, which took 12 cores, so the time is longer than CI
+alone would take. The two bench runs with coverage and mutants, on
+revisions 4 and 5, are the longest steps.

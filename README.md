@@ -61,12 +61,12 @@ runs/runs.rst lists every run.
 | Partial-load cell power | at most 50% of full load; revision 4: at most 45.0%, aim 44.0% | 44.55%, the aim not reached (own check on rev4b); estimate | 45.24%, 14.0523 mW, over rev4b's 13.8843 mW (own check on compact5); estimate | 47.2% at 1.2 GHz (own check on grade2); estimate |
 | Power at full load | revision 4: cells at most revision 2's 31.4729 mW, at most 79.8 mW by sign-off's model | cells 31.1627 mW by the own check (rev4b); 79.5 mW at TT, sign-off's model (so_rev4bfin); estimate | cells 31.0645 mW, under rev4b's 31.1627 mW (own check on compact5); 79.5 mW by sign-off's model, at most 79.8 (so_compact5fin); estimate | 90.9 mW at TT, sign-off's model (so_grade2fin); cells 37.0 mW by the own check; estimate |
 | Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen against release 1.0: 0 changes to ports, pins, pin order and outline (so_rev4bfin); M8 and M9 rails, vias and pads equal (own check) | 168.048 x 179.280 um; ports and pin order frozen against release 1.0 (so_compact5fin); every west and east pin at release 1.0's layer and height (own pin height check); twelve upright at 200 um (`make twelve`) | frozen: 0 changes (so_grade2fin); M8 and M9 rails, vias and pads equal (own check) |
-| Channel leakage | a tone between channel centres peaks in its channel, with no power three or more channels away | leakage run at 17.30, 16.20 and 24.75 channels passes; revision 3's 17.30 tone peaks in channel 18 | revision 4's RTL | leakage run passes; revision 1 fails it |
+| Channel leakage | a tone between channel centres peaks in its channel, with no power three or more channels away | the leakage run at 17.30, 16.20 and 24.75 channels passes (so_rev4bfin); revision 3's 17.30 tone peaks in channel 18 | the same run (so_compact5fin) | the same run at 833 ps (so_grade2fin); revision 1 fails it |
 | Spare cells | about 1 to 1.2%, every type within about 25 um of every register | 681 in 61 groups, 1.43% of the placed logic cells; every register within 16.5 um of a group and 24.6 um of every type (rev4b) | 480 in 32 groups, 1.01%; every register within 20.8 um of a group and 21.6 um of every type (compact5) | none |
 | Equivalence, final netlist to synthesis and RTL | pass | pass; 0 differences in 64 random runs on the 87 of 9,155 registers left to them (so_rev4bfin) | pass (so_compact5fin) | pass (so_grade2fin) |
 | Bench, on RTL and on both netlists | all runs pass | 12 runs with the leakage run; the back-branch bench and the corner bench, with short_reset, count toward coverage and mutants; gatesim 24 of 24 (so_rev4bfin) | the same runs and extra benches; gatesim 24 of 24 (so_compact5fin) | the same runs at 833 ps; gatesim 24 of 24 (so_grade2fin) |
-| Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev4bfin) | 99.4%, 96.9% (so_compact5fin) | see so_grade2fin |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (so_rev4bfin) | 29 of 30 and 20 of 20 (so_compact5fin) | see so_grade2fin |
+| Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev4bfin) | 99.4%, 96.9% (so_compact5fin) | 99.4%, 96.7% (so_grade2fin) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (so_rev4bfin) | 29 of 30 and 20 of 20 (so_compact5fin) | 29 of 30 and 20 of 20 (so_grade2fin) |
 | Clock-domain crossings | every crossing listed with a true reason | 17 of 17, with no synchronizer entry for the flags (so_rev4bfin); the same entry list fails on revision 3 (so_rev3cross) | 17 of 17 (so_compact5fin) | 17 of 17 (so_grade2fin) |
 | DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev4bfin) | 0 violations, 0 opens or shorts (so_compact5fin) | 0 violations, 0 opens or shorts (so_grade2fin) |
 | Scan, memory test and TAP on the final netlist | pass | 9,058 flops in 8 chains of 1,132 or 1,133, the 61 spare flops outside them (own check on rev4b) | 9,058 flops in 8 chains of 1,132 or 1,133, the 32 spare flops outside them (own check on compact5) | 9,053 flops in chains of 1,131 or 1,132 (own check on grade2) |
@@ -74,10 +74,11 @@ runs/runs.rst lists every run.
 ## Closed and open
 
 Revision 4 in release 1.0's outline and in the compact outline, and revision
-5 at grade 1200, were each signed off by a whole sign-off run with `--record`
-in the build folder of this checkout (so_rev4bfin, so_compact5fin,
-so_grade2fin). No release run (`make signoff` with the release bars in a
-clean checkout) has been made of them yet. Open and thin:
+5 at grade 1200, each ended in SIGNOFF PASS in a whole sign-off run with
+`--record` in the build folder of this checkout (so_rev4bfin,
+so_compact5fin, so_grade2fin). No release run (`make signoff` with the
+release bars in a clean checkout) has been made of them yet, and it would
+fail on the compact layout's own power targets below. Open and thin:
 
 - The compact layout draws 0.07 mW more than rev4b at idle and 0.17 mW more
   at partial load, so its own power targets (at most rev4b's at every load)
@@ -86,6 +87,15 @@ clean checkout) has been made of them yet. Open and thin:
   load and its CMAC array 0.71 mW less. rev4b itself moved: at the release's
   placement density of 0.62 (rev4a) it drew 0.72 mW more than revision 3 at
   full load, and at 0.70 it draws 0.09 mW less.
+- A ring reset that cuts off a FLAGS write the core has taken leaves FLAGS
+  reading the word before it until the next completed transfer, and at
+  power-up FLAGS is defined only if `ring_clk` runs through the core reset
+  (the interface, section Registers; doc/design_review.rst, Review of
+  revisions 4 and 5). A refresh transfer after each ring reset would mend the
+  first in the RTL and was not made.
+- A pulse on `ring_rst_n` too short for the core's synchronizer can make the
+  core perform a held request again. The fault is older than the repair and
+  is not mended (the same review, row 3).
 - The partial-load share of revision 4 is 44.55%, 0.45 points inside its
   target of 45.0%, and the aim of 44.0% is not reached (runs/rev3.rst gives
   what runs at partial load).
