@@ -159,5 +159,7 @@ CI
 ``.ci/run`` in a clean clone of 0f516df with an empty build folder and an
 empty HOME (ci20) passed in 37.7 minutes. It ran beside the sign-off runs
 of compact5 and grade2, which took 12 cores, so the time is longer than CI
-alone would take. The two bench runs with coverage and mutants, on
-revisions 4 and 5, are the longest steps.
+alone would take. ci21, the same on b45b0c1 with the machine to itself,
+passed in 29.4 minutes, over the aim of 20. The two bench runs with
+coverage and mutants, on revisions 4 and 5, and the front gate probe's 15
+planted errors, each built and run in turn, are the longest steps.
