@@ -799,11 +799,15 @@ endif
 # (release 1.5), given in mW. Placement spreads to a density of 0.70, as the compact layout's finding
 # on the gated groups' trees suggests: at the release's 0.62 the tree and wires drew 0.72 mW more than
 # revision 3's at full load (rev4a), with the registers' toggles within 0.2% of revision 3's.
+# The trees aim at 45 ps at the registers' clock pins at SS in place of the libraries' 32.6 ps, well
+# inside sign-off's 60 ps at TT, because at 32.6 ps the tree's buffer count swung by 90 and its power
+# by 0.4 mW between layouts of the same RTL (rev4b, rev4c). SLVT cells with 40 ps of setup slack go
+# back to LVT at global route (FLOW_VT_RECOVERY), for the leakage at every load.
 SIGNOFF_REV4_CONFIG = signoff/dassie_corr_rev3.toml
 REV4_BUILD = build/rev4
 REV2_FULL_MW = 31.4729
 REV2_IDLE_MW = 1.9299
-REV4_MAKE = FLOW_PLACE_DENSITY=0.70 FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV4_BUILD) \
+REV4_MAKE = FLOW_PLACE_DENSITY=0.70 FLOW_CLOCK_SLEW=45 FLOW_VT_RECOVERY=40 FLOW_SPARES=$(REV4_BUILD)/spare_cells.txt $(MAKE) --no-print-directory BUILD=$(REV4_BUILD) \
 	DESIGN=rev4/design.json PLACED_SPARES=1 \
 	SIGNOFF_CONFIG=$(SIGNOFF_REV4_CONFIG) POWER_LIMITS=signoff/dassie_corr_rev3.limits.toml \
 	OWN_PLUSARGS=+cases=$(REV4_SRC)/tests/cases OWN_SPARES=$(REV4_BUILD)/spare_cells.txt \
@@ -849,11 +853,13 @@ rev4-picture: rev4
 endif
 
 # the compact derivative: revision 4 laid out anew in an outline 168.048 um wide for a 200 um slice
-# pitch, with release 1.0's west and east pin heights and a floorplan of its own (FLOW_OUTLINE)
+# pitch, with release 1.0's west and east pin heights and a floorplan of its own (FLOW_OUTLINE). Its
+# clock trees and leakage recovery take the settings of revision 4's layout, whose power at every load
+# is its bound.
 COMPACT_BUILD = build/compact
 SIGNOFF_COMPACT_CONFIG = signoff/dassie_corr_compact.toml
 REV4_POWER = build/own/rev4/power
-COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_PLACE_DENSITY=0.74 FLOW_SLEW_MARGIN=10 FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
+COMPACT_MAKE = FLOW_OUTLINE=compact FLOW_PLACE_DENSITY=0.74 FLOW_CLOCK_SLEW=45 FLOW_VT_RECOVERY=40 FLOW_SLEW_MARGIN=10 FLOW_SPARES=$(COMPACT_BUILD)/spare_cells.txt \
 	FLOW_SPARE_PATTERN=full FLOW_SPARE_PITCH=29 FLOW_SPARE_SERVED=1 $(MAKE) --no-print-directory \
 	BUILD=$(COMPACT_BUILD) DESIGN=rev4/design.json PLACED_SPARES=1 SPARE_GROUP_LIMIT=25 \
 	SIGNOFF_CONFIG=$(SIGNOFF_COMPACT_CONFIG) POWER_LIMITS=signoff/dassie_corr_compact.limits.toml \

@@ -166,7 +166,12 @@ detailed_placement
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis
+# the slew that the leaves aim at, in ps (FLOW_CLOCK_SLEW); the libraries' pace gives 32.6 ps
+set tree_options {}
+if {[info exists ::env(FLOW_CLOCK_SLEW)]} {
+  lappend tree_options -max_slew $::env(FLOW_CLOCK_SLEW)
+}
+clock_tree_synthesis {*}$tree_options
 
 # port delays now count from the mean arrival of the built tree
 set ::clock_tree_built 1

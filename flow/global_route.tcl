@@ -29,6 +29,57 @@ global_route -start_incremental
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# Leakage recovery (FLOW_VT_RECOVERY, in ps): an SLVT cell whose output pins all keep that much setup
+# slack goes back to the LVT cell of the same size. A cell whose output then falls under 10 ps of slack
+# returns to SLVT, in up to five rounds, so the repair's sizing of the other cells stays as it was. The
+# other modes' repairs follow as before.
+if {[info exists ::env(FLOW_VT_RECOVERY)]} {
+  set recovered {}
+  set kept 0
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_SL $master] || [string match {FILLER*} $master] || [string match {DECAP*} $master]} {
+      continue
+    }
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      continue
+    }
+    set lvt [string range $master 0 end-2]L
+    if {[[ord::get_db] findMaster $lvt] eq "NULL"} {
+      continue
+    }
+    if {[output_slack $cell] < $::env(FLOW_VT_RECOVERY)} {
+      incr kept
+      continue
+    }
+    replace_cell $cell $lvt
+    lappend recovered [list $cell $master]
+  }
+  set returned 0
+  for {set round 0} {$round < 5} {incr round} {
+    set again {}
+    set still {}
+    foreach entry $recovered {
+      lassign $entry cell master
+      if {[output_slack $cell] < 10} {
+        lappend again $entry
+      } else {
+        lappend still $entry
+      }
+    }
+    if {![llength $again]} {
+      break
+    }
+    foreach entry $again {
+      replace_cell {*}$entry
+    }
+    incr returned [llength $again]
+    set recovered $still
+  }
+  puts "leakage recovery: [llength $recovered] SLVT cells back to LVT, $returned returned, $kept kept,\
+ worst setup slack [format %.1f [worst_slack -max]] ps"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
 check_placement

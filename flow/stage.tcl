@@ -35,3 +35,15 @@ proc count_markers {file} {
   close $text
   return $count
 }
+
+# worst setup slack at a cell's outputs, in ps; 1e9 where no path is timed
+proc output_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
