@@ -61,7 +61,8 @@ timescale = "1ps/1ps"
 # corners of the ring node, the rotator and the input stage at the grade's period (0.833 ns, passed by
 # sign-off from the design file): core edges placed against ring edges, a random power-up state,
 # WDATA after other transfers, odd antennas flagged alone, a core reset in mid-frame, input through
-# memory test and transfers whose last byte meets a short core reset; RTL only
+# memory test, transfers whose last byte meets a short core reset and FLAGS writes cut off by a
+# ring reset; RTL only
 [[extra_bench]]
 top = "tb_ring_corners"
 files = ["$source/tb/models/sram_fault_pkg.sv", "$source/tb/tb_dassie_pkg.sv", "$source/tb/tb_sample_source.sv",
@@ -71,7 +72,8 @@ plusargs = ["+test=wdata +revision=5", "+test=request_race +revision=5", "+test=
             "+test=reset_hold +revision=5", "+test=power_up +verilator+rand+reset+2 +revision=5",
             "+test=odd_flags +cases=tests/cases/ring_corners +revision=5",
             "+test=frame_reset +cases=tests/cases/ring_corners +revision=5",
-            "+test=memory_test +cases=tests/cases/ring_corners +revision=5", "+test=short_reset +revision=5"]
+            "+test=memory_test +cases=tests/cases/ring_corners +revision=5", "+test=short_reset +revision=5",
+            "+test=cut_flags +cases=tests/cases/ring_corners +revision=5"]
 timescale = "1ps/1ps"
 
 # hand-off views, written by make views from the final layout

@@ -67,7 +67,8 @@ timescale = "1ps/1ps"
 # corners of the ring node, the rotator and the input stage on revision 4, whose STATUS bit 3 shows
 # memory test as revision 2's does: core edges placed against ring edges, a random power-up state,
 # WDATA after other transfers, odd antennas flagged alone, a core reset in mid-frame, input through
-# memory test and transfers whose last byte meets a short core reset; RTL only
+# memory test, transfers whose last byte meets a short core reset and FLAGS writes cut off by a
+# ring reset; RTL only
 [[extra_bench]]
 top = "tb_ring_corners"
 files = ["$sources/src/tb/models/sram_fault_pkg.sv", "$sources/src/tb/tb_dassie_pkg.sv", "$sources/src/tb/tb_sample_source.sv",
@@ -77,7 +78,8 @@ plusargs = ["+test=wdata +revision=4", "+test=request_race +revision=4", "+test=
             "+test=reset_hold +revision=4", "+test=power_up +verilator+rand+reset+2 +revision=4",
             "+test=odd_flags +cases=tests/cases/ring_corners +revision=4",
             "+test=frame_reset +cases=tests/cases/ring_corners +revision=4",
-            "+test=memory_test +cases=tests/cases/ring_corners +revision=4", "+test=short_reset +revision=4"]
+            "+test=memory_test +cases=tests/cases/ring_corners +revision=4", "+test=short_reset +revision=4",
+            "+test=cut_flags +cases=tests/cases/ring_corners +revision=4"]
 timescale = "1ps/1ps"
 
 # hand-off views, written by make views from the final layout

@@ -49,7 +49,16 @@ def memory_test(rng):
     return case
 
 
-CASES = (odd_flags, frame_reset, memory_test)
+def cut_flags(rng):
+    """Five frames after FLAGS writes cut off by a ring reset, one segment each. The bench judges a
+    frame by which antennas leave nonzero dumps, so the case has no expected words."""
+    case = Case("cut_flags", 0x5EC37AAD, 1, tone_table(rng, 24, 56), random_weights(rng))
+    for _ in range(5):
+        case.segment((HISTORY + SPECTRA) * BLOCK)
+    return case
+
+
+CASES = (odd_flags, frame_reset, memory_test, cut_flags)
 
 
 def main():

@@ -622,6 +622,185 @@ module tb_ring_corners;
     compare_frame(source.params[2][15:0]);
   endtask
 
+  // A FLAGS write of 5ec3 over 7aad is cut off by a ring reset. The core may or may not have taken
+  // it, so either word can stand, but FLAGS read straight after the reset, FLAGS read after a
+  // completed weight read and the flags that the next frame applies must all be that word.
+  localparam logic [15:0] FLAGS_OLD = 16'h7AAD;
+  localparam logic [15:0] FLAGS_NEW = 16'h5EC3;
+
+  int          kept_old = 0;
+  int          took_new = 0;
+  int          latest_old = -1;
+  int          earliest_new = -1;
+  int          frames_old = 0;
+  int          frames_new = 0;
+  bit          frame_watch = 1'b0;
+  int          frame_words = 0;
+  logic [15:0] frame_live;
+
+  function automatic logic [15:0] antennas_of(input int product);
+    return (16'd1 << check.product_x[product]) | (16'd1 << check.product_y[product]);
+  endfunction
+
+  // antennas with a nonzero dump in the frame being watched, sampled as the checker samples
+  always @(posedge core_clk) begin
+    if (frame_watch && core_rst_n && out_valid === 1'b1) begin
+      if (out_data[25:0] != 26'd0) begin
+        frame_live |= antennas_of(2 * (frame_words % WORDS_PER_CHANNEL));
+      end
+      if (out_data[51:26] != 26'd0) begin
+        frame_live |= antennas_of(2 * (frame_words % WORDS_PER_CHANNEL) + 1);
+      end
+      frame_words++;
+    end
+  end
+
+  // The frame is the first after a core reset, so no flags of an earlier frame reach the array.
+  // A flagged antenna must leave only zero dumps, and a live one a nonzero dump somewhere.
+  task automatic frame_flags(input logic [15:0] flags, input string what);
+    int cycles;
+
+    frame_live = 16'd0;
+    frame_words = 0;
+    frame_watch = 1'b1;
+    check.add_shape(WORDS_PER_FRAME, int'(flags), 0);
+    source.begin_segment();
+    source.send_blocks(HISTORY_BLOCKS + FRAME_BLOCKS);
+    cycles = 0;
+    while (!check.done() && cycles < 40000) begin
+      source.pause(1);
+      cycles++;
+    end
+    frame_watch = 1'b0;
+    if (!check.done()) begin
+      fail($sformatf("output stopped at %0d words of the frame after a %s", frame_words, what));
+    end
+    check_register($sformatf("flags that the frame applies after a %s", what), ~frame_live, flags);
+  endtask
+
+  // The write's last byte is sampled at ring edge E0. core_clk stops while the packet goes out and
+  // starts again `phase` ps after E0, and ring_rst_n falls `offset` ps after E0 for `cycles` ring
+  // cycles. The first byte of the FLAGS read that follows is sampled at the fourth ring edge after
+  // the release.
+  task automatic flags_write_cut(input int offset, input int cycles, input int phase, input bit frame);
+    logic [7:0]  status;
+    logic [15:0] after_reset;
+    logic [15:0] after_read;
+    string       what;
+    bit          received;
+
+    what = $sformatf("FLAGS write %04h cut by a %0d-cycle ring reset %0d ps after its last byte, core edges %0d ps after it",
+                     FLAGS_NEW, cycles, offset, phase);
+    if (frame) begin
+      core_reset();
+    end
+    ring.write_flags(FLAGS_OLD);
+
+    ring.build(8'h00, OP_REG_WRITE, REG_FLAGS, 2, 128'(FLAGS_NEW));
+    core_hold = 1'b1;
+    fork
+      ring.send(1);
+      begin
+        repeat (ring.tx_length) @(negedge ring_clk);
+        @(posedge ring_clk);
+        fork
+          begin
+            #(phase);
+            core_hold = 1'b0;
+          end
+          begin
+            #(offset);
+            ring_rst_n = 1'b0;
+            ring.stop();
+            #(cycles * RING_PERIOD);
+            ring_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+
+    // a reply that left whole before the reset
+    if (ring.replies() > 0) begin
+      ring.receive(received);
+      if (ring.rx_length == ring.tx_length) begin
+        check_status($sformatf("status of a %s", what), ring.rx[ring.tx_length - 1], DONE);
+      end
+    end
+
+    fork
+      ring.flush();
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring.read(REG_FLAGS, after_reset);
+      end
+    join
+    ring.weight_read(8'hAA, status);
+    ring.finish_transfer($sformatf("weight read aa after a %s", what), status);
+    ring.read(REG_FLAGS, after_read);
+
+    check_register($sformatf("FLAGS straight after a %s", what), after_reset, after_read);
+    if (after_read == FLAGS_OLD) begin
+      kept_old++;
+      latest_old = offset > latest_old ? offset : latest_old;
+    end else if (after_read == FLAGS_NEW) begin
+      took_new++;
+      earliest_new = earliest_new < 0 || offset < earliest_new ? offset : earliest_new;
+    end else begin
+      fail($sformatf("FLAGS reads %04h after a weight read that follows a %s", after_read, what));
+    end
+
+    if (frame) begin
+      frame_flags(after_read, what);
+      frames_old += int'(after_read == FLAGS_OLD);
+      frames_new += int'(after_read == FLAGS_NEW);
+    end
+  endtask
+
+  // Offsets of 0.25 to 66.25 ns in steps of 2 ns place four resets in every ring cycle from E0 to
+  // past the acknowledge, which clears STATUS bit 0 at E7 or E8. The core edges start 1/8, 3/8,
+  // 5/8 and 7/8 of a period after E0. Frames follow the cases listed as {step, cycles, quarter}:
+  // two with the reset before the request leaves the node, and three after the core has taken it.
+  task automatic run_cut_flags();
+    int framed [5][3] = '{'{1, 1, 0}, '{16, 1, 0}, '{7, 3, 3}, '{22, 2, 1}, '{19, 3, 2}};
+    int cases_run;
+    int old_before;
+    int new_before;
+    bit frame;
+
+    source.load({cases, "/cut_flags"});
+    $readmemh({cases, "/cut_flags.weights.hex"}, weights);
+    power_up();
+
+    // channel group 0 of every path is enough to give each live antenna nonzero dumps
+    for (int path = 0; path < 32; path++) begin
+      ring.load_weight(8'(8 * path), weights[8 * path]);
+    end
+
+    cases_run = 0;
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      old_before = kept_old;
+      new_before = took_new;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        for (int step = 0; step <= 33; step++) begin
+          frame = 1'b0;
+          foreach (framed[i]) begin
+            frame |= framed[i][0] == step && framed[i][1] == cycles && framed[i][2] == quarter;
+          end
+          flags_write_cut(250 + 2000 * step, cycles, (2 * quarter + 1) * period / 8, frame);
+          cases_run++;
+        end
+      end
+      $display("cut_flags: ring reset of %0d cycles, FLAGS %04h in %0d cases and %04h in %0d", cycles, FLAGS_OLD,
+               kept_old - old_before, FLAGS_NEW, took_new - new_before);
+    end
+    $display("cut_flags: %0d cases at %0d ps, FLAGS %04h in %0d (offsets up to %0d ps) and %04h in %0d (from %0d ps)",
+             cases_run, period, FLAGS_OLD, kept_old, latest_old, FLAGS_NEW, took_new, earliest_new);
+    $display("cut_flags: frames checked after %0d cases with %04h and %0d with %04h", frames_old, FLAGS_OLD,
+             frames_new, FLAGS_NEW);
+    check_true("no frame followed a case that kept the old word", frames_old > 0);
+    check_true("no frame followed a case that took the new word", frames_new > 0);
+  endtask
+
   initial begin
     int limit;
 
@@ -658,6 +837,7 @@ module tb_ring_corners;
       "odd_flags": limit = 300;
       "frame_reset": limit = 400;
       "memory_test": limit = 400;
+      "cut_flags": limit = 800;
       default: limit = 1;
     endcase
     fork
@@ -674,6 +854,7 @@ module tb_ring_corners;
       "odd_flags": run_odd_flags();
       "frame_reset": run_frame_reset();
       "memory_test": run_memory_test();
+      "cut_flags": run_cut_flags();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
