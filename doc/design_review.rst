@@ -1015,13 +1015,14 @@ was performed after it, and no FLAGS read returned a mix of two words.
        holds the new one, until the next completed transfer. Revision 3
        read the new word.
      - medium
-     - The interface states it (section Registers, and the row Ring reset
-       during a transfer), and a host that must know the flags after a ring
-       reset issues a weight read first. A refresh transfer after every ring
-       reset would mend it in the RTL and was not made, since each layout
-       would have to be laid out again.
-     - no test in the project; the review's bench showed it on revisions 4
-       and 5 and not on 3
+     - Mended in revisions 4 and 5: the copy loads at every acknowledge
+       that the ring sees outside a core reset, also during and after a ring
+       reset, so it takes the flags of a write that the core performed after
+       the ring forgot it (the specification, section Flags read). After a
+       ring reset of at least one ring cycle, FLAGS reads the core's flags
+       from the first packet on.
+     - the corner bench's cut_flags run, at both core periods, which fails
+       on revisions 4 and 5 before the mend
    * - 2
      - At power-up ``ring_clk`` starts only after the core reset and its 32
        held cycles have ended. Nothing clears the copy, which holds its
@@ -1038,8 +1039,7 @@ was performed after it, and no FLAGS read returned a mix of two words.
        toggle's fall for a request and performs the held request again, or
        one that a register read's data bytes overwrote. The review ran it on
        revisions 4 and 5. The code it rests on is the same in the earlier
-       revisions, so the fault is older than the repair, which only hides
-       the phantom FLAGS write from the FLAGS read.
+       revisions, so the fault is older than the repair.
      - low
      - Not mended here. Taking the core's copy of the ring reset from the
        parser's reset, which lasts at least one ring cycle, would close it,

@@ -267,20 +267,22 @@ Address      Name    Access Content
 
 A write to FLAGS and every weight operation are transfers to the core. FLAGS,
 SKIPPED and CLIPPED read the node's copies of the core's values. The copies
-are loaded with each completed transfer, done or refused by the core, from the
-values that the core held once it had taken the transfer, so a FLAGS write
-loads the new flags. They are cleared in every ring cycle in which the node
-sees a core reset. A ring reset clears the copies of SKIPPED and CLIPPED,
-which stay zero until the next completed transfer, and leaves the FLAGS copy
-alone, as the core keeps its flags. A FLAGS read therefore returns a word that
-the core held: the old word while a FLAGS write is pending, and zero once the
-node sees a core reset. A FLAGS write that a ring reset cuts off may still be
-done by the core, and FLAGS then reads the word before it until the next
-transfer completes. The copy is defined only once the node has seen a core
-reset, so ``ring_clk`` must run through the core reset at power-up and the 32
-core cycles after it; otherwise FLAGS is undefined until a transfer
-completes. A host that must know the core's flags after a ring reset issues a
-weight read first. A host that wants a fresh count issues a weight read,
+of SKIPPED and CLIPPED are loaded with each completed transfer, done or
+refused by the core, from the counts that the core held once it had taken the
+transfer. The FLAGS copy is loaded at every acknowledge that the core sends,
+also for a transfer that a ring reset has cut off, from the flags that the
+core holds after the transfer, so a FLAGS write loads the new flags. All three
+copies are cleared in every ring cycle in which the node sees a core reset. A
+ring reset clears the copies of SKIPPED and CLIPPED, which stay zero until the
+next completed transfer, and leaves the FLAGS copy alone, as the core keeps
+its flags. After a ring reset FLAGS reads the core's flags, whether or not the
+core performed a FLAGS write that the reset cut off, from the first packet
+that the node takes. A FLAGS read therefore returns the word that the core
+holds, except that it returns the old word while a FLAGS write is pending, and
+zero once the node sees a core reset. The copy is defined only once the node
+has seen a core reset, so ``ring_clk`` must run through the core reset at
+power-up and the 32 core cycles after it; otherwise FLAGS is undefined until a
+transfer completes. A host that wants a fresh count issues a weight read,
 which changes nothing in the core, and reads the register once STATUS shows
 the transfer done. Before revision 4, FLAGS read the core's register through a
 synchronizer of 16 separate bits.
@@ -298,7 +300,8 @@ The slice exists in six revisions. Revisions 1 to 3 differ from release 1.0
 at the ports only in CLIPPED, in STATUS bit 3 and in the IDCODE version field.
 Revisions 4 and 5 carry one repair of revisions 3 and 1: the filter applies
 the prototype in time order (dassie-corr specification, section Filter),
-FLAGS reads a copy loaded by transfers, and a transfer that the ring reports
+FLAGS reads a copy loaded at every acknowledge of the core, which holds the
+core's flags also after a ring reset, and a transfer that the ring reports
 refused for a core reset is never performed after the reset. The chip takes
 revision 4 (grade 1062, in release 1.0's outline and in the compact outline)
 and revision 5 (grade 1200).
@@ -469,8 +472,8 @@ Ring transfer while memory test  Refused, and not performed.
 runs
 Ring reset during a transfer     The core finishes a transfer that it has
                                  taken; the ring forgets it and reports
-                                 nothing. FLAGS keeps the word of the last
-                                 completed transfer.
+                                 nothing. After a ring reset FLAGS reads the
+                                 core's flags.
 FLAGS read against a pending     The old word, or for a core reset the old
 FLAGS write or a core reset      word or zero; never a mix of two words.
 ``in_start`` in mid-block        Realignment: the partial block and frame are

@@ -1223,7 +1223,8 @@ pfb            the coefficient of block b - k is ``h[n + 32(3 - k)]``
 ring node      the core reloads its copy of ``req`` also while
                ``core_reset_hold`` is high; ``u_flags_sync`` (32 flops) gives
                way to ``return_flags`` in the return register and
-               ``flags_copy`` on the ring clock (32 flops)
+               ``flags_copy`` with ``flags_ack_seen`` on the ring clock (33
+               flops)
 TAP            IDCODE 0x4DA55001 (revision 4) or 0x5DA55001 (revision 5)
 ============== ==============================================================
 
@@ -1271,9 +1272,29 @@ Flags read
 synchronizers, so a read whose address byte met a change of the flags (a FLAGS
 write taken by the core, or a core reset) could return a mix of old and new
 bits, which no zero-delay simulation shows. The ring now reads ``flags_copy``,
-loaded from ``return_flags`` when the ring accepts an acknowledge, under the
-handshake that carries ``return_skipped``, and cleared while the ring sees the
-core reset. ``return_flags`` takes the new flags of a FLAGS write that the
-core performs and the core's flags otherwise. A ring reset leaves the copy
-alone, as it leaves the core's flags. The crossing has no synchronizer waiver
-in the sign-off configurations.
+loaded from ``return_flags`` and cleared while the ring sees the core reset.
+``return_flags`` takes the new flags of a FLAGS write that the core performs
+and the core's flags otherwise, and holds them from the acknowledge toggle
+until the next request. A ring reset leaves the copy alone, as it leaves the
+core's flags. The crossing has no synchronizer waiver in the sign-off
+configurations.
+
+The copy loads at every acknowledge, not only at one that completes a pending
+transfer. ``flags_ack_seen`` follows the synchronized toggle, and the copy
+loads once a new value of the toggle has held for two more ring cycles, with
+the core reset unseen. Neither the ring reset nor the node's reload after it
+stops this, because a ring reset can cut off a FLAGS write that the core has
+already performed: the node forgets the transfer and absorbs the toggle into
+``ack_seen``, but the copy still takes the core's new flags. The core takes
+no request once its synchronized copy of the ring reset has risen, at most
+three core cycles after ``ring_rst``, so its last acknowledge loads the copy by
+the seventh ring edge after ``ring_rst`` rises, one cycle of metastability
+included. A read takes its address byte at the seventh edge after
+``ring_rst_n`` rises at the earliest: two edges of the reset synchronizer, one
+of the parser's late reset, an idle byte and three bytes of the packet. With
+``ring_rst_n`` low for at least one ring cycle, even a read in the first cycle
+after the reset therefore finds the core's flags. A core reset
+toggles ``ack_toggle`` back to zero in the same core cycle in which
+``core_reset_hold`` rises. The two cross on their own synchronizers, at most
+one ring cycle apart, so the ring sees the hold before the toggle has held for
+its two cycles, and the reset's toggle never loads the copy.
