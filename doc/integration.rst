@@ -11,13 +11,13 @@ Revision
 --------
 
 In grade 1062 the chip takes revision 4, a full mask set of its own: in
-release 1.0's outline (rev4b) for a row at a 250 um pitch, or in the compact
-outline (compact5) for a row at a 200 um pitch (section Compact layout). In
-grade 1200 it takes revision 5 (grade2), which has no spare cells. Revision 4
+release 1.0's outline (rev4e) for a row at a 250 um pitch, or in the compact
+outline (compact7) for a row at a 200 um pitch (section Compact layout). In
+grade 1200 it takes revision 5 (grade3), which has no spare cells. Revision 4
 is revision 3 with a repair, and revision 5 is revision 1 with the same
 repair (the dassie-corr specification, section Revisions 4 and 5). The
 filter applies the prototype in time order, FLAGS reads a copy in the ring
-node that is loaded with each completed transfer and kept through a ring
+node that is loaded at every acknowledge of the core and kept through a ring
 reset, and a transfer that the ring reports refused for a core reset is never
 performed after the reset (the dassie-corr interface, sections Registers,
 Transfers to the core and Requests that meet). Each of the three layouts is
@@ -28,14 +28,14 @@ Layout       Grade        Function   IDCODE         Views
 ============ ============ ========== ============== ===========================
 run14        1062         release    0x0DA55001     ``views/``, frozen
                           1.0                       reference only
-rev4b        1062         revision 4 0x4DA55001     ``views/rev4/``
-compact5     1062         revision 4 0x4DA55001     ``views/compact/``
-grade2       1200         revision 5 0x5DA55001     ``views/1200/``
+rev4e        1062         revision 4 0x4DA55001     ``views/rev4/``
+compact7     1062         revision 4 0x4DA55001     ``views/compact/``
+grade3       1200         revision 5 0x5DA55001     ``views/1200/``
 ============ ============ ========== ============== ===========================
 
 The chip no longer takes release 1.0's layout (run14). It is still built,
-because rev4b and grade2 are frozen against its ports, pins, pin order and
-outline, and compact5 against its ports, pin order and the heights of its
+because rev4e and grade3 are frozen against its ports, pins, pin order and
+outline, and compact7 against its ports, pin order and the heights of its
 west and east pins. The earlier layouts (eco1, spares1, rev2, rev3, compact4
 and grade1) were signed off in release 1.5, a clean checkout of commit
 db01852.
@@ -43,12 +43,12 @@ db01852.
 Masks
 ~~~~~
 
-Revision 4's mask set in release 1.0's outline (rev4b) keeps release 1.0's
+Revision 4's mask set in release 1.0's outline (rev4e) keeps release 1.0's
 outline, pins, pin order, bump rails, floorplan and grid, and its cells are
 placed at a density of 0.70 (0.62 in the release). Nothing changes for the
 chip. The abstract is byte for byte release 1.0's, the constraints of every
 mode come from the same files, and the bump pads and their M8 and M9 rails
-equal release 1.0's. The own bump-rail check on rev4b finds the M8 and M9
+equal release 1.0's. The own bump-rail check on rev4e finds the M8 and M9
 straps, the V7 and V8 vias and the abstract's M9 supply pins of both rails
 equal to release 1.0's, shape for shape.
 
@@ -57,7 +57,7 @@ a 9 by 8 grid of 23.9 by 22.4 um. Every group holds a scan flop, INVx1,
 NAND2x1, NOR2x1 and the tie cells, and 35 groups also hold AOI21x1, XOR2x1,
 BUFx2, OAI21x1, XNOR2x1, BUFx4, AO22x1, HB1xp67 and INVx3, so that every
 register lies within 16.5 um of a group and within 24.6 um of every type
-(``build/rev4/spare_reach.txt``). They are 1.43% of the 47,593 placed logic
+(``build/rev4/spare_reach.txt``). They are 1.44% of the 47,184 placed logic
 cells, and ``build/rev4/spare_cells.txt`` lists them. The spares and their
 tie nets are marked dont_touch in the layout database, and a metal-only
 change lifts that mark before it rewires one.
@@ -69,8 +69,8 @@ Ring and TAP
 Item                Revision 4 against revision 3, revision 5 against
                     revision 1
 =================== ==========================================================
-ports, pins,        none in rev4b and grade2, whose abstracts are byte for
-outline, rails      byte release 1.0's. compact5 has an outline of its own
+ports, pins,        none in rev4e and grade3, whose abstracts are byte for
+outline, rails      byte release 1.0's. compact7 has an outline of its own
                     (section Compact layout)
 dump output         the same format, order and latency, but the filter
                     applies the prototype in time order, so a tone between
@@ -110,106 +110,107 @@ Speed grades
 ------------
 
 The chip takes one of two speed grades, by the width of its coarse band:
-revision 4 in grade 1062, and revision 5 in grade 1200. The layouts rev4b and
-grade2 stand in the same place with the same abstract, bump pads and rails, so
+revision 4 in grade 1062, and revision 5 in grade 1200. The layouts rev4e and
+grade3 stand in the same place with the same abstract, bump pads and rails, so
 the chip's floorplan, bump map and ring routing serve either. The compact
 layout needs a row of its own (section Compact layout).
 
 =============== ================= ================= =========================
 Coarse band     Grade             Core clock        Views
 =============== ================= ================= =========================
-33.2 MHz        1062 (rev4b)      1.0625 GHz        ``views/rev4/``
-33.2 MHz        1062 (compact5)   1.0625 GHz        ``views/compact/``
-37.5 MHz        1200 (grade2)     1.2 GHz           ``views/1200/``
+33.2 MHz        1062 (rev4e)      1.0625 GHz        ``views/rev4/``
+33.2 MHz        1062 (compact7)   1.0625 GHz        ``views/compact/``
+37.5 MHz        1200 (grade3)     1.2 GHz           ``views/1200/``
 =============== ================= ================= =========================
 
 Grade 1200 is a layout of its own, synthesized and placed at 833 ps from
-revision 5's RTL, so its cells and timing arcs differ from rev4b's. At the
+revision 5's RTL, so its cells and timing arcs differ from rev4e's. At the
 ports revision 5 differs from revision 4 only where revision 1 differs from
 revision 3: STATUS bit 3 reads 0, IDCODE is 0x5DA55001, and the scan chains
 are revision 1's (section Test access), with no spare cells. Its abstract
 is byte for byte release 1.0's, and the own bump-rail check
-(``scripts/bump_rails.py``) on grade2 finds its M8 and M9 rails, their vias
+(``scripts/bump_rails.py``) on grade3 finds its M8 and M9 rails, their vias
 and its supply pins equal to release 1.0's, shape for shape.
 
 At the ports the grade differs as follows. The port budgets shrink with the
 period (``in_*`` 333 ps, ``out_*`` 458 ps). The worst arcs of the two timing
 models (``views/1200/`` against ``views/rev4/``, the largest entry of each
-table, grade2 less rev4b):
+table, grade3 less rev4e):
 
 ================================ ================== ==================
 Arc                              SS                 FF
 ================================ ================== ==================
-``in_valid`` setup to core_clk   -71.3 ps           -38.5 ps
-``in_valid`` hold                +60.2 ps (264.1)   +30.1 ps (149.5)
-``in_start`` setup               -48.1 ps           -26.9 ps
-``in_start`` hold                +39.0 ps (241.2)   +20.1 ps (139.0)
-``in_data`` setup, hold          -43.4 to +38.4 ps  -18.1 to +16.2 ps
-``out_*`` clock to output        -16.9 to +23.1 ps  -7.4 to +13.0 ps
-``ring_in_*`` setup, hold        -67.5 to +87.9 ps  -40.8 to +53.7 ps
-``ring_out_*`` clock to output   +16.2 to +44.5 ps  -25.0 to +41.7 ps
-``tdi`` to core_clk (capture)    -43.9 ps setup     -22.5 ps setup
-``tdo`` clock to output, tck     -2.1 ps            -4.0 ps
-``tdo`` clock to output,         +62.8 ps           +30.3 ps
+``in_valid`` setup to core_clk   +16.7 ps           +10.9 ps
+``in_valid`` hold                -7.8 ps (223.8)    -6.8 ps (129.0)
+``in_start`` setup               +14.1 ps           +9.0 ps
+``in_start`` hold                -5.1 ps (225.2)    -4.7 ps (130.1)
+``in_data`` setup, hold          -22.7 to +47.0 ps  -13.6 to +25.6 ps
+``out_*`` clock to output        -28.3 to -2.4 ps   -22.4 to -8.5 ps
+``ring_in_*`` setup, hold        -79.6 to +86.0 ps  -40.0 to +41.0 ps
+``ring_out_*`` clock to output   -8.5 to +15.6 ps   -5.1 to +5.3 ps
+``tdi`` to core_clk (capture)    +26.1 ps setup     +20.1 ps setup
+``tdo`` clock to output, tck     -12.3 ps           -2.3 ps
+``tdo`` clock to output,         -7.5 ps            -1.6 ps
 core_clk (capture)
-core_clk insertion (max)         +35.3 ps           +9.7 ps
+core_clk insertion (max)         -0.4 ps            -9.7 ps
 ================================ ================== ==================
 
-``in_valid`` and ``in_start`` reach their flops sooner in the grade, so they
-need up to 60 ps more hold at SS and 30 ps more at FF after the clock at the
-slice's pin (absolute values in parentheses). The chip's input stage must
-hold them that long, or its own hold repair must see the grade's model. The
-ring ports of neighbouring slices are timed with their own layout's model
-(section Register ring).
+Every ``in_*`` pin of the grade needs more setup and less hold than in
+rev4e: up to 47 ps more setup at SS and 26 ps more at FF (``in_data``), and
+4 to 23 ps less hold (absolute hold values in parentheses). A chip that may
+take either layout must therefore give its inputs the grade's setup and
+rev4e's hold, or time its input stage with both models. The ring ports of
+neighbouring slices are timed with their own layout's model (section Register
+ring).
 
-The grade's tree, from the clock report on grade2 in func mode:
+The grade's tree, from the clock report on grade3 in func mode:
 
 ======== ====== ========= ====== ====== ====== ========= ==========
 Clock    Corner Registers First  Mean   Last   Port      Worst from
                           (ps)   (ps)   (ps)   registers mean (ps)
 ======== ====== ========= ====== ====== ====== ========= ==========
-core_clk SS     8,659     291.4  302.4  322.2  91        13.0
-core_clk FF     8,659     162.5  173.1  186.4  91        7.6
-ring_clk SS     407       176.2  184.8  190.7  18        8.3
-ring_clk FF     407       100.2  106.7  109.3  18        6.0
-tck      SS     80        330.5  332.3  333.2  22        1.2
-tck      FF     80        188.6  190.4  191.8  22        1.1
+core_clk SS     8,659     284.0  299.7  313.5  91        9.6
+core_clk FF     8,659     158.4  170.1  178.3  91        6.4
+ring_clk SS     408       174.9  178.6  181.9  18        1.3
+ring_clk FF     408       99.3   101.9  104.0  18        0.7
+tck      SS     80        325.0  328.0  329.2  22        0.9
+tck      FF     80        188.2  191.0  191.8  22        0.6
 ======== ====== ========= ====== ====== ====== ========= ==========
 
 The limit for the port registers is 41.7 ps, 5% of the period. The grade's
-mean ``core_clk`` insertion is 14.8 ps later than rev4b's at SS and 7.5 ps
-later at FF, its ``ring_clk`` insertion 15.4 and 6.6 ps later, and its
-``tck`` insertion about 11 ps earlier at both corners (section Clock tree).
+mean ``core_clk`` insertion is 8.1 ps earlier than rev4e's at both corners,
+its ``ring_clk`` insertion 13.9 ps later at SS and 4.6 ps later at FF, and
+its ``tck`` insertion 29.5 and 17.7 ps earlier (section Clock tree).
 
-Power per slice at 1.2 GHz, at TT with grade2's parasitics and the bench's
+Power per slice at 1.2 GHz, at TT with grade3's parasitics and the bench's
 activity at 833 ps, with the memories at the grade's loads (1.13, 1.81 and
-2.26 mW per memory, 19.22 mW in all), from the own power check on grade2;
+2.26 mW per memory, 19.22 mW in all), from the own power check on grade3;
 estimates:
 
 ============ ============= ============= ============= ==============
 Load         Cells (mW)    Memories (mW) Slice (mW)    Twelve (mW)
 ============ ============= ============= ============= ==============
-full         36.99         19.22         56.2          674
-partial      17.46         19.22         36.7          440
-idle         2.28          19.22         21.5          258
+full         37.10         19.22         56.3          676
+partial      17.51         19.22         36.7          441
+idle         2.29          19.22         21.5          258
 ============ ============= ============= ============= ==============
 
-The sign-off power check of grade2 reads 90.9 mW at full load with its model
-of the memories (so_grade2rec), 11.4 mW more than rev4b's 79.5 mW
-(so_rev4brec). Twelve slices draw 1,091 mW by that figure. Its drop check,
+The sign-off power check of grade3 reads 91.0 mW at full load with its model
+of the memories (so_grade3fin), 11.5 mW more than rev4e's 79.5 mW
+(so_rev4efin). Twelve slices draw 1,092 mW by that figure. Its drop check,
 at the 144 feed points with the memories at the grade's loads, reads as
 follows (estimates, as is the power):
 
 ====== ================== ==================== ============ ==================
-Rail   Full load (grade2) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (grade3) 1.25 x full load     Allowed      Left for the chip
 ====== ================== ==================== ============ ==================
-VSS    1.75% (12.3 mV)    2.19% (15.3 mV)      3% (21 mV)   0.81% (5.7 mV)
-VDD    1.37% (9.6 mV)     1.71% (11.9 mV)      3% (21 mV)   1.29% (9.1 mV)
+VSS    1.80% (12.6 mV)    2.25% (15.8 mV)      3% (21 mV)   0.75% (5.2 mV)
+VDD    1.21% (8.5 mV)     1.51% (10.6 mV)      3% (21 mV)   1.49% (10.4 mV)
 ====== ================== ==================== ============ ==================
 
 The chip's supply and its share of the drop must be sized for the grade it
-takes. Grade 1200 draws 14% more than rev4b at full load by sign-off's
-model, and its drop is 10% higher on VSS and 32% higher on VDD. The VSS
+takes. Grade 1200 draws 14% more than rev4e at full load by sign-off's
+model, and its drop is 15% higher on VSS and 3% higher on VDD. The VSS
 share left for the chip is the smallest of the three layouts (section Supply
 drop).
 
@@ -219,7 +220,7 @@ Placement
 Pads and rails
 ~~~~~~~~~~~~~~
 
-The slice is 215.136 x 179.280 um in rev4b and grade2 (compact5 in section
+The slice is 215.136 x 179.280 um in rev4e and grade3 (compact7 in section
 Compact layout) and is fed through 16 bumps on a 50 um grid centred on the
 outline. Each bump lands on a 16 um square over M9, crossed by three M9
 straps of its own rail, which are the abstract's supply pins. The bump's pad
@@ -306,7 +307,7 @@ placement file has one line per instance, in ring order, with its name, the x
 and y of its origin in um and its orientation (R0, MX, MY or R180), and
 ``--write-reference`` writes the reference arrangement for the abstract given.
 ``make twelve`` checks the reference arrangement against release 1.0's
-abstract (``views/dassie_corr.lef``, which rev4b's and grade2's equal byte
+abstract (``views/dassie_corr.lef``, which rev4e's and grade3's equal byte
 for byte, ``LEF=`` names another) and then shows the check failing on a
 slice moved 25 um off the grid, on twelve upright slices, on overlapping
 slices and on abstracts that lack a rail or the ring pins. The abstract of
@@ -326,16 +327,16 @@ twelve`` fails.
 Compact layout
 --------------
 
-The compact layout (compact5) is revision 4 laid out anew in an outline of
+The compact layout (compact7) is revision 4 laid out anew in an outline of
 168.048 x 179.280 um. It keeps the 4 x 4 bump field, release 1.0's ports and
 pin order, and every west and east pin at release 1.0's layer and height
-(the own pin height check on compact5, 29 west and 74 east pins), so a chip
+(the own pin height check on compact7, 29 west and 74 east pins), so a chip
 that takes it keeps its routes and ring links at the same heights. Its
 twelve slices stand upright in one row at a 200 um pitch, 2,368.048 um in
 all against 2,965.136 um, and every chip bump in the row lands on a slice.
 
 =================== ============================ ============================
-Item                rev4b                        compact5
+Item                rev4e                        compact7
 =================== ============================ ============================
 outline             215.136 x 179.280 um         168.048 x 179.280 um
 pitch in a row      250 um (``m`` = 5)           200 um (``m`` = 4)
@@ -351,17 +352,17 @@ south pins          x = 118.86 to 119.44 um      x = 61.45 to 62.03 um
                     (tck first, core_clk last)   (the same order)
 ring under MX       bus in reverse bit order     not used
 placement density   0.70                         0.74
-utilization         54.14% at the floorplan,     69.22% at the floorplan,
-                    56.27% routed                71.98% routed
-spare cells         681 in 61 groups, 1.43% of   480 in 32 groups, 1.01% of
+utilization         54.11% at the floorplan,     69.19% at the floorplan,
+                    56.43% routed                71.99% routed
+spare cells         681 in 61 groups, 1.44% of   495 in 33 groups, 1.05% of
                     the placed logic cells       the placed logic cells
-spare reach         16.5 um to a group, 24.6 um  20.8 um to a group, 21.6 um
+spare reach         16.5 um to a group, 24.6 um  20.2 um to a group, 20.8 um
                     to every type                to every type
 =================== ============================ ============================
 
 The spare figures come from ``build/rev4/spare_reach.txt`` and
 ``build/compact/spare_reach.txt``, and the utilization from the own checks
-on rev4b and compact5. Every spare group of compact5 holds all fifteen
+on rev4e and compact7. Every spare group of compact7 holds all fifteen
 types, and the groups stand on a 6 by 7 grid of 28.0 by 25.6 um.
 
 A move of 4 bump pitches is even, so every slice stands as laid out and the
@@ -393,12 +394,12 @@ um from its origin, meets a VSS bump. ``tests/cases/placement_compact.txt``
 holds this row, and ``make twelve`` checks it against the compact abstract
 (section Checking a placement).
 
-At full load compact5's cells draw 31.06 mW, 0.10 mW less than rev4b's 31.16
-mW, and at partial load and idle 14.05 and 1.89 mW, 0.17 and 0.07 mW more than
-rev4b's (own power checks at TT, estimates). Sign-off's power check reads
-79.477 mW for compact5 (so_compact5rec) against 79.463 mW for rev4b
-(so_rev4brec), also estimates. Its drop is given in section Supply drop, and
-its tree in section Clock tree.
+The cells of compact7 draw 31.06 mW at full load, 13.80 mW at partial load
+and 1.79 mW at idle, 0.21, 0.09 and 0.006 mW less than those of rev4e (own
+power checks at TT, estimates). Sign-off's power check reads 79.329 mW for
+compact7 (so_compact7fin) against 79.501 mW for rev4e (so_rev4efin), also
+estimates. Its drop is given in section Supply drop, and its tree in section
+Clock tree.
 
 Register ring
 -------------
@@ -442,12 +443,12 @@ wire's delay.
 Layout    ``ring_out_*``       ``ring_in_*``    Window
           earliest change      hold
 ========= ==================== ================ ==============
-rev4b     163.7 ps             94.3 ps          about 69 ps
-compact5  162.6 ps             73.2 ps          about 89 ps
-grade2    176.7 ps             72.0 ps          about 105 ps
+rev4e     173.5 ps             88.8 ps          about 85 ps
+compact7  151.3 ps             63.5 ps          about 88 ps
+grade3    177.7 ps             69.9 ps          about 108 ps
 ========= ==================== ================ ==============
 
-The rev4b layout leaves the narrowest window, because its ``ring_in_*`` needs
+The rev4e layout leaves the narrowest window, because its ``ring_in_*`` needs
 the most hold.
 
 The ring pins lie within 0.8 um of mid-height, ``ring_in_*`` with ``ring_clk``
@@ -477,7 +478,7 @@ IDCODE       32 bits                   384 bits
 BYPASS       1 bit                     12 bits
 TESTCTRL     4 bits                    48 bits
 MBIST_STATUS 13 bits                   156 bits
-SCAN         9,058 or 9,053 bits       108,696 or 108,636 bits
+SCAN         9,059 or 9,054 bits       108,708 or 108,648 bits
 CHAIN        one of the 8 chains       by TESTCTRL of each slice
 ============ ========================= =============================
 
@@ -489,9 +490,9 @@ through SCAN and through each chain under CHAIN.
 Layout    IDCODE       SCAN       CHAIN            Spare flops, outside
                        (bits)     (bits)           the chains
 ========= ============ ========== ================ =======================
-rev4b     0x4DA55001   9,058      1,132 or 1,133   61
-compact5  0x4DA55001   9,058      1,132 or 1,133   32
-grade2    0x5DA55001   9,053      1,131 or 1,132   none
+rev4e     0x4DA55001   9,059      1,132 or 1,133   61
+compact7  0x4DA55001   9,059      1,132 or 1,133   33
+grade3    0x5DA55001   9,054      1,131 or 1,132   none
 ========= ============ ========== ================ =======================
 
 To reach one slice the others are put in BYPASS, which adds one bit each to
@@ -509,9 +510,9 @@ at FF as for the ring.
 Layout    ``tdo`` earliest     ``tdi`` hold     Window
           change
 ========= ==================== ================ ==============
-rev4b     259.3 ps             154.2 ps         about 105 ps
-compact5  267.3 ps             165.9 ps         about 101 ps
-grade2    249.9 ps             146.4 ps         about 103 ps
+rev4e     262.6 ps             165.5 ps         about 97 ps
+compact7  244.4 ps             140.5 ps         about 104 ps
+grade3    249.1 ps             124.7 ps         about 124 ps
 ========= ==================== ================ ==============
 
 Clocks and resets
@@ -529,7 +530,7 @@ ring_clk 8 ns       125 MHz    240 ps           8 ps
 tck      40 ns      25 MHz     1.2 ns           8 ps
 ======== ========== ========== ================ ================
 
-The table gives grade 1062. In grade 1200 (grade2) ``core_clk`` has a period
+The table gives grade 1062. In grade 1200 (grade3) ``core_clk`` has a period
 of 833 ps (1.2 GHz) and 25 ps of setup uncertainty. The slice was closed with
 the uncertainty in the table, so the jitter of each clock at the clock pin
 must stay within it. Each domain has an active-low reset, asserted
@@ -578,7 +579,7 @@ Clock tree
 ----------
 
 The chip's clock tree can treat the slice's insertion delay as the latency of
-its clock pin. The table gives rev4b in the func mode with its final
+its clock pin. The table gives rev4e in the func mode with its final
 parasitics (``make rev4-clock-report``, ``build/rev4/clock_func.txt``). The
 port registers are those that the port budgets reach.
 
@@ -586,45 +587,45 @@ port registers are those that the port budgets reach.
 Clock    Corner Registers First  Mean   Last   Port      Worst from Limit
                           (ps)   (ps)   (ps)   registers mean (ps)  (ps)
 ======== ====== ========= ====== ====== ====== ========= ========== ======
-core_clk SS     8,667     274.7  287.6  307.6  91        10.6       47.1
-core_clk FF     8,667     156.7  165.6  177.6  91        8.6        47.1
-ring_clk SS     407       163.6  169.4  173.1  18        4.0        400
-ring_clk FF     407       94.1   100.1  104.2  18        4.9        400
-tck      SS     80        340.9  343.4  344.4  22        0.5        2,000
-tck      FF     80        197.9  201.4  202.5  22        0.8        2,000
+core_clk SS     8,667     295.7  307.8  320.8  91        11.8       47.1
+core_clk FF     8,667     168.2  178.2  187.7  91        9.2        47.1
+ring_clk SS     408       159.8  164.7  169.3  18        4.6        400
+ring_clk FF     408       93.0   97.3   99.3   18        1.5        400
+tck      SS     80        356.1  357.5  361.3  22        1.1        2,000
+tck      FF     80        207.3  208.7  210.4  22        1.0        2,000
 ======== ====== ========= ====== ====== ====== ========= ========== ======
 
 The limit is 5% of the period. The sign-off clock check of the same layout
-reads 10.5 ps for the ``core_clk`` port registers at SS (so_rev4brec). The 12
-memories' clock pins see 293.7 ps at SS and 168.9 ps at FF on average.
+reads 11.0 ps for the ``core_clk`` port registers at SS (so_rev4efin). The 12
+memories' clock pins see 311.3 ps at SS and 177.2 ps at FF on average.
 
-The tree of compact5 (``make compact-clock-report``,
-``build/compact/clock_func.txt``) arrives later than rev4b's, by 27.4 ps at
-SS and 14.0 ps at FF on the mean ``core_clk`` insertion. Sign-off's clock
-check reads 8.8 ps for its ``core_clk`` port registers at SS
-(so_compact5rec).
+The tree of compact7 (``make compact-clock-report``,
+``build/compact/clock_func.txt``) arrives later than rev4e's, by 7.4 ps at
+SS and 0.4 ps at FF on the mean ``core_clk`` insertion. Sign-off's clock
+check reads 6.7 ps for its ``core_clk`` port registers at SS
+(so_compact7fin).
 
 ======== ====== ========= ====== ====== ====== ========= ==========
 Clock    Corner Registers First  Mean   Last   Port      Worst from
                           (ps)   (ps)   (ps)   registers mean (ps)
 ======== ====== ========= ====== ====== ====== ========= ==========
-core_clk SS     8,667     305.0  315.0  329.5  91        9.2
-core_clk FF     8,667     170.5  179.6  188.4  91        6.8
-ring_clk SS     407       189.1  194.0  199.4  18        4.6
-ring_clk FF     407       105.4  114.0  118.4  18        4.3
-tck      SS     80        349.0  349.6  350.3  22        0.4
-tck      FF     80        204.1  204.9  206.3  22        0.7
+core_clk SS     8,667     301.9  315.2  327.5  91        6.4
+core_clk FF     8,667     168.0  178.6  186.5  91        3.6
+ring_clk SS     408       174.0  181.2  183.7  18        6.1
+ring_clk FF     408       96.4   106.9  109.4  18        8.2
+tck      SS     80        323.3  324.2  327.1  22        0.6
+tck      FF     80        188.9  189.7  192.1  22        0.8
 ======== ====== ========= ====== ====== ====== ========= ==========
 
-The same report for grade2 (``make grade-clock-report``,
+The same report for grade3 (``make grade-clock-report``,
 ``build/grade1200/clock_func.txt``) is given in section Speed grades.
 
 Power
 -----
 
-The figures are at the typical corner with the final parasitics of rev4b
+The figures are at the typical corner with the final parasitics of rev4e
 and rest on the memories' typical-only views, so they are estimates. The
-cell figures come from the own power check on rev4b, with the activity of the
+cell figures come from the own power check on rev4e, with the activity of the
 bench's workload, partial (8 of 16 antennas flagged) and idle runs
 (``build/own/rev4/power/``). The memories are carried at the loads that the
 specification states for the drop (1.0, 1.6 and 2.0 mW for each 256x64,
@@ -634,20 +635,20 @@ row, since their clock pins stay on the always-on branch.
 ============ ============= ============= ============= ==============
 Load         Cells (mW)    Memories (mW) Slice (mW)    Twelve (mW)
 ============ ============= ============= ============= ==============
-full         31.16         17.0          48.2          578
-partial      13.88         17.0          30.9          371
-idle         1.82          17.0          18.8          226
+full         31.27         17.0          48.3          579
+partial      13.89         17.0          30.9          371
+idle         1.80          17.0          18.8          226
 ============ ============= ============= ============= ==============
 
-Of the cell power at full load the clock tree draws 4.89 mW, the registers
-14.84 mW and the logic 11.44 mW, and the always-on branch of the tree draws
-0.76 mW at every load (``build/own/rev4/power/breakdown.rst``).
+Of the cell power at full load the clock tree draws 4.92 mW, the registers
+14.87 mW and the logic 11.48 mW, and the always-on branch of the tree draws
+0.77 mW at every load (``build/own/rev4/power/breakdown.rst``).
 
-The sign-off power check of rev4b reads 79.463 mW at full load
-(so_rev4brec), of which its model of the memories, from their typical views,
-gives 53.1 mW and the cells 26.3 mW. That is 954 mW for twelve slices.
-Sections Compact layout and Speed grades give the same check for compact5
-and grade2. The chip's supply should be sized for the larger memory figure
+The sign-off power check of rev4e reads 79.501 mW at full load
+(so_rev4efin), of which its model of the memories, from their typical views,
+gives 53.1 mW and the cells 26.4 mW. That is 954 mW for twelve slices.
+Sections Compact layout and Speed grades give the same check for compact7
+and grade3. The chip's supply should be sized for the larger memory figure
 until the memories have views of their own.
 
 Supply drop
@@ -661,32 +662,33 @@ chip's bumps, package and grid adds to it, so the chip has what the slice
 leaves of the 3%.
 
 ====== ================= ==================== ============ ===================
-Rail   Full load (rev4b) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (rev4e) 1.25 x full load     Allowed      Left for the chip
 ====== ================= ==================== ============ ===================
-VSS    1.59% (11.1 mV)   1.99% (13.9 mV)      3% (21 mV)   1.01% (7.1 mV)
-VDD    1.03% (7.2 mV)    1.29% (9.0 mV)       3% (21 mV)   1.71% (12.0 mV)
+VSS    1.57% (11.0 mV)   1.96% (13.7 mV)      3% (21 mV)   1.04% (7.3 mV)
+VDD    1.17% (8.2 mV)    1.46% (10.3 mV)      3% (21 mV)   1.54% (10.7 mV)
 ====== ================= ==================== ============ ===================
 
-These figures are those of so_rev4brec. The compact layout has the same
+These figures are those of so_rev4efin. The compact layout has the same
 bump rows and 8 bumps a rail in a narrower outline. Its drop by the same
-check (so_compact5rec) leaves the chip:
+check (so_compact7fin) leaves the chip:
 
 ====== ==================== ==================== ============ ===================
-Rail   Full load (compact5) 1.25 x full load     Allowed      Left for the chip
+Rail   Full load (compact7) 1.25 x full load     Allowed      Left for the chip
 ====== ==================== ==================== ============ ===================
-VDD    1.57% (11.0 mV)      1.97% (13.8 mV)      3% (21 mV)   1.03% (7.2 mV)
-VSS    1.39% (9.8 mV)       1.74% (12.2 mV)      3% (21 mV)   1.26% (8.8 mV)
+VDD    1.39% (9.8 mV)       1.74% (12.2 mV)      3% (21 mV)   1.26% (8.8 mV)
+VSS    1.30% (9.1 mV)       1.62% (11.4 mV)      3% (21 mV)   1.38% (9.6 mV)
 ====== ==================== ==================== ============ ===================
 
 A chip of grade 1062 that may take either layout budgets the smaller share of
-each rail: 1.01% on VSS (rev4b) and 1.03% on VDD (compact5). A chip that may
-also take grade 1200 budgets 0.81% on VSS (grade2, section Speed grades).
+each rail: 1.04% on VSS (rev4e) and 1.26% on VDD (compact7). A chip that may
+also take grade 1200 budgets 0.75% on VSS (grade3, section Speed grades).
 
 In every layout the worst VSS point lies in the pin channel between the
 first two filter memories, which stand at the north edge. The worst VDD
-point lies on the fourth filter memory in rev4b (at 75.0, 158.1 um), in the
-channel between the third and fourth filter memories in compact5 (65.0,
-163.9 um) and just east of the weight memory in grade2 (127.2, 108.8 um).
+point lies in the channel between the third and fourth filter memories in
+rev4e (at 65.0, 163.4 um). In compact7 and grade3 it lies in the same
+channel as the worst VSS point, at its lower end in compact7 (18.4, 138.0 um)
+and at the north edge in grade3 (18.2, 179.0 um).
 The figures rest on the memories' typical-only views and stated loads and
 are estimates.
 
@@ -700,9 +702,9 @@ stay in ``views/`` as the frozen reference.
 ========= ==================== ============================== ================
 Layout    Views                GDS, netlist, parasitics       Built by
 ========= ==================== ============================== ================
-rev4b     ``views/rev4/``      ``build/rev4/6_final.*``       ``make rev4``
-compact5  ``views/compact/``   ``build/compact/6_final.*``    ``make compact``
-grade2    ``views/1200/``      ``build/grade1200/6_final.*``  ``make grade``
+rev4e     ``views/rev4/``      ``build/rev4/6_final.*``       ``make rev4``
+compact7  ``views/compact/``   ``build/compact/6_final.*``    ``make compact``
+grade3    ``views/1200/``      ``build/grade1200/6_final.*``  ``make grade``
 run14     ``views/``           ``build/flow/6_final.*``       ``make gds``
 ========= ==================== ============================== ================
 
