@@ -630,7 +630,7 @@ Speed grade 1200
 
 Speed grade 1200 is revision 1 run at 1.2 GHz, for a 37.5 MHz coarse band,
 and from revision 5 on revision 1 with the repair of section Revisions 4 and
-5, laid out as below (grade2):
+5, laid out as below (grade3):
 32 paths at 37.5 MS/s are one sample per cycle. It stands in the same place
 on the chip as release 1.0 and revision 1, so the chip can take either grade
 without a new floorplan, bump map or ring routing. The function, the ports,
@@ -1176,8 +1176,8 @@ resistances and feed points (``FLOW_DROP_MODEL=signoff``) 1.80% and 0.98%
 for compact2. It reads VSS low against sign-off on revision 3 as well (0.84%
 against 1.57%), so the choice rests on sign-off's figures. compact4 read
 1.51% on VDD and 1.25% on VSS (so_compact4rec), against revision 3's 1.20%
-and 1.57%. The layout that ships, compact5 (revision 4), reads 1.57% on VDD
-and 1.39% on VSS (so_compact5rec), against rev4b's 1.03% and 1.59%, and the
+and 1.57%. The layout that ships, compact7 (revision 4), reads 1.39% on VDD
+and 1.30% on VSS (so_compact7fin), against rev4e's 1.17% and 1.57%, and the
 integration notes give the chip's remaining share.
 
 Placement and clock tree
@@ -1199,9 +1199,9 @@ Every group holds all fifteen types, and the groups stand on a 6 by 7 grid
 group over a memory moves beyond its nearest edge that faces standard
 cells, as in revision 3. compact3 has 495 spares in 33 groups, 1.05% of its
 47,165 placed logic cells, and every register lies within 21.4 um of a spare
-of every type. compact5 has 480 in 32 groups, 1.01% of 47,403, each register
-within 21.6 um of every type. The stage fails if a register lies more than 25 um from a
-group or from a type.
+of every type. compact7 has 495 in 33 groups, 1.05% of 47,177, each register
+within 20.8 um of every type. The stage fails if a register lies more than
+25 um from a group or from a type.
 
 Revisions 4 and 5
 -----------------
@@ -1211,10 +1211,14 @@ share. Revision 4 is revision 3 with the repair (grade 1062, IDCODE
 0x4DA55001), and revision 5 is revision 1 with the same repair (speed grade
 1200, IDCODE 0x5DA55001). The patches of ``rev4/`` apply after revision 3's
 and those of ``rev5/`` after revision 1's, each with its model and bench
-changes. Both are synthesized and laid out anew with the flow and settings of
-the layouts they replace: revision 4 in release 1.0's outline (``make rev4``)
-and in the compact outline (``make compact``), revision 5 at 833 ps in release
-1.0's outline (``make grade``). The chip takes these three layouts.
+changes. Both are synthesized and laid out anew with the flow of the layouts
+they replace: revision 4 in release 1.0's outline (``make rev4``) and in the
+compact outline (``make compact``), revision 5 at 833 ps in release 1.0's
+outline with the grade's settings (``make grade``). Revision 4 is placed at a
+density of 0.70 in release 1.0's outline. Both of its layouts build their
+clock trees for a slew of 45 ps at the registers at SS, and return to LVT at
+global route every SLVT cell that keeps 40 ps of setup slack. The chip takes
+these three layouts.
 
 ============== ==============================================================
 Unit           Change
