@@ -24,7 +24,7 @@ rev4a       revision 4 in release 1.0's outline at the release's placement
             density of 0.62; sign-off (so_rev4arec) passed every check but the
             power goal (80.191 mW against 79.8) and the corner bench's cases,
             still made by the release's filter
-rev4b       rev4a at a density of 0.70; the layout that ships
+rev4b       rev4a at a density of 0.70; replaced by rev4e (runs/rev4e.rst)
 compact5    revision 4 in the compact outline, compact4's settings
 grade2      revision 5 at 833 ps in release 1.0's outline, grade1's settings
 =========== =================================================================

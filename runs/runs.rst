@@ -66,6 +66,15 @@ grade2         e512305 routed      +15.9     0     +5.3     0        0     21,78
 so_grade2rec   34fc2a6 sign-off    +20.1     0     +5.2     0        0     21,782     rev4.rst
 rev4b          34fc2a6 routed      +24.4     0     +5.9     0        0     21,703     rev4.rst
 so_rev4brec    34fc2a6 sign-off    +32.8     0     +5.2     0        0     21,703     rev4.rst
+rev4c          0ba713d routed      +39.2     0     +7.4     n/a      0     21,681     rev4e.rst
+rev4d          e2da871 routed      +21.9     0     +7.0     n/a      0     21,766     rev4e.rst
+compact6       e2da871 routed      +29.7     0     +6.4     n/a      0     21,698     rev4e.rst
+grade3         0ba713d routed      +25.9     0     +6.9     1        0     21,820     rev4e.rst
+rev4e          e2da871 routed      +20.9     0     +7.0     0        0     21,765     rev4e.rst
+compact7       e2da871 routed      +20.5     0     +8.2     2        0     21,689     rev4e.rst
+so_rev4efin    ec74800 sign-off    +30.5     0     +6.8     0        0     21,765     rev4e.rst
+so_compact7fin ec74800 sign-off    +26.3     0     +7.8     2        0     21,689     rev4e.rst
+so_grade3fin   ec74800 sign-off    +38.2     0     +6.9     1        0     21,820     rev4e.rst
 ============== ======= =========== ========= ===== ======== ======== ===== ========== =====================
 
 run0 placed the units before the top level was integrated, with the array
@@ -193,6 +202,17 @@ cases were still the release model's. rev4b is the same at 0.70, which
 failed only its bench checks, on revision 1's IDCODE in the bench, and
 so_rev4brec passed. The layouts were built from the working tree ahead of
 the commit named, which holds their change.
+
+rev4c to compact7 and grade3 are the layouts of the amended revisions 4 and 5,
+built from the working tree that the named commit holds. rev4c took rev4b's
+settings, rev4d and compact6 the clock trees' aim of 45 ps, and rev4e and
+compact7 also the leakage recovery at global route. The timing of rev4d and
+compact6 is that of the func mode, since their stages were rebuilt before
+the other modes' reports were kept, and their overflow was not kept either.
+Overflow here counts the gcells over the derated capacity after the repair at
+global route, which detailed routing then cleared. so_rev4efin,
+so_compact7fin and so_grade3fin are the whole sign-off of rev4e, compact7 and
+grade3 with ``--record``.
 
 release1, release11, release12, release13, release14 and release15 are recorded together in
 runs/releases.rst, with the verdict and figures of every configuration and

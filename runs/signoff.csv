@@ -14,33 +14,33 @@ dassie_corr,synth_cells,44168
 dassie_corr,timed_endpoints,79606
 dassie_corr,wire_length_um,336508
 dassie_corr_1200,bench_dumps_per_kcycle,1062.5
-dassie_corr_1200,cell_area_um2,7973.57
+dassie_corr_1200,cell_area_um2,8011.59
 dassie_corr_1200,core_area_um2,38569.6
 dassie_corr_1200,die_area_um2,38569.6
-dassie_corr_1200,excepted_endpoints,2630
+dassie_corr_1200,excepted_endpoints,2444
 dassie_corr_1200,exceptions,26
-dassie_corr_1200,hold_slack_ns,0.005156
+dassie_corr_1200,hold_slack_ns,0.006862
 dassie_corr_1200,max_delays_ns,40.833
 dassie_corr_1200,period_ns,0.833
-dassie_corr_1200,power_mw,90.8944
-dassie_corr_1200,setup_slack_ns,0.020062
-dassie_corr_1200,synth_cells,44224
-dassie_corr_1200,timed_endpoints,79998
-dassie_corr_1200,wire_length_um,348834
+dassie_corr_1200,power_mw,90.9667
+dassie_corr_1200,setup_slack_ns,0.038246
+dassie_corr_1200,synth_cells,44429
+dassie_corr_1200,timed_endpoints,80006
+dassie_corr_1200,wire_length_um,339772
 dassie_corr_compact,bench_dumps_per_kcycle,1062.5
-dassie_corr_compact,cell_area_um2,7906.37
+dassie_corr_compact,cell_area_um2,7907.83
 dassie_corr_compact,core_area_um2,30127.6
 dassie_corr_compact,die_area_um2,30127.6
-dassie_corr_compact,excepted_endpoints,2474
+dassie_corr_compact,excepted_endpoints,2476
 dassie_corr_compact,exceptions,26
-dassie_corr_compact,hold_slack_ns,0.005329
+dassie_corr_compact,hold_slack_ns,0.007769
 dassie_corr_compact,max_delays_ns,40.941
 dassie_corr_compact,period_ns,0.941
-dassie_corr_compact,power_mw,79.4772
-dassie_corr_compact,setup_slack_ns,0.027942
-dassie_corr_compact,synth_cells,44501
-dassie_corr_compact,timed_endpoints,80062
-dassie_corr_compact,wire_length_um,328079
+dassie_corr_compact,power_mw,79.3294
+dassie_corr_compact,setup_slack_ns,0.026343
+dassie_corr_compact,synth_cells,44411
+dassie_corr_compact,timed_endpoints,80070
+dassie_corr_compact,wire_length_um,338207
 dassie_corr_eco1,bench_dumps_per_kcycle,1062.5
 dassie_corr_eco1,cell_area_um2,7857.93
 dassie_corr_eco1,core_area_um2,38569.6
@@ -70,19 +70,19 @@ dassie_corr_rev2,synth_cells,44448
 dassie_corr_rev2,timed_endpoints,79998
 dassie_corr_rev2,wire_length_um,345489
 dassie_corr_rev3,bench_dumps_per_kcycle,1062.5
-dassie_corr_rev3,cell_area_um2,7894.28
+dassie_corr_rev3,cell_area_um2,7956.5
 dassie_corr_rev3,core_area_um2,38569.6
 dassie_corr_rev3,die_area_um2,38569.6
-dassie_corr_rev3,excepted_endpoints,2482
+dassie_corr_rev3,excepted_endpoints,2596
 dassie_corr_rev3,exceptions,26
-dassie_corr_rev3,hold_slack_ns,0.005164
+dassie_corr_rev3,hold_slack_ns,0.006765
 dassie_corr_rev3,max_delays_ns,40.941
 dassie_corr_rev3,period_ns,0.941
-dassie_corr_rev3,power_mw,79.4635
-dassie_corr_rev3,setup_slack_ns,0.032804
-dassie_corr_rev3,synth_cells,44501
-dassie_corr_rev3,timed_endpoints,80062
-dassie_corr_rev3,wire_length_um,336538
+dassie_corr_rev3,power_mw,79.5007
+dassie_corr_rev3,setup_slack_ns,0.03049
+dassie_corr_rev3,synth_cells,44411
+dassie_corr_rev3,timed_endpoints,80070
+dassie_corr_rev3,wire_length_um,333576
 dassie_corr_spares,bench_dumps_per_kcycle,1062.5
 dassie_corr_spares,cell_area_um2,7919.62
 dassie_corr_spares,core_area_um2,38569.6

@@ -12,19 +12,20 @@ configures it, and an IEEE 1149.1 port reaches scan and memory test. It holds
 of 215.136 by 179.280 um (38,569.6 um2, the core equal to the die), and is
 placed twelve times on the chip.
 
-In grade 1062 (a 33.2 MHz band) the chip takes revision 4 (rev4b): revision
+In grade 1062 (a 33.2 MHz band) the chip takes revision 4 (rev4e): revision
 3's mask set of its own, with four front clock gates and 681 spare cells in 61
 groups, plus a repair of three faults that every earlier revision shares. The
 filter now applies the prototype in time order, so a tone between channel
 centres no longer leaks into far channels. FLAGS reads a ring-side copy that
-never mixes two words. A transfer that the ring reports refused for a core
-reset is never performed after the reset. In speed grade 1200 (a 37.5 MHz
-band) the chip takes revision 5 (grade2), which is revision 1 with the same
-repair and no spares. Both stand in release 1.0's outline, pins and bump
-rails, and IDCODE reads 0x4DA55001 or 0x5DA55001. For a chip whose twelve
-slices stand upright at a 200 um pitch, the compact layout (compact5) is
-revision 4 laid out anew in an outline of 168.048 by 179.280 um, with release
-1.0's pin heights and bump rows and 480 spares. Release 1.0's layout is still
+never mixes two words and holds the core's flags after a ring reset. A
+transfer that the ring reports refused for a core reset is never performed
+after the reset. In speed grade 1200 (a 37.5 MHz band) the chip takes
+revision 5 (grade3), which is revision 1 with the same repair and no spares.
+Both stand in release 1.0's outline, pins and bump rails, and IDCODE reads
+0x4DA55001 or 0x5DA55001. For a chip whose twelve slices stand upright at a
+200 um pitch, the compact layout (compact7) is revision 4 laid out anew in an
+outline of 168.048 by 179.280 um, with release 1.0's pin heights and bump rows
+and 495 spares. Release 1.0's layout is still
 built as the reference that these layouts are frozen against. The integration
 notes give the layouts, views and drop of each grade, and the interface the
 repair as a host sees it.
@@ -36,75 +37,71 @@ spare, metal-only and splice scripts stay in the tree, outside the build and
 CI. `make eco`, `make spares`, `make rev2`, `make rev3` and `make
 splice-test` run at that commit.
 
-<img src="runs/rev4.png" width="400" alt="rev4b, the layout of revision 4: standard cells by unit, the memories, the pin sides and the 61 spare groups framed (make rev4-picture)">
+<img src="runs/rev4.png" width="400" alt="rev4e, the layout of revision 4: standard cells by unit, the memories, the pin sides and the 61 spare groups framed (make rev4-picture)">
 
 ## Targets and results
 
 Each figure names its run. The sign-off figures come from the whole sign-off
-of each layout with `--record` (so_rev4bfin, so_compact5fin, so_grade2fin),
+of each layout with `--record` (so_rev4efin, so_compact7fin, so_grade3fin),
 and the own checks from the layouts of `make rev4`, `make compact` and `make
-grade` (rev4b, compact5, grade2). runs/rev4.rst is the run record of the
-repair and of these layouts, runs/releases.rst gives the release history, and
-runs/runs.rst lists every run.
+grade` (rev4e, compact7, grade3). runs/rev4.rst is the run record of the
+repair, runs/rev4e.rst that of its amendment and of these layouts,
+runs/releases.rst gives the release history, and runs/runs.rst lists every
+run.
 
-| Target | Required | Grade 1062: revision 4 (rev4b) | Grade 1062, 200 um pitch: compact layout (compact5) | Speed grade 1200: revision 5 (grade2) |
+| Target | Required | Grade 1062: revision 4 (rev4e) | Grade 1062, 200 um pitch: compact layout (compact7) | Speed grade 1200: revision 5 (grade3) |
 |---|---|---|---|---|
-| Throughput | 17 dumps every 16 cycles (1,062.5 per 1,000 cycles) | 1,062.5 (so_rev4bfin) | 1,062.5 (so_compact5fin) | 1,062.5, 1,275 million a second (so_grade2fin) |
-| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +32.8 ps at 941 ps, every mode (so_rev4bfin) | +27.9 ps at 941 ps, every mode (so_compact5fin) | +20.1 ps at 833 ps, every mode (so_grade2fin) |
-| Hold at SS and FF, routed | 0 ps or better | +5.2 ps at FF, every mode (so_rev4bfin) | +5.3 ps at FF, every mode (so_compact5fin) | +5.2 ps at FF, +16.9 ps at SS, every mode (so_grade2fin) |
-| Port registers' clock arrival | within 5% of the period of the mean | 30.8 ps of 47.1 ps, in capture (so_rev4bfin) | 8.8 ps of 47.1 ps (so_compact5fin) | 14.0 ps of 41.7 ps (so_grade2fin) |
-| Utilization | 54% at first placement | 54.14% at the floorplan, 56.27% routed with the spares (own check on rev4b) | 69.22% at the floorplan in the compact outline, 71.98% routed (own check on compact5) | 54.10% at the floorplan, 56.47% routed (own check on grade2) |
-| Placed cells | about 52,000 | 52,811 with the 681 spares (own check on rev4b) | 53,030 with the 480 spares (own check on compact5) | 53,558 (own check on grade2) |
-| SLVT share | at most 35% | 4.9% (own check on rev4b) | 5.1% (own check on compact5) | 6.5% (own check on grade2) |
-| Static IR drop at full load | at most 2.4% per rail | VSS 1.59%, VDD 1.03% (so_rev4bfin); estimate | VDD 1.57%, VSS 1.39% (so_compact5fin); estimate | VSS 1.75%, VDD 1.37% with the memory loads at 1.2 GHz (so_grade2fin); estimate |
-| Idle cell power | at most 15% of full load; revision 4: at most revision 2's 1.9299 mW | 5.8%, 1.8162 mW (own check on rev4b); estimate | 6.1%, 1.8862 mW, over rev4b's 1.8162 mW (own check on compact5); estimate | 6.2% at 1.2 GHz (own check on grade2); estimate |
-| Partial-load cell power | at most 50% of full load; revision 4: at most 45.0%, aim 44.0% | 44.55%, the aim not reached (own check on rev4b); estimate | 45.24%, 14.0523 mW, over rev4b's 13.8843 mW (own check on compact5); estimate | 47.2% at 1.2 GHz (own check on grade2); estimate |
-| Power at full load | revision 4: cells at most revision 2's 31.4729 mW, at most 79.8 mW by sign-off's model | cells 31.1627 mW by the own check (rev4b); 79.5 mW at TT, sign-off's model (so_rev4bfin); estimate | cells 31.0645 mW, under rev4b's 31.1627 mW (own check on compact5); 79.5 mW by sign-off's model, at most 79.8 (so_compact5fin); estimate | 90.9 mW at TT, sign-off's model (so_grade2fin); cells 37.0 mW by the own check; estimate |
-| Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen against release 1.0: 0 changes to ports, pins, pin order and outline (so_rev4bfin); M8 and M9 rails, vias and pads equal (own check) | 168.048 x 179.280 um; ports and pin order frozen against release 1.0 (so_compact5fin); every west and east pin at release 1.0's layer and height (own pin height check); twelve upright at 200 um (`make twelve`) | frozen: 0 changes (so_grade2fin); M8 and M9 rails, vias and pads equal (own check) |
-| Channel leakage | a tone between channel centres peaks in its channel, with no power three or more channels away | the leakage run at 17.30, 16.20 and 24.75 channels passes (so_rev4bfin); revision 3's 17.30 tone peaks in channel 18 | the same run (so_compact5fin) | the same run at 833 ps (so_grade2fin); revision 1 fails it |
-| Spare cells | about 1 to 1.2%, every type within about 25 um of every register | 681 in 61 groups, 1.43% of the placed logic cells; every register within 16.5 um of a group and 24.6 um of every type (rev4b) | 480 in 32 groups, 1.01%; every register within 20.8 um of a group and 21.6 um of every type (compact5) | none |
-| Equivalence, final netlist to synthesis and RTL | pass | pass; 0 differences in 64 random runs on the 87 of 9,155 registers left to them (so_rev4bfin) | pass (so_compact5fin) | pass (so_grade2fin) |
-| Bench, on RTL and on both netlists | all runs pass | 12 runs with the leakage run; the back-branch bench and the corner bench, with short_reset, count toward coverage and mutants; gatesim 24 of 24 (so_rev4bfin) | the same runs and extra benches; gatesim 24 of 24 (so_compact5fin) | the same runs at 833 ps; gatesim 24 of 24 (so_grade2fin) |
-| Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev4bfin) | 99.4%, 96.9% (so_compact5fin) | 99.4%, 96.7% (so_grade2fin) |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (so_rev4bfin) | 29 of 30 and 20 of 20 (so_compact5fin) | 29 of 30 and 20 of 20 (so_grade2fin) |
-| Clock-domain crossings | every crossing listed with a true reason | 17 of 17, with no synchronizer entry for the flags (so_rev4bfin); the same entry list fails on revision 3 (so_rev3cross) | 17 of 17 (so_compact5fin) | 17 of 17 (so_grade2fin) |
-| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev4bfin) | 0 violations, 0 opens or shorts (so_compact5fin) | 0 violations, 0 opens or shorts (so_grade2fin) |
-| Scan, memory test and TAP on the final netlist | pass | 9,058 flops in 8 chains of 1,132 or 1,133, the 61 spare flops outside them (own check on rev4b) | 9,058 flops in 8 chains of 1,132 or 1,133, the 32 spare flops outside them (own check on compact5) | 9,053 flops in chains of 1,131 or 1,132 (own check on grade2) |
+| Throughput | 17 dumps every 16 cycles (1,062.5 per 1,000 cycles) | 1,062.5 (so_rev4efin) | 1,062.5 (so_compact7fin) | 1,062.5, 1,275 million a second (so_grade3fin) |
+| Setup at SS, 0.63 V, 100 C, routed | 0 ps or better at the grade's period | +30.5 ps at 941 ps, every mode (so_rev4efin) | +26.3 ps at 941 ps, every mode (so_compact7fin) | +38.2 ps at 833 ps, every mode (so_grade3fin) |
+| Hold at SS and FF, routed | 0 ps or better | +6.8 ps at FF, every mode (so_rev4efin) | +7.8 ps at FF, every mode (so_compact7fin) | +6.9 ps at FF, every mode (so_grade3fin) |
+| Port registers' clock arrival | within 5% of the period of the mean | 26.4 ps of 47.1 ps (so_rev4efin) | 16.0 ps of 47.1 ps (so_compact7fin) | 20.3 ps of 41.7 ps (so_grade3fin) |
+| Clock slew at the registers | at most 60 ps at TT | 31.7 ps (so_rev4efin) | 33.3 ps (so_compact7fin) | 24.6 ps (so_grade3fin) |
+| Utilization | 54% at first placement | 54.11% at the floorplan, 56.43% routed with the spares (own check on rev4e) | 69.19% at the floorplan in the compact outline, 71.99% routed (own check on compact7) | 54.14% at the floorplan, 56.57% routed (own check on grade3) |
+| Placed cells | about 52,000 | 53,588 with the 681 spares (own check on rev4e) | 52,995 with the 495 spares (own check on compact7) | 53,872 (own check on grade3) |
+| SLVT share | at most 35% | 2.4% (own check on rev4e) | 2.2% (own check on compact7) | 8.7% (own check on grade3) |
+| Static IR drop at full load | at most 2.4% per rail | VSS 1.57%, VDD 1.17% (so_rev4efin); estimate | VDD 1.39%, VSS 1.30% (so_compact7fin); estimate | VSS 1.80%, VDD 1.21% with the memory loads at 1.2 GHz (so_grade3fin); estimate |
+| Idle cell power | at most 15% of full load; revision 4: at most revision 2's 1.9299 mW | 5.8%, 1.8001 mW (own check on rev4e); estimate | 5.8%, 1.7937 mW, under rev4e's 1.8001 mW (own check on compact7); estimate | 6.2% at 1.2 GHz (own check on grade3); estimate |
+| Partial-load cell power | at most 50% of full load; revision 4: at most 45.0%, aim 44.0% | 44.42%, the aim not reached (own check on rev4e); estimate | 44.43%, 13.8007 mW, under rev4e's 13.8893 mW (own check on compact7); estimate | 47.2% at 1.2 GHz (own check on grade3); estimate |
+| Power at full load | revision 4: cells at most revision 2's 31.4729 mW, at most 79.8 mW by sign-off's model | cells 31.2657 mW by the own check (rev4e); 79.5 mW at TT, sign-off's model (so_rev4efin); estimate | cells 31.0597 mW, under rev4e's 31.2657 mW (own check on compact7); 79.3 mW by sign-off's model, at most 79.8 (so_compact7fin); estimate | 91.0 mW at TT, sign-off's model (so_grade3fin); cells 37.1 mW by the own check; estimate |
+| Footprint | release 1.0's ports, pins, pin order, outline, bump rails | frozen against release 1.0: 0 changes to ports, pins, pin order and outline (so_rev4efin); M8 and M9 rails, vias and pads equal (own check) | 168.048 x 179.280 um; ports and pin order frozen against release 1.0 (so_compact7fin); every west and east pin at release 1.0's layer and height (own pin height check); twelve upright at 200 um (`make twelve`) | frozen: 0 changes (so_grade3fin); M8 and M9 rails, vias and pads equal (own check) |
+| Channel leakage | a tone between channel centres peaks in its channel, with no power three or more channels away | the leakage run at 17.30, 16.20 and 24.75 channels passes (so_rev4efin); revision 3's 17.30 tone peaks in channel 18 | the same run (so_compact7fin) | the same run at 833 ps (so_grade3fin); revision 1 fails it |
+| FLAGS after a ring reset | the core's flags, from the first packet after the reset | the corner bench's cut_flags run, 408 ring resets placed from a cut-off FLAGS write's last byte to its acknowledge (so_rev4efin); it fails on revision 4 before the amendment | the same run (so_compact7fin) | the same run at 833 ps (so_grade3fin) |
+| Spare cells | about 1 to 1.2%, every type within about 25 um of every register | 681 in 61 groups, 1.44% of the placed logic cells; every register within 16.5 um of a group and 24.6 um of every type (rev4e) | 495 in 33 groups, 1.05%; every register within 20.2 um of a group and 20.8 um of every type (compact7) | none |
+| Equivalence, final netlist to synthesis and RTL | pass | pass; the RTL check leaves 84 of 9,156 registers to random cycles (so_rev4efin) | pass (so_compact7fin) | pass (so_grade3fin) |
+| Bench, on RTL and on both netlists | all runs pass | 12 runs with the leakage run; the back-branch bench and the corner bench, with short_reset and cut_flags, count toward coverage and mutants; gatesim 24 of 24 (so_rev4efin) | the same runs and extra benches; gatesim 24 of 24 (so_compact7fin) | the same runs at 833 ps; gatesim 24 of 24 (so_grade3fin) |
+| Coverage | 90% of lines and branches | 99.4%, 96.9% (so_rev4efin) | 99.4%, 96.9% (so_compact7fin) | 99.4%, 96.7% (so_grade3fin) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 (so_rev4efin) | 29 of 30 and 20 of 20 (so_compact7fin) | 29 of 30 and 20 of 20 (so_grade3fin) |
+| Clock-domain crossings | every crossing listed with a true reason | 17 of 17, with no synchronizer entry for the flags (so_rev4efin); the same entry list fails on revision 3 (so_rev3cross) | 17 of 17 (so_compact7fin) | 17 of 17 (so_grade3fin) |
+| DRC, LVS, routing | clean | 0 violations, 0 opens or shorts (so_rev4efin) | 0 violations, 0 opens or shorts (so_compact7fin) | 0 violations, 0 opens or shorts (so_grade3fin) |
+| Scan, memory test and TAP on the final netlist | pass | 9,059 flops in 8 chains of 1,132 or 1,133, the 61 spare flops outside them (own check on rev4e) | 9,059 flops in 8 chains of 1,132 or 1,133, the 33 spare flops outside them (own check on compact7) | 9,054 flops in chains of 1,131 or 1,132 (own check on grade3) |
 
 ## Closed and open
 
 Revision 4 in release 1.0's outline and in the compact outline, and revision
 5 at grade 1200, each ended in SIGNOFF PASS in a whole sign-off run with
-`--record` in the build folder of this checkout (so_rev4bfin,
-so_compact5fin, so_grade2fin). No release run (`make signoff` with the
-release bars in a clean checkout) has been made of them yet, and it would
-fail on the compact layout's own power targets below. Open and thin:
+`--record` in the build folder of this checkout (so_rev4efin,
+so_compact7fin, so_grade3fin), and every own check of the three layouts
+passes. No release run (`make signoff` with the release bars in a clean
+checkout) has been made of them yet. Open and thin:
 
-- The compact layout draws 0.07 mW more than rev4b at idle and 0.17 mW more
-  at partial load, so its own power targets (at most rev4b's at every load)
-  fail there, and `make compact-own` and `make signoff` fail with them
-  (signoff/pending). Its clock trees draw 0.42 mW more than rev4b's at full
-  load and its CMAC array 0.71 mW less. rev4b itself moved: at the release's
-  placement density of 0.62 (rev4a) it drew 0.72 mW more than revision 3 at
-  full load, and at 0.70 it draws 0.09 mW less.
-- A ring reset that cuts off a FLAGS write the core has taken leaves FLAGS
-  reading the word before it until the next completed transfer, and at
-  power-up FLAGS is defined only if `ring_clk` runs through the core reset
-  (the interface, section Registers; doc/design_review.rst, Review of
-  revisions 4 and 5). A refresh transfer after each ring reset would mend the
-  first in the RTL and was not made.
+- At power-up FLAGS is defined only if `ring_clk` runs through the core
+  reset (the interface, section Registers; doc/design_review.rst, Review of
+  revisions 4 and 5, row 2).
 - A pulse on `ring_rst_n` too short for the core's synchronizer can make the
   core perform a held request again. The fault is older than the repair and
-  is not mended (the same review, row 3).
-- The partial-load share of revision 4 is 44.55%, 0.45 points inside its
+  is not mended (the same review, row 3). The specification's bound on the
+  first FLAGS read after a ring reset assumes a reset of one ring cycle.
+- The partial-load share of revision 4 is 44.42%, 0.58 points inside its
   target of 45.0%, and the aim of 44.0% is not reached (runs/rev3.rst gives
   what runs at partial load).
-- Hold is +5.2 ps at FF in rev4b and grade2 and +5.3 ps in compact5.
-- Revision 4's 681 spares are 1.43% of its placed logic cells, above the 1 to
+- The compact layout's idle power is 6.4 uW (0.36%) under rev4e's, a thin
+  margin (runs/rev4e.rst).
+- Hold is +6.8 ps at FF in rev4e, +7.8 ps in compact7 and +6.9 ps in grade3.
+- Revision 4's 681 spares are 1.44% of its placed logic cells, above the 1 to
   1.2% asked, because the wide mix stands in 35 of the 61 groups so that
   every type lies within 25 um of every register.
-- The rtl check leaves about 87 of some 9,155 registers' next states to
-  20,000 random cycles; the count changes from run to run.
+- The rtl check leaves 84 of 9,156 registers' next states to 20,000 random
+  cycles in so_rev4efin; the count changes from run to run.
 - At a release only the design's own bench counts for mutants, so the
   back-branch request's mutants survive, though the back-branch bench
   catches them in every other run.
