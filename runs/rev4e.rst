@@ -150,6 +150,13 @@ Against rev4b and compact5 the clock slew at TT rose from 29.2 and 24.5 ps,
 and setup at SS fell by 2.3 and 1.6 ps. grade3 kept grade2's settings, and
 its setup rose from +20.1 to +38.2 ps.
 
+CI
+--
+
+``.ci/run`` in a clean clone of 392243d with an empty build folder and an
+empty HOME (ci22) passed in 29.6 minutes with the machine to itself, against
+ci21's 29.4 minutes before the cut_flags run joined the corner bench.
+
 What was not run
 ----------------
 

@@ -118,7 +118,7 @@ checkout) has been made of them yet. Open and thin:
   simulation checks every chain and 75 captures but not the capture pulses.
 - The congestion maps of runs/compact.rst count the route guides' wires per
   gcell and read higher than the router's own totals.
-- CI takes 29.4 minutes in a clean clone (ci21, runs/rev4.rst), over its aim
+- CI takes 29.6 minutes in a clean clone (ci22, runs/rev4e.rst), over its aim
   of 20. The two benches with mutants and the front gate probe's planted
   errors, built one after another, are the longest steps.
 - Every power, drop and memory timing figure is an estimate, since the
